@@ -173,6 +173,7 @@ from A                        to B                            window
 ACT (bank)                    RD or WR (that bank)            tRCD
 ACT (bank)                    PRE (that bank)                 tRAS
 PRE (bank), PREA (all)        ACT (that bank)                 tRP
+PRE (bank), PREA (all)        MRS                             tRP
 WR (bank)                     PRE (that bank)                 tWL + 1 + tWR
 RD (bank)                     PRE (that bank)                 tRTP
 ACT (any)                     ACT (any)                       tRRD
@@ -183,6 +184,10 @@ RD                            WR                              tRTW
 MRS                           any command                     tMRD
 REFAB or REFPB                any command                     tRFC
 ============================  ==============================  =============
+
+A normal command in phase 0 of the same cycle as a sequencer command counts
+as earlier, with a gap of 0 tCK, so the sequencer command waits. A window
+value of 0 acts as 1, also inside a sum such as tWL + 1 + tWR.
 
 A broadcast command counts for every bank. A broadcast ACT counts as four
 activates, so it needs no activate in the last tFAW and blocks every activate
@@ -226,10 +231,14 @@ is answered by ``fence_req`` falling, and ``fence_grant`` stays low.
 ``fence_grant`` rises at most T_yield clk_dfi cycles after
 ``sch_yield_req`` is sampled high, where
 
-    T_yield = 4 + max(tRAS, tWL + 1 + tWR, tRTP, tMRD, tRFC) + tRP + tMRD
+    T_yield = 4 + max(W, RL + 2) + tRP + tMRD
 
-With the reset values of the timing registers T_yield is 322 cycles
-(379 ns), which is set by tRFC. The scheduler refreshes every 3.9 us, so a
+where W is the largest window of the table above with the registers in
+force and RL is the PHY's read latency in clk_dfi cycles, from an RD on the
+DFI outputs to its first valid phase. Both the grant and the release wait
+for the data of every sequencer RD, so the scheduler never receives a
+sequencer read burst. With the reset values W is tRFC and T_yield is 322
+cycles (379 ns). The scheduler refreshes every 3.9 us, so a
 yield is always answered in time.
 
 Scheduler protocol errors
@@ -238,8 +247,9 @@ Scheduler protocol errors
 The sequencer never waits on these, and counts each in FENCE_ERRORS:
 
 * a normal command on the ``sch_`` inputs while ``sch_fence_ack`` is high and
-  ``fence_grant`` is low (the command still passes, and the sequencer decides
-  its own command again in a later cycle);
+  ``fence_grant`` is low, one count for each non-empty command field of the
+  cycle (the command still passes, and the sequencer decides its own command
+  again in a later cycle);
 * ``sch_fence_ack`` falling while ``fence_req`` is high and ``fence_grant`` is
   low (the sequencer stops issuing, as if the DRAM were taken, and resumes
   with PREA and MRS_ENTER once ``sch_fence_ack`` rises again);
@@ -263,7 +273,10 @@ N            4                  read       result buffer, line = addr[10:5]
 N            5                  write      descriptor queue push
 ===========  =================  =========  ====================================
 
-Bits [31:17] must be zero. A store line holds four microinstructions,
+Bits [31:17] must be zero. Address bits below the region that the table
+does not name are ignored, so a region's lines alias within its 4 KB, and
+any beat in region 5 is a push. The write burst length comes from AWLEN and
+WLAST is not checked. A store line holds four microinstructions,
 instruction i in bits [64i+63:64i] of the beat. A row-list beat at
 addr[9:5] = j writes entries 8j to 8j+7, entry k in bits [32k+14:32k] (bits
 above 14 are ignored). Result lines 0 to 31 form half 0 and lines 32 to 63
@@ -280,7 +293,9 @@ SLVERR if any of its beats was refused, else OKAY. A beat is refused when:
   the map, or the access is of the wrong kind for the region;
 * a write beat has any strobe low;
 * the region belongs to a running descriptor on that pseudo-channel (below);
-* a push finds the queue full (64 entries);
+* a push finds the queue full (64 entries); the write side sees a take a
+  few cycles late, so a push just after a take from a full queue may still
+  be refused;
 * the clk_dfi domain is in reset when the beat is handled (see Resets).
 
 No other condition delays or refuses a transfer. The host ports never wait on
@@ -316,7 +331,8 @@ the halves alternately, starting with half 0 after rst_dfi_n. Such a
 descriptor starts only when its half is FREE, which makes the half OWNED. When
 it ends the half becomes FULL. The host reads it and then releases it with
 RESULT_RELEASE, which makes it FREE. A read of a FREE or FULL half returns its
-lines with OKAY. Releasing an OWNED half has no effect and returns PSLVERR.
+lines with OKAY. Releasing an OWNED half has no effect and returns PSLVERR. A release that
+names an OWNED and a FULL half frees the FULL one and returns PSLVERR.
 Releasing a FREE half has no effect. A release never waits on the sequencer.
 
 Descriptors and microkernels
@@ -364,8 +380,8 @@ code    name     action
 Codes 9 to 14 act as NOP. The current row starts at the descriptor's first
 row-list entry, and the number of rows counts NEXTROW jumps. Entries wrap from
 255 to 0, and addresses from 255 to 0. A descriptor ends when END has been
-reached, every command it decided has gone out, and the data of its last RD
-has returned. A descriptor that returns results writes its result lines from
+reached, every command it decided has gone out, the tile data of its last WR
+has been read, and the data of its last RD has returned. A descriptor that returns results writes its result lines from
 line 0 of its half, in the order of its RD commands, modulo 32.
 
 The fetch unit applies the predictive line buffer (the predictive line buffer
@@ -445,12 +461,13 @@ offset   name             type  fields
 0x04     RESULT_RELEASE   WO    [0] release half 0, [1] release half 1
 0x08     DONE_COUNT       RO    descriptors ended since reset
 0x0C     LAST_TAG         RO    [15:0] tag of the last descriptor ended
-0x10     FENCE_ERRORS     RW    [15:0] normal commands and data while the
-                                fence is held, and normal reads beyond 32,
+0x10     FENCE_ERRORS     RW    [15:0] normal command fields while the
+                                fence is held, write-data collisions and
+                                normal reads beyond 32,
                                 [31:16] handshake errors; both saturate, and
                                 any write clears both
-0x14     MRS_ENTER        RW    [18:15] register, [14:0] value
-0x18     MRS_EXIT         RW    [18:15] register, [14:0] value
+0x14     MRS_ENTER        RW    [18:15] register, [14:0] value, reset 0
+0x18     MRS_EXIT         RW    [18:15] register, [14:0] value, reset 0
 =======  ===============  ====  ============================================
 
 RESULT_RELEASE reads as 0. An APB transfer takes a few pclk cycles, because

@@ -1,0 +1,163 @@
+Integration notes
+=================
+
+Nunlet-PSEQ is delivered as one hardened strip per HBM channel, 32 on the
+chip. The strip is about 473 x 105 um at 4.5:1, with its long edges
+east-west, and its outline is fixed at RTL freeze. These notes give what the
+chip needs around it. The ports themselves are specified in *Interface*, and
+the budgets and derivations in *Specification*.
+
+Placement and neighbours
+------------------------
+
+=====  ======================================  ========================================================
+edge   neighbour                               ports
+=====  ======================================  ========================================================
+south  the channel's PHY                       ``dfi_``, clk_dfi
+north  the channel's transaction scheduler     ``sch_``, ``fence_``
+east   the next channel's strip, mirrored      none
+west   the NoC router at the end of the strip  ``axi_``, ``apb_``, clk_noc, pclk, resets, test and scan
+=====  ======================================  ========================================================
+
+The east edge has no pins, so two strips abut there, the second mirrored
+about its vertical axis. In the mirrored copy pseudo-channel 0 lies on the
+east half of the south and north edges, and that channel's PHY and scheduler
+must match. The clk_dfi pin stays at the middle of the south edge in both.
+
+Clocks
+------
+
+clk_dfi comes from the PHY and enters at the middle of the south edge. The
+block's clock insertion to its registers and macro clock pins must stay
+within the specification's 350 ps, because the PHY's DFI budget assumes it.
+The budget inside the block is about 265 ps. The Liberty abstract carries the
+measured latency from the clk_dfi pin to the registers, so chip timing sees
+the ports relative to the pin, and the chip balances the clk_dfi pin itself.
+
+clk_noc and pclk enter at the west end. Both are asynchronous to clk_dfi and
+to each other. The block synchronizes its crossings itself, so these clocks
+need no balancing against clk_dfi.
+
+Port budgets
+------------
+
+The outside budgets are in *Specification*, section "Timing budgets". They
+count from the mean clock arrival at the block's registers, which is the
+clock pin plus the latency in the Liberty abstract. Each port is timed with a
+BUFx2 driver and a 4 fF load. Hold counts with an input delay of 0 ps on
+all ports.
+
+Read data
+---------
+
+The PHY's read-data bus (``dfi_pN_rddata``, ``dfi_pN_rddata_valid``) runs to
+the scheduler and to this block. The block only listens, with one pin load
+per bit, and the 470 ps input budget must cover the branch to it.
+
+The block records the owner of every RD on its DFI outputs and stores only the
+bursts of its own reads. The scheduler must likewise take as its own only the
+bursts of its own RDs. While the fence is held the bus carries sequencer read
+data. After a yield grant the last sequencer burst can still arrive up to one
+read latency after the sequencer's last RD, and the grant comes at least tRTP
++ tRP + tMRD cycles after that RD (24 cycles at the reset values), because
+PREA, MRS_EXIT and the wait for every window lie between them. The read
+latency of the PHY and DRAM must be shorter than that, or the scheduler must
+skip bursts that arrive before its first RD can return.
+
+No more than 32 reads may be outstanding on a pseudo-channel, counting both
+owners.
+
+Scheduler duties under the fence
+--------------------------------
+
+The handshake is given in *Interface*, section "Fence and yield". The
+scheduler must keep to the following:
+
+* Before raising ``sch_fence_ack`` it finishes its commands and stops. It
+  need not wait out its own windows, because the sequencer times its
+  commands against the scheduler's, refresh included.
+* While ``sch_fence_ack`` is high and ``fence_grant`` is low it issues
+  nothing. A command that arrives anyway still passes and is counted in
+  FENCE_ERRORS.
+* To refresh while the fence is held it raises ``sch_yield_req`` and waits
+  for ``fence_grant``, or for ``fence_req`` to fall if the sequencer was
+  already leaving. The grant comes within T_yield.
+* It drops ``sch_yield_req`` only after it has issued its last command,
+  because the sequencer starts to enter PIM mode again at once.
+* It drops ``sch_fence_ack`` only after ``fence_req`` has fallen, and raises
+  it again only for a new ``fence_req``.
+
+Resets
+------
+
+rst_dfi_n is the channel's DFI-domain reset. It must come from the same
+source as the reset of the channel's scheduler and PHY. After it the memory
+controller must initialize the DRAM again, because PIM mode, open rows and
+the sequencer's state are lost. Normal commands and write data pass through
+the block while rst_dfi_n is asserted.
+
+rst_noc_n and rst_apb_n can be used alone, with the effects given in
+*Interface*, section "Resets". Each reset must be held for the minimum length
+given there with all three clocks running. The resets may be asserted alone
+or together, in any order.
+
+Test mode and scan
+------------------
+
+The block has 20 mux-D scan chains, none of which mixes clocks.
+
+========  =======  =======================================
+chains    clock    ports
+========  =======  =======================================
+0 to 14   clk_dfi  ``scan_in[14:0]``, ``scan_out[14:0]``
+15 to 18  clk_noc  ``scan_in[18:15]``, ``scan_out[18:15]``
+19        pclk     ``scan_in[19]``, ``scan_out[19]``
+========  =======  =======================================
+
+Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
+``scan_en`` at 1. ``test_mode`` bypasses the reset synchronizers so that the
+tester drives the resets directly, and ``scan_en`` opens every clock gate. In
+functional operation both must be 0. The chains are stitched after placement,
+and their order comes with the netlist.
+
+Power
+-----
+
+VDD and VSS reach the block on M8 and M9, which carry power only. The block's
+static IR analysis assumes bumps at a 50 um pitch for each rail over the
+strip, and the chip must feed the block at least that densely. The
+specification's limit of 3% per rail covers the block's grid from those
+points. The drop in the chip's grid up to them comes on top and must be
+budgeted at chip level. The macro power behind the analysis is an assumption,
+given in *Specification*, section "Power grid".
+
+Hand-off views
+--------------
+
+The Makefile builds each view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - layout of the strip
+   * - netlist
+     - flat Verilog of ``pseq``, with scan flops, clock gates and chains
+   * - SDC
+     - constraints for the ``func`` and ``shift`` modes
+   * - LEF
+     - abstract with the outline, pins and obstructions
+   * - Liberty
+     - timing abstracts at the slow and fast corners, with the clk_dfi latency
+       from pin to registers
+   * - SPEF
+     - parasitics of the routed strip
+   * - pin order
+     - the committed pin list, edge by edge, from which the pins are placed
+
+A figure that rests on the macros' typical-only views or on the assumed
+macro power is an estimate. Which views have been built, and whether the
+block is signed off, is recorded in the run records and the README.

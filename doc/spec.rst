@@ -1,0 +1,789 @@
+Specification
+=============
+
+Nunlet-PSEQ is the all-bank PIM command sequencer for one HBM channel. The
+host loads descriptors, microkernels, row lists and operand tiles into it over
+a 256-bit AXI port on clk_noc. The sequencer expands each microkernel into
+broadcast DRAM commands for the channel's two 64-bit pseudo-channels of 16
+banks, and merges them with the scheduler's normal traffic into the DFI
+command slots on clk_dfi, two phases per cycle. The chip carries 32 copies,
+one per channel. Each copy is a strip between its PHY on the south edge and
+its transaction scheduler on the north edge.
+
+We build the block flat, as one level ``pseq`` with top module ``pseq``, on
+ASAP7 at 850 MHz with OpenROAD-flow-scripts and our own hook scripts. The
+block is itself the hardened unit that chip integration places. At about
+50,000 cells a flat run is expected to reach GDS in about two hours on eight
+cores. A partition per pseudo-channel would add abstracts, a split IR budget
+and timing across the partition edge, and it would not shorten the critical
+runs enough to pay for them.
+
+Everything seen at the ports and registers is specified in *Interface*. This
+note says how the block is built to meet it, and derives its sizes and
+margins.
+
+Units and pipeline
+------------------
+
+Each pseudo-channel is one instance of ``pseq_channel`` (``u_pc0`` and
+``u_pc1``, parameter ``PC``). Module and instance names are fixed, because
+the flow scripts find macros, gates and registers by query.
+
+=========  ================  ===================  ================  ====================
+unit       module            instance             clock             regional gate
+=========  ================  ===================  ================  ====================
+intake     ``pseq_intake``   ``u_intake``         clk_noc, clk_dfi  ``u_cg_intake``
+registers  ``pseq_csr``      ``u_csr``            pclk, clk_dfi     none
+fetch      ``pseq_fetch``    ``u_pcN/u_fetch``    clk_dfi           ``u_cg_pcN_fetch``
+expansion  ``pseq_expand``   ``u_pcN/u_expand``   clk_dfi           ``u_cg_pcN_fetch``
+tracker    ``pseq_tracker``  ``u_pcN/u_tracker``  clk_dfi           ``u_cg_pcN_tracker``
+tile path  ``pseq_tile``     ``u_pcN/u_tile``     clk_dfi           ``u_cg_pcN_tile``
+fence      ``pseq_fence``    ``u_pcN/u_fence``    clk_dfi           none
+merge      ``pseq_merge``    ``u_pcN/u_merge``    clk_dfi           none
+=========  ================  ===================  ================  ====================
+
+Intake
+~~~~~~
+
+The intake holds the AXI write and read slaves. Addresses are decoded and
+beats are checked for format on clk_noc (burst type, size, alignment,
+strobes, map and access kind), and each beat crosses to clk_dfi in a
+Gray-pointer FIFO together with its decoded destination. On clk_dfi the
+intake sends fill beats to the channel of their pseudo-channel and passes
+host result reads to the channel's result port. Each fill beat comes back
+with a verdict from the channel, and the verdicts of a burst make its write
+response.
+
+Row-list beats go to one channel at most once every 8 cycles, because each
+beat becomes eight 32-bit macro writes.
+
+Descriptor pushes are written into a 64x64 two-clock macro per
+pseudo-channel on clk_noc. The channel reads the head on clk_dfi when it
+starts a descriptor.
+
+The host ports never wait on sequencer state. AXI back-pressure comes only
+from crossing FIFO occupancy and from a push waiting for the verdicts of
+earlier beats, which is bounded by the verdict round trip.
+
+Registers
+~~~~~~~~~
+
+The APB slave runs on pclk, and the registers live on clk_dfi. An access
+crosses with a toggle request and acknowledge, and the address and data are
+held stable while the request is open, so the data bus is a qualified
+crossing. The register file is small and stays ungated.
+
+Fetch
+~~~~~
+
+A microinstruction is 64 bits and a store line holds four of them. The store
+is one 64x256 macro per pseudo-channel (64 lines, 256 instructions). The
+fetch unit keeps the program counter and the loop counters, executes SETL,
+LOOP and NEXTROW itself, and hands the other instructions to the expansion
+unit with the current row-list entry.
+
+In front of the store sits a one-line buffer with a valid bit and the tag of
+its line, steered as in the predictive line buffer paper, Section III. The
+paper predicts the next access from the branch target buffer. Here loop and
+row counts are known when the jump is fetched, so the next address is exact
+and the steering is a decision rather than a prediction. A fetch reads the
+macro when the address crosses into another line, when a taken jump targets
+another line, or when the buffer is not valid. Otherwise it reads the
+buffer. No fetch reads both, and the fetch unit asserts this.
+
+The valid bit is cleared by reset, at each descriptor start and by any host
+write to the store, so the first fetch of a descriptor always reads the
+macro.
+
+Expansion
+~~~~~~~~~
+
+The expansion unit decodes ACT, WR, RD, PRE and REGW, reads the row address
+from the row list (one 256x32 macro per pseudo-channel), and counts out the
+columns and tile lines of a WR or RD modulo 128. It presents one registered
+row candidate and one registered column candidate in program order. After a
+take the next candidate is ready in the following cycle, so a column stream
+issues every cycle at tCCD of 1. The unit also keeps the row that the
+descriptor has open, which the fence unit reopens after a yield.
+
+Tracker and issue decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker holds a counter for each window of *Interface*, section "Timing
+kept by the sequencer". Beside the six basic row and column windows (tRCD,
+tRP, tRAS, tRRD, tCCD, tFAW) it enforces write recovery, read to precharge,
+write to read, read to write, mode-register spacing and refresh time.
+Without write recovery a precharge would close the row on top of the last
+writes of a tile.
+
+The issue decision takes one cycle. It reads registers only: the ready bits,
+the tFAW, tRRD and tCCD permits, the command candidates and the slot
+occupancy of the north capture register. It selects at most one row and one
+column command, and its result goes straight into the DFI output register
+with the merged normal slots. A normal command in phase 0 of that same cycle
+counts as earlier than the sequencer command, so the decision also masks the
+ready bits with the windows that the north capture register opens.
+
+All commands, whether normal, mode-switch or PIM, enter the tracker at one
+point, the DFI output register. The counters and the registered ready and
+permit bits load together on the next edge from the counters' next state. For
+that one cycle the command in the DFI output register masks the ready bits.
+This bypass is what the issue model checks (see Verification). Replicated
+copies of the DFI output register drive the bank counters, about 800 flops for
+each pseudo-channel.
+
+After reset each counter starts at its register value, so the first
+sequencer command waits out all windows.
+
+Tile path
+~~~~~~~~~
+
+Each pseudo-channel has four tile macros in two ping-pong halves (``u_tile_a0``
+and ``u_tile_a1`` hold lines 0 to 63 and 64 to 127 of half A, ``u_tile_b0`` and
+``u_tile_b1`` half B) and one result macro (``u_result``, half 0 in lines 0 to
+31, half 1 in lines 32 to 63). Each macro output is registered beside the
+macro, and the tile read data passes one more register in the column channel
+before it reaches the merge.
+
+Fill writes reach only the half that the running descriptor does not own,
+because the channel has already refused the others. Sequencer write data is
+read from the tile through a delay line of requests (see Changes made while
+specifying). Result writes take the result macro ahead of host reads.
+
+The owner queue records each RD that enters the DFI output register, normal
+or sequencer, with its owner and result line. It holds 32 entries and drives
+the rule of *Interface*, section "Read data".
+
+Fence
+~~~~~
+
+The fence unit runs the handshake with the scheduler, the mode switch (PREA,
+then MRS with MRS_ENTER), descriptor start and end, the result-half states,
+the exit, the yield and the FENCE_ERRORS counters. Its row commands take
+priority over the expansion unit's candidates. It also computes the three
+regional gate enables of its pseudo-channel, and its ownership stage
+(``pseq_ownership``) judges fill beats and host result reads.
+
+Merge
+~~~~~
+
+The merge unit contains the north capture register, the slot merge, the DFI
+output register with the write-data register, and the read-data capture
+register. Normal pass-through is two registers, north capture and DFI
+output, so it takes 2 clk_dfi cycles against the specification's limit of 3.
+These registers have no reset, so normal commands and write data pass while
+rst_dfi_n is asserted. The merge rules are those of *Interface*, section
+"Merging".
+
+Ordering and timing rules
+-------------------------
+
+A second review of the plan added the following rules. Each is stated for
+the ports in *Interface*, and the review table in *Design review* names the
+failing case behind it.
+
+* Read-to-write turnaround. The tracker holds a tRTW window from each RD on
+  the DFI output register, normal or sequencer, to the next sequencer WR. The
+  DRAM data bus is otherwise driven by read data and write data at once.
+
+* Yield bound. The sequencer honours a yield inside a descriptor. It stops
+  after the command it has already decided, exits PIM mode, waits out its
+  windows and grants. On resumption it enters PIM mode again with PREA and
+  MRS_ENTER, reopens the row that was open with an ACT, and continues at the
+  command where it stopped. This bounds the time from ``sch_yield_req`` to
+  ``fence_grant`` by T_yield, so a long descriptor cannot starve refresh.
+
+* Descriptor after its data. A descriptor push takes effect only after all
+  write beats accepted before it have been written or refused. The intake
+  holds the push until the verdicts of all earlier beats have come back, and
+  only then writes the queue macro. The fence unit also holds a descriptor
+  start while an accepted beat is still on its way into a macro.
+
+* Refresh time. The tracker loads a tRFC window from each REFAB or REFPB
+  that passes through the DFI output register, and no sequencer command goes
+  out before it ends. A refresh issued just before the fence acknowledge is
+  therefore respected.
+
+* Read data ownership. The owner queue records each read that leaves the
+  DFI output register, so bursts of normal reads that return while the fence
+  is held are not stored as results.
+
+Changes made while specifying
+-----------------------------
+
+Two changes were made to the plan while this specification was written.
+
+**Write data from a delay line.** The plan held sequencer write data in a
+FIFO from the issue decision until its write latency had passed. Instead, the
+tile read request waits in a delay line and is launched so that the data
+reaches the DFI write-data register exactly tWL cycles after its WR
+command. From the cycle in which the WR enters the DFI output register, the
+request register, the macro read, the register beside the macro and the
+register in the column channel take four cycles, so tWL must be 4 or more,
+and a write of a smaller value is refused. The delay line holds each request
+for tWL minus 4 cycles, with the half, the line and a valid bit in each of
+its 11 stages. A data FIFO for back-to-back writes would need about eight
+256-bit entries per pseudo-channel, which is about 4,000 flops for the
+block.
+
+Because the data is read late, a WR counts as gone out only when its data
+has been read from the tile. The descriptor therefore ends, and gives up its
+tile half, only after the macro read for its last WR, so that a fill of that
+half cannot overwrite data that is still to be sent.
+
+**Ownership judged at the point of writing.** The plan judged ownership on
+clk_noc during the address decode. Ownership changes on clk_dfi when a
+descriptor starts, so a beat judged free on clk_noc could land after the
+start and overwrite operands in use. Fill beats and host result reads are now
+judged inside the channel, in the fence unit that also starts descriptors,
+and the verdict is returned to the intake. A descriptor start and a fill
+beat are then ordered at one place.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 30 7 14 20
+
+   * - role
+     - macro
+     - instance
+     - count
+     - size (um)
+     - clocks
+   * - descriptor queue, one per pseudo-channel
+     - fakeregfile_64x64
+     - ``u_intake/u_queue0``, ``u_queue1``
+     - 2
+     - 8.36 x 28.0
+     - wclk clk_noc, rclk clk_dfi
+   * - microkernel store
+     - fakeram7_64x256
+     - ``u_pcN/u_fetch/u_store``
+     - 2
+     - 33.25 x 46.8
+     - clk_dfi
+   * - row list
+     - fakeram7_256x32
+     - ``u_pcN/u_expand/u_rowlist``
+     - 2
+     - 8.36 x 42.0
+     - clk_dfi
+   * - tile buffer, halves A and B
+     - fakeram7_64x256
+     - ``u_pcN/u_tile/u_tile_a0``, ``a1``, ``b0``, ``b1``
+     - 8
+     - 33.25 x 46.8
+     - clk_dfi
+   * - result buffer, two 32-line halves
+     - fakeram7_64x256
+     - ``u_pcN/u_tile/u_result``
+     - 2
+     - 33.25 x 46.8
+     - clk_dfi
+
+The 16 macros cover 19,844 um2 (twelve 64x256 at 1,556 um2, two 256x32 at
+351 um2 and two 64x64 at 234 um2). Each macro sits behind a wrapper
+(``pseq_sram_64x256``, ``pseq_sram_256x32``, ``pseq_rf_64x64``), and the macro
+inside each wrapper is ``u_macro``. Simulation uses our own behavioural models
+in ``sim/``, because the kit's models are stubs or have other ports.
+
+The kit gives the macros in a typical view only. Figures that rest on them
+are estimates, and timing carries a 10% derate on the macros.
+
+Clocks, resets and modes
+------------------------
+
+========  ==========  ===========================  ================================
+clock     period      setup / hold uncertainty     entry
+========  ==========  ===========================  ================================
+clk_dfi   1.176 ns    35 / 8 ps                    middle of the south edge
+clk_noc   1.000 ns    30 / 8 ps                    west end, asynchronous
+pclk      10 ns       300 / 8 ps                   west end, asynchronous to both
+========  ==========  ===========================  ================================
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` all three clock
+ports carry 100 MHz clocks under the same names, with ``test_mode`` and
+``scan_en`` held at 1 by case analysis. Scan is mux-D with the kit's SDFH
+flops, which have no asynchronous reset. All registers except the reset
+synchronizers therefore reset synchronously, and registers that need no
+reset have none. No scan chain mixes clocks.
+
+Clock gates
+~~~~~~~~~~~
+
+Each clock gate is the kit's ICG behind the wrapper ``pseq_clock_gate``,
+with the test enable on ``scan_en`` so that shift clocks pass all gates. On
+clk_dfi there are seven regional gates, all in the top level, and no other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - gate
+     - region
+     - enabled while
+   * - ``u_cg_intake``
+     - clk_dfi side of the intake
+     - a crossing holds an entry, or a fill beat, verdict or result read is on
+       its way
+   * - ``u_cg_pcN_fetch``
+     - fetch and expansion
+     - the fence is not released, a descriptor runs, or a store or row-list
+       write is on its way
+   * - ``u_cg_pcN_tracker``
+     - tracker
+     - the fence is not released, a command is in the north capture or DFI
+       output register, or a window is still running
+   * - ``u_cg_pcN_tile``
+     - tile path
+     - the fence is not released, a descriptor runs, a tile or result access
+       is on its way, or a read is being recorded or is returning
+
+The tracker region must see all normal commands, because the sequencer times
+its commands against them. Each enable is computed a cycle ahead in a flop
+clocked from a balanced leaf of the ungated tree, so that it counts in the
+skew like any other flop. Each enable is forced on while its domain's reset or
+any synchronized peer reset is asserted, because synchronous resets and
+flushes need clock edges.
+
+The following stay on the ungated clk_dfi: the north capture and DFI output
+registers, the read-data capture, the fence and merge units, the register
+file, the gate-enable flops, the reset synchronizers, and the clk_dfi-side
+pointer synchronizers with the empty and level flags of every crossing. The
+last group drives the enable of ``u_cg_intake``, because an idle intake
+behind a closed gate would not see a new push.
+
+On clk_noc, gates from the same wrapper sit on the FIFO storage entries and
+the AXI data registers, enabled by their write enables.
+
+Crossings
+~~~~~~~~~
+
+Crossings between clk_noc and clk_dfi are Gray-pointer FIFOs for AXI write
+data, read requests, read data and write responses, and the two descriptor
+queue macros with Gray pointers. Between pclk and clk_dfi there is the
+register handshake. Synchronizers are ``pseq_sync`` instances with two
+stages.
+
+A FIFO of N entries (N from 2 to 6) counts its pointers over 2N states. To
+keep one bit of change at the wrap for any N, the pointer runs along the
+middle 2N codes of the reflected Gray code whose length is the next power of
+two. That code is symmetric, so its two middle-window ends differ only in the
+top bit. For N = 6 the pointer uses codes 2 to 13 of the 4-bit code (0011 to
+1011). A plain count modulo 12 would step from 1110 to 0000 at the wrap, and
+a synchronizer sampling during that step could read 5 entries where there is
+1.
+
+Resets
+~~~~~~
+
+Each domain has its own reset port (``rst_dfi_n``, ``rst_noc_n``,
+``rst_apb_n``) and synchronizer (``u_rst_dfi``, ``u_rst_noc``, ``u_rst_apb``),
+asserted asynchronously and released after two edges of its clock. In test
+mode the synchronizer is bypassed so that the tester controls the reset. Each
+domain's synchronized reset also passes into the other two through
+``pseq_sync``. The peer side then flushes its half of each crossing and holds
+its ports not ready until both sides are out of reset. What each reset does
+at the ports is given in *Interface*, section "Resets". Inside the block:
+
+* rst_dfi_n clears the sequencer, the registers and the clk_dfi side of the
+  host ports. Tracker counters load their register values and the fence comes
+  out released. The pass-through registers keep running because they have no
+  reset.
+* rst_noc_n clears the AXI slave and the clk_noc side of the crossings. The
+  clk_dfi side flushes its half, and a running descriptor goes on to its end.
+* rst_apb_n clears the APB slave. The registers keep their values, because
+  they live on clk_dfi.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay asserted until both peer domains have applied it, and
+until the peers' flushed crossing state has reached the source domain's
+synchronizers. Otherwise the source side leaves reset first and reads a stale
+pointer or toggle from the peer (an idle intake replaying old beats is the
+case behind DR-08). We count the chain in cycles of the slowest clock, pclk
+at 10 ns, since no step takes longer than one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - pclk cycles
+     - ns
+   * - the asserted reset reaches the first stage of the peer synchronizer
+     - 1
+     - 10
+   * - second synchronizer stage
+     - 1
+     - 10
+   * - the gate-enable flop loads the forced enable (clk_dfi regions)
+     - 1
+     - 10
+   * - the ICG latch passes the next edge, at which the peer registers act
+     - 1
+     - 10
+   * - the flushed peer state crosses back to the source (up to a cycle to
+       the first stage, the second stage, and the cycle that reads it)
+     - 3
+     - 30
+   * - total
+     - 7
+     - 70
+
+The specification's 80 ns leaves one pclk cycle of margin on this bound, for a
+first-stage sample lost to metastability. The bound is pessimistic because the
+gate steps run on clk_dfi and only one side of each chain is on pclk. Counted
+on the real clocks, the longest chain is that of rst_apb_n. The clk_dfi side
+acts behind its gates after about 4.7 ns, and its flushed state takes 30 ns to
+return through the pclk synchronizer, about 35 ns in all. For rst_dfi_n and
+rst_noc_n the pclk side takes 30 ns to act and the return is a few ns. The
+release of the source synchronizer adds one to two more cycles of its own
+clock, which we do not count.
+
+Floorplan
+---------
+
+The outline is a strip at 4.5:1 with its long edges east-west, matching the
+PHY's channel pitch. The starting utilization counts cells, taps and macros
+over the core:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - quantity
+     - value
+   * - standard cells, about 50,000 at about 0.14 um2
+     - about 7,000 um2
+   * - macros
+     - 19,844 um2
+   * - core at 54% utilization
+     - about 49,700 um2
+   * - core at 4.5:1
+     - about 473 x 105 um
+
+The core is recomputed from the cell area of the first placed run and then
+fixed at RTL freeze. Hold buffers on the 3,536 macro inputs and on the scan
+links, and the clock tree, are added after placement, and we expect the final
+utilization near 65%.
+
+Macros stand in columns of two, one flush with the north core edge and one
+flush with the south edge, so that no thin strip of rows is left between a
+macro and the core edge. Two 46.8 um macros in a 105 um core leave a channel
+of about 11 um across the middle of each column. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - x (um)
+     - region
+   * - 0 to 45
+     - intake, with the two descriptor queue macros and the register file
+   * - 45 to 175
+     - pseudo-channel 0 columns C3, C2, C1, mirrored with pins facing east and
+       a 10 um pin channel east of each macro
+   * - 175 to 237
+     - pseudo-channel 0 logic, with its row-list macro, under its north and
+       south pins
+   * - 237
+     - clk_dfi entry on the south edge
+   * - 237 to 300
+     - pseudo-channel 1 logic, with its row-list macro
+   * - 300 to 473
+     - pseudo-channel 1 columns C1, C2, C3, pins facing west
+
+C1 holds the microkernel store (north) and the result buffer (south, next to
+the read-data pins). C2 holds tile half A (``a0`` north, ``a1`` south) and C3
+holds half B. A column with its pin channel is about 43 um wide, so the three
+columns of pseudo-channel 1 leave about 43 um of its region for logic and
+buffers. The fakeram pins are all on one edge, on M4, and that edge needs
+room for about five hold buffers per input.
+
+Pins by edge
+~~~~~~~~~~~~
+
+Pin counts follow from the port tables in *Interface*.
+
+=====  ========================================================  =====  ==========
+edge   ports                                                     pins   mean pitch
+=====  ========================================================  =====  ==========
+south  ``dfi_`` (pseudo-channel 0 on the west half), clk_dfi     1,173  0.40 um
+north  ``sch_``, ``fence_`` (pseudo-channel 0 on the west half)  664    0.71 um
+west   ``axi_``, ``apb_``, clk_noc, pclk, resets, test and scan  794    0.13 um
+east   none                                                      0
+=====  ========================================================  =====  ==========
+
+The west edge is the densest, at under three M4 tracks per pin on average.
+The pin order is written by our own script from a committed pin list.
+
+Fill path
+~~~~~~~~~
+
+The fill path runs from the intake at the west edge to column C3 of
+pseudo-channel 1 at the far east end, about 430 um. It has clk_dfi pipeline
+registers at the intake exit (x about 45), at the clock entry (x about 237)
+and in the column channels of each pseudo-channel, so no segment is longer
+than about 200 um. Verdicts return through the same stages.
+
+Clocking
+--------
+
+The clk_dfi trunk rises from the entry at the middle of the south edge to
+mid-height and runs east and west along the middle channel. It has a balanced
+tap for each regional gate and one for the ungated logic. The farthest loads
+are about 237 um along the strip from the entry, plus the 52 um rise. The
+trunk uses wide buffers and a double-width, double-spacing rule on M5 to M7,
+and the flow estimates clock wires on M5.
+
+Trunk buffers, tree buffers and the gates are LVT or SLVT, chosen from a trial
+tree. Flops stay RVT.
+
+======================================================  ======
+part                                                    budget
+======================================================  ======
+trunk, about 290 um from the entry to the farthest tap  120 ps
+regional gate                                           35 ps
+local tree to flops and macro clock pins                110 ps
+insertion                                               265 ps
+specification's insertion limit                         350 ps
+skew over flops and macro clock pins                    80 ps
+======================================================  ======
+
+This leaves 85 ps of insertion margin. RVT clock buffers are about one and a
+half times slower than SLVT at the slow corner, so the same tree in RVT would
+take about 395 ps and would not fit.
+
+The SRAM clock pins are taken off the clock nets before clock-tree synthesis
+and joined to the register tree after it. Each macro then sees the same
+arrival as the registers beside it, which we expect to halve the hold
+buffers on the macro inputs.
+
+The gate's clock pin sits at the end of the trunk, about 145 ps ahead of the
+leaves. The enable path from a leaf flop to the ICG latch therefore keeps
+about 800 ps after uncertainty, latch setup and derate, and it meets setup
+with no exception.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, straps on M5 to M7, and M8 and M9 for power
+only. Signals stay on M1 to M7, routed from M2. The macros' supply pins on M4
+are reached by M5 straps.
+
+Static IR drop is judged against bumps at a 50 um pitch for each rail, not
+against each top strap, with 1.5 mW for each 64x256 macro and 0.5 mW for
+each smaller one (20 mW of macro power in all). The specification's limit of
+3% per rail applies to this block alone. The drop in the chip's grid comes on
+top of it.
+
+Timing budgets
+--------------
+
+Setup is closed at the slow corner, SS at 0.63 V and 100 C, with 5% OCV on
+cells and nets and the 10% derate on the macros. Hold is closed at the slow
+and fast corners, in both modes. Synthesis targets 1.176 ns with scan flops,
+gates and uncertainty included.
+
+Port budgets count from the mean clock arrival at the block's registers. The
+part left inside the block is the period less the outside budget and the
+setup uncertainty. OCV and the register's setup still come out of it.
+
+========================  =======  =========  ============
+ports                     clock    outside    inside
+========================  =======  =========  ============
+``dfi_`` outputs          clk_dfi  470 ps     671 ps
+``dfi_`` read data in     clk_dfi  470 ps     671 ps
+``sch_`` inputs           clk_dfi  590 ps     551 ps
+``fence_`` outputs        clk_dfi  530 ps     611 ps
+``axi_`` in and out       clk_noc  450 ps     520 ps
+``apb_`` in and out       pclk     5 ns       4.7 ns
+========================  =======  =========  ============
+
+Each port is therefore registered next to its pin, with at most a buffer
+and a few gates between pin and flop.
+
+Inside the block the long paths are cut in RTL before placement:
+
+* The issue decision reads registers only and drives the DFI output register
+  and, through its replicated copies, the bank counters. It is kept to about
+  14 gate levels.
+* The fill path has the registers listed under Floorplan.
+* Each macro output is registered beside the macro. At the slow corner with
+  derate a macro's clock-to-output is about 240 ps and its setup about 55 ps.
+* The gate enables are registered and have the 800 ps derived under
+  Clocking.
+
+Power
+-----
+
+With no traffic and the regional gates closed, standard-cell power must be at
+most 18% of its full-load figure. The ungated flops are about 2,100 of roughly
+12,000. The two pass-through stages of both pseudo-channels are 1,320 of them
+and the read-data capture 516, and the rest are the fence, the register file,
+the gate-enable flops and the synchronizers. Their clock pins alone are about
+18% of all flop clock pins. Full-load power also contains data switching in
+logic and in the gated flops, which idle lacks, so we expect the idle share to
+come out below the limit. The measured ratio decides.
+
+Leakage is held down by the Vt plan. Synthesis uses RVT only, and LVT and
+SLVT are used by repair and by the clock tree. SLVT must stay under 32% of
+cells.
+
+Size
+----
+
+The cell estimate is about 50,000, counted as placed. The parameter that
+moves it most is the entry count of the clk_noc crossing FIFOs,
+``FIFO_ENTRIES``, from 2 to 6 and planned at 4. It is set from the first
+synthesis to come nearest the estimate.
+
+The depth also sets the fill rate, because an entry can be written again only
+after its read has crossed back to the writer:
+
+=========================================================  ========  =======
+step                                                       clock     ns
+=========================================================  ========  =======
+write pointer reaches the first read-side stage (at most)  clk_dfi   1.18
+second stage, entry visible to the reader                  clk_dfi   1.18
+entry read, read pointer advances                          clk_dfi   1.18
+read pointer reaches the first write-side stage (at most)  clk_noc   1.00
+second stage, full flag clears                             clk_noc   1.00
+next write into the freed entry                            clk_noc   1.00
+round trip                                                           6.53
+=========================================================  ========  =======
+
+The round trip is 5.6 clk_dfi cycles. A FIFO of N entries moves at most N
+beats per round trip, so 6 entries sustain one beat per clk_dfi cycle. With
+2 entries the fill port gets 2 / 5.6, about a third of a beat per cycle, and
+with 4 entries about 0.7.
+
+Verification
+------------
+
+This specification and a cycle-level Python model come before the RTL. The
+top-level testbench is self-checking and is written from the specification
+by a different author than the RTL.
+
+* The bench contains a DFI protocol monitor that is active in all runs. It
+  checks the pass-through, each window of each sequencer command against all
+  earlier commands on its pseudo-channel (normal ones included), the merge
+  rules, write-data timing and ownership, and the fence order.
+* The workload run streams a full tile on both pseudo-channels at once and
+  prints ``FIGURE column_rate_pct N``. The figure is the share of cycles in
+  which both pseudo-channels issue a column write with its 256 bits, taken
+  over the window in which both stream a full tile, from the later first
+  column to the earlier last column. A window shorter than 120 of the tile's
+  128 cycles fails the run. The specification's goal for the figure is 100.
+  The same run leaves an idle window of 200 clk_dfi cycles before the load,
+  which gives the idle and full-load activity for power.
+* Two Murphi models come before the fence and tracker RTL (``model/fence.m``
+  and ``model/issue.m``, run by ``make model``). One covers the fence
+  messages between the scheduler, the sequencer and the DRAM mode. The other
+  steps the issue pipeline cycle by cycle with its bypass, and keeps the
+  pipeline of the first plan as a switch so that its counterexample stays
+  visible. Their sizes, what they leave out, the choices made in writing them and
+  their results are in the protocol models note.
+* The Python model in ``model/`` predicts the DFI outputs from what the bench
+  wrote. With ``+trace`` the bench prints a trace, described in the trace format
+  note, and ``python3 -m model.check_trace`` checks it independently of the
+  bench.
+* A scan shift simulation passes a pattern through each chain of the
+  netlist, and a short four-state simulation (Icarus) checks that no control
+  output is unknown after reset.
+
+Test plan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - case
+     - checked by
+   * - each ``sch_`` input on ``dfi_`` two cycles later, also during resets
+     - monitor, all runs
+   * - the windows of each sequencer command, normal commands included
+     - monitor, all runs, trace check
+   * - both pseudo-channels stream a full tile, data against tile line and
+       column
+     - bench workload run, column_rate_pct
+   * - idle window with the gates closed
+     - bench workload run
+   * - back-to-back activates with tRRD, tRAS and tCCD at 3 after normal
+       activates
+     - bench, issue model
+   * - first sequencer command after rst_dfi_n waits out all windows
+     - bench
+   * - normal writes in each phase during a sequencer write stream
+     - bench, monitor
+   * - first descriptor after reset, and a rewrite of the buffered store line
+       between two descriptors
+     - bench
+   * - two queued result descriptors with a slow host, read of the owned half
+     - bench
+   * - rst_dfi_n in mid-read, mid-write burst and mid-APB transfer
+     - bench
+   * - normal traffic during rst_dfi_n
+     - bench, monitor
+   * - each reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+     - bench
+   * - resets at their minimum length, alone and together, from a random
+       start with the gates closed, swept over each cycle of an AXI burst and
+       an APB transfer
+     - bench, four-state simulation
+   * - idle until all gates close, then one push and one fill
+     - bench
+   * - a read followed by a sequencer write within tRTW
+     - bench, monitor
+   * - a refresh just before the fence acknowledge
+     - bench, monitor
+   * - a yield in a long descriptor, grant within T_yield, row reopened before
+       any column, nothing lost or repeated
+     - bench, fence model, trace check
+   * - a push sent without waiting for the responses of earlier tile writes
+     - bench
+   * - fill beats to a tile half in the cycles around the start of the
+       descriptor that owns it
+     - bench
+   * - a normal read between two sequencer reads
+     - bench
+   * - sequencer write data at the smallest tWL and at a larger one
+     - bench, monitor
+   * - SLVERR cases (owned tile half, owned store and row list, full queue,
+       burst type or size, strobes, unmapped, wrong access kind)
+     - bench
+   * - PSLVERR cases (unmapped, timing write while a fence is held, tWL below
+       4, release of an OWNED half)
+     - bench
+   * - FENCE_ERRORS for a normal command while the fence is held
+     - bench
+   * - SETL, LOOP and NEXTROW over several rows
+     - bench, trace check
+   * - crossing FIFO at each depth from 2 to 6, one bit of change per step
+     - unit simulation of ``pseq_cdc_fifo``
+   * - fence messages, ownership, order and deadlock
+     - fence model
+   * - issue pipeline against the windows
+     - issue model
+   * - shift through every chain
+     - scan shift simulation
+   * - clock insertion, skew and gate-enable setup
+     - sign-off timing, run records
+   * - idle power at most 18% of full load
+     - workload run activity, run records
+   * - utilization, outline, macro columns, pin edges, routing layers, chains
+     - floorplan check in CI
+
+What the figures rest on
+------------------------
+
+Each figure in this note is a budget or an estimate made before layout. The
+clock, IR and power figures rest on typical-only macro views and on assumed
+macro power, and stay estimates after measurement. Measured figures are kept
+in the run records under ``runs/``.
