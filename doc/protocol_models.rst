@@ -2,12 +2,12 @@ Protocol models
 ===============
 
 The sequencer talks to the scheduler through the fence handshake and to the
-DRAM through the issue pipeline. We check both protocols with Murphi models
-before the fence and tracker RTL is written, so that the RTL can follow rules
-that have already been through a model checker. ``model/fence.m`` covers the
-handshake and ``model/issue.m`` covers the pipeline and its timing tracker.
-Each model describes one pseudo-channel. The other pseudo-channel has its own
-fence and its own tracker and shares no state with the first.
+DRAM through the issue pipeline. We check both protocols with Murphi models, so
+that the fence and tracker RTL follow rules that have been through a model
+checker. ``model/fence.m`` covers the handshake and ``model/issue.m`` covers
+the pipeline and its timing tracker. Each model describes one pseudo-channel.
+The other pseudo-channel has its own fence and its own tracker and shares no
+state with the first.
 
 Running the models
 ------------------
@@ -18,16 +18,16 @@ translates each model with rumur, compiles the verifier with
 ``build/model``. The verifiers use four threads (``MODEL_THREADS``) and each run
 has 300 s (``MODEL_TIMEOUT``).
 
-=================  ==========================================  ==================
+=================  ==========================================  ======================
 Run                Configuration                               Expected result
-=================  ==========================================  ==================
+=================  ==========================================  ======================
 ``fence``          conforming scheduler                        no error
 ``fence_rogue``    ``ROGUE_SCHEDULER`` set                     no error
 ``issue``          tracker as specified                        no error
 ``issue_plan``     both tracker fixes removed, tRRD = 3        timing invariant fails
 ``issue_ready``    ready bits blind to the output register,    timing invariant fails
                    tRRD = 3
-=================  ==========================================  ==================
+=================  ==========================================  ======================
 
 The variants are made by ``sed`` on the model constants, and the make rule
 checks that every substitution took place. A run fails the target when the
@@ -45,42 +45,44 @@ Model
 
 The model has three parts: the sequencer, the scheduler and an abstract DRAM.
 
-Each direction of the handshake is a bundle of levels registered at its source
-(``fence_req`` and ``fence_grant`` one way, ``sch_fence_ack`` and
-``sch_yield_req`` the other). The reader keeps a sampled copy of the bundle and
-acts only on that copy. A side may change its bundle again only after the
-other side has sampled the previous change, which is what a register sampled
-every cycle guarantees. The sampling step may be delayed for any number of
-steps, so the model allows more latency than the RTL will have and every view
-is late.
+Each direction of the handshake is a bundle registered at its source.
+``fence_req`` and ``fence_grant`` go one way. ``sch_fence_ack``,
+``sch_yield_req`` and the normal command of the cycle go the other way. The
+reader keeps a sampled copy of the bundle and acts only on that copy. A side
+may change its bundle again only after the other side has sampled the previous
+change, which is what a register sampled every cycle guarantees. The sampling
+step may be delayed for any number of steps, so the model allows more latency
+than the RTL has and every view is late.
 
 The DRAM has a mode (normal or PIM), a bank state (all closed, PIM row open,
 or another row open) and one flag for timing windows still running. Any
 command sets the flag, and the flag clears at some later step. Every
-sequencer command waits for the flag to clear. This stands in for the tracker,
-which is checked in the second model.
+sequencer command waits for the flag to clear, and so do the grant and the
+release. This stands in for the tracker, which is checked in the second model.
 
-========================  ========  =========  ===============================================
-Sequencer phase           req       grant      Leaves when
-========================  ========  =========  ===============================================
-``SEQ_IDLE``              0         0          a descriptor is queued and ack is seen low
-``SEQ_WAIT_ACK``          1         0          ack is seen high
-``SEQ_ENTER_PREA``        1         0          PREA is issued
-``SEQ_ENTER_MRS``         1         0          MRS entering PIM is issued
-``SEQ_REOPEN``            1         0          the interrupted row is activated again
-``SEQ_RUN``               1         0          the queue is empty, or yield_req is seen
-``SEQ_EXIT_PREA``         1         0          PREA is issued
-``SEQ_EXIT_MRS``          1         0          MRS leaving PIM is issued
-``SEQ_EXIT_DRAIN``        1         0          every window has expired
-``SEQ_GRANTED``           1         1          yield_req is seen low
-``SEQ_RELEASE_WAIT``      0         0          ack is seen low
-========================  ========  =========  ===============================================
+======================  =============  ===  =====  ===================================================
+Sequencer phase         RTL state      req  grant  Leaves when
+======================  =============  ===  =====  ===================================================
+``SEQ_IDLE``            ``Released``   0    0      a descriptor is queued and ack is seen low
+``SEQ_WAIT_ACK``        ``Request``    1    0      ack is seen high
+``SEQ_ENTER_PREA``      ``EnterPrea``  1    0      PREA is issued, or yield_req is seen
+``SEQ_ENTER_MRS``       ``EnterMrs``   1    0      MRS entering PIM is issued, or yield_req is seen
+``SEQ_REOPEN``          ``Reopen``     1    0      the interrupted row is activated, or yield_req is seen
+``SEQ_RUN``             ``Next/Run``   1    0      yield_req is seen, or the queue is empty
+``SEQ_EXIT_PREA``       ``ExitPrea``   1    0      PREA is issued
+``SEQ_EXIT_MRS``        ``ExitMrs``    1    0      MRS leaving PIM is issued
+``SEQ_EXIT_DRAIN``      ``ExitWait``   1    0      every window has expired
+``SEQ_GRANTED``         ``Granted``    1    1      yield_req is seen low
+``SEQ_RELEASE_WAIT``    ``Released``   0    0      ack is seen low
+``SEQ_LOST``            ``Lost``       1    0      ack is seen high again
+======================  =============  ===  =====  ===================================================
 
 The sequencer holds the DRAM from ``SEQ_ENTER_PREA`` to ``SEQ_EXIT_DRAIN``.
-In ``SEQ_RUN`` it issues PIM commands (activate, column, register write,
-precharge) in any order that the bank state allows. The descriptor queue
-empties at a step of the model's choosing, but never while a yield_req is seen,
-so the yield exit cannot be replaced by a release that happens to come along.
+Every step it takes there needs ack seen high. When it sees ack low it goes to
+``SEQ_LOST`` at once and issues nothing more. In ``SEQ_RUN`` it issues PIM
+commands (activate, column, register write, precharge) in any order that the
+bank state allows, and the descriptor queue fills and empties at steps of the
+model's choosing.
 
 =====================  ======  =========  ============================================================
 Scheduler phase        ack     yield_req  Leaves when
@@ -98,9 +100,10 @@ are reachable.
 
 With ``ROGUE_SCHEDULER`` set, the scheduler drops its phases. It can set ack
 and yield_req to any value once its previous change has been sampled, and it
-can issue a normal command at any step. A normal command that arrives while the
-sequencer holds the DRAM is counted and is not applied to the abstract DRAM,
-because the DRAM state after such an error is not defined.
+can send a normal command in any cycle. A normal command that arrives while
+the sequencer holds the DRAM, or while the DRAM is in PIM mode, is not applied
+to the abstract DRAM, because the DRAM state after such an error is not
+defined.
 
 Properties
 ~~~~~~~~~~
@@ -109,7 +112,7 @@ Properties
 Property                                                       Kind        Runs
 =============================================================  ==========  ================
 never both parties issue                                       invariant   conforming
-PIM mode only while the sequencer holds the DRAM               invariant   both
+PIM mode only while the DRAM is the sequencer's                invariant   both
 a conforming scheduler never trips the error counter           invariant   conforming
 every stray command is counted                                 invariant   both
 bank and mode checks of every sequencer command                assertion   both
@@ -141,17 +144,19 @@ side sees the other late, so the following meet in the model:
 * req falling at the end of a release while the scheduler raises yield_req,
 * ack falling while the sequencer re-raises req for the next descriptor,
 * grant falling while the scheduler wants another yield,
+* a yield_req during the entry, before the first PIM command,
 * a normal command still in flight when ack rises.
 
 More banks or more descriptor kinds would not add a race. The conforming run
-has 356 states.
+has 484 states.
 
 Left out
 ~~~~~~~~
 
-* Command timing. The window flag only says that something is still running.
+* Command timing. The window flag only says that something is still running,
+  and it also stands for the sequencer read data still to come back.
 * The number of PIM commands and the contents of descriptors.
-* The width and saturation of the error counter. The model keeps one bit.
+* The width and saturation of FENCE_ERRORS. The model keeps one bit.
 * Reset during a handshake.
 * A bound on the yield latency (see the liveness note above).
 * With a rogue scheduler, the model checks that the sequencer can always get
@@ -196,6 +201,9 @@ It reads only registers. The candidate is held back when any of these holds:
 A command that loads x sets the counter to N' - 1 at the end of its cycle.
 The counter counts down to zero, and ``ready[x]`` is loaded with
 ``counter next state <= 1``, where the next state already contains the load.
+``pseq_window`` folds the bypass into its registered clear bit, using the
+command that enters the output register. That is the same function, registered
+one cycle earlier.
 
 The constraints follow the specification's list. Every PIM command is a
 broadcast, so a per-bank constraint becomes a channel constraint whose
@@ -235,8 +243,9 @@ only distinguishes N' = 1 (no wait), N' = 2 (bypass) and N' >= 3 (ready bit),
 and a phase-1 earlier command already raises N' to 4.
 
 The PIM program is a single in-order candidate. ACT is followed by a column,
-a column by a column or PRE, PRE by ACT or MRS, and MRS by ACT or PRE. The
-program starts with the entry PREA.
+a column by a column or PRE, and PRE by ACT. A register write (REGW) is an MRS,
+so MRS may follow any command and any command may follow it. The program
+starts with the entry PREA.
 
 Properties
 ~~~~~~~~~~
@@ -286,23 +295,28 @@ Left out
 * Two normal commands in one cycle. The same-class case is covered by a normal
   and a PIM command together.
 * A row and a column PIM command in the same cycle. The program is issued in
-  order, one command a cycle, and in an activate, column, precharge stream the
-  two are never legal in the same cycle.
+  order, one command a cycle.
 * Constraints where the later command is a normal one. Those are the
   scheduler's, and during PIM the scheduler is fenced.
 * Bank state and the correctness of the program itself (the fence model covers
   the row reopen).
-* Values above 3 and the real register widths.
+* Values above 3, values of 0 (which the RTL treats as 1) and the register
+  widths.
 * The constraint table itself. Tracker and reference share it, so an error in
   the table would not be found by the model.
 
 Decisions for the specification
 -------------------------------
 
+Most of these agree with *Interface*, section "Fence and yield", and with the
+current ``pseq_fence`` and ``pseq_tracker``. Where they add to them, the
+difference is noted.
+
 Fence:
 
-#. Every handshake level is registered at its source and sampled once per
-   cycle by the other side. Neither side acts on an unsampled level.
+#. Every handshake level, and the normal command of the cycle, is registered
+   at its source and sampled once per cycle by the other side. Neither side
+   acts on an unsampled level.
 #. The sequencer raises req only when it is idle, has a descriptor queued and
    has sampled ack low. After a release it waits for ack low before it becomes
    idle.
@@ -310,25 +324,24 @@ Fence:
    raises yield_req only while its ack is high and it has sampled req high and
    grant low. After a grant it raises yield_req again only once it has sampled
    grant low.
-#. The sequencer checks yield_req only in the run phase, before each PIM
-   command. A yield_req seen during entry is served once entry is complete.
-#. At a command boundary in the run phase, an empty descriptor queue wins. The
-   sequencer exits with a release even if yield_req is seen, and req low
-   answers the yield. Otherwise a seen yield_req starts the yield exit.
-   Otherwise the next PIM command is issued.
+#. A yield is taken at any command boundary from the entry PREA to the end of
+   the run phase, including between descriptors. A row that is still to be
+   reopened stays marked for the next entry.
+#. A seen yield_req wins over an empty descriptor queue. The sequencer grants,
+   enters again and then releases. A release already under way is not turned
+   into a grant, and req low answers the yield.
 #. Both exits are PREA, MRS leaving PIM, and a wait until every tracker counter
    is zero. Only then does req fall or grant rise.
-#. The yield exit records whether the PIM row was open. Re-entry is PREA, MRS
-   entering PIM, then ACT of the same row if it was open, then the program
-   continues. The PREA is needed because the scheduler may leave a row open
-   during the grant.
-#. grant falls in the cycle after the sequencer samples yield_req low, and
-   re-entry starts at once.
+#. Re-entry after a grant is PREA, MRS entering PIM, then ACT of the row that
+   was open, then the program continues. The PREA is needed because the
+   scheduler may leave a row open during the grant.
+#. grant falls when the sequencer samples yield_req low, and re-entry starts
+   at once.
 #. A scheduler that samples req low while waiting for grant takes the DRAM
    back and drops ack and yield_req in the same cycle. yield_req must never be
    high while ack is low.
-#. An unexpected level change is counted and never changes the sequencer's
-   course. Each phase waits only for its own expected level. The cases are:
+#. A scheduler protocol error is counted in FENCE_ERRORS. Only the loss of ack
+   changes the sequencer's course:
 
    .. list-table::
       :header-rows: 1
@@ -336,29 +349,35 @@ Fence:
 
       * - Counted when the sampled inputs show
         - Sequencer continues with
-      * - ack rising while req is low
-        - waiting in idle until ack is seen low
-      * - ack falling while req is high
-        - its work and exit, then sees ack low at once
+      * - ack low while the sequencer holds the DRAM, counted in the cycle it
+          is sampled
+        - nothing more issued, then PREA, MRS entering PIM and the reopened
+          row once ack is seen high again
       * - yield_req high while ack is low
-        - waiting for ack, then serves the yield in the run phase
-      * - yield_req rising while grant is high
+        - its current phase
+      * - a normal command with ack high and grant low
+        - its current phase, and the command passes to the DFI
+      * - ack rising while req is low (not counted by the RTL today)
+        - waiting in idle until ack is seen low
+      * - yield_req rising while grant is high (not counted by the RTL today)
         - waiting for yield_req low
-      * - yield_req falling while req is high and grant is low
+      * - yield_req falling while req is high and grant is low (not counted by
+          the RTL today)
         - its current phase. A yield exit already started ends with a grant,
           which falls as soon as yield_req is seen low
-      * - a normal command while the sequencer holds the DRAM, or with ack
-          high and no grant
-        - passing the command to the DFI
+
+   The last three never trip for a conforming scheduler, so they can be added
+   to FENCE_ERRORS without false counts.
 
 Issue pipeline:
 
 11. The tracker keeps one counter per constraint for the pseudo-channel, loaded
     by the earlier command to any bank.
 12. A command in the DFI output register loads N' - 1 at the end of its
-    cycle, overwriting the counter. With two loading commands in one cycle the
-    phase-1 one wins. Overwriting is safe because a later command never leaves
-    less time to run than an earlier one.
+    cycle, overwriting the counter. When a normal and a PIM command load the
+    same counter in one cycle, the normal one sets it, which matters when it is
+    in phase 1. Overwriting is safe because a later command never leaves less
+    time to run than an earlier one.
 13. The ready bit is ``counter next state <= 1``, with the load from the output
     register already in the next state.
 14. The bypass blocks the candidate when the output register holds a loading
@@ -374,7 +393,8 @@ Issue pipeline:
     MRS needs every bank precharged.
 18. A broadcast ACT counts as four activates, so for it tFAW reduces to the
     time since the latest ACT of any kind.
-19. A PIM register write is timed as a WR column command.
+19. A register write is an MRS and is timed as one, wherever it sits in the
+    program.
 20. The sequencer issues at most one PIM command per cycle, in program order.
 
 Results
@@ -382,17 +402,17 @@ Results
 
 One run of ``make model`` with rumur 2025.02.02 on this machine, with four
 threads for the passing runs and one for the runs that must fail. The whole
-target, translation and compilation included, took 126 s. The times vary with
+target, translation and compilation included, took 158 s. The times vary with
 the load of the machine.
 
 =================  ===========  =============  =========  ============================================
 Run                States       Rules fired    Seconds    Result
 =================  ===========  =============  =========  ============================================
-``fence``          356          862            0          no error
-``fence_rogue``    9,680        60,228         0          no error
-``issue``          692,094      15,208,700     106        no error
-``issue_plan``     1,963        3,524          0          timing invariant fails in cycle 3
-``issue_ready``    13,780       44,240         1          timing invariant fails in cycle 4
+``fence``          484          1,186          0          no error
+``fence_rogue``    27,006       106,909        1          no error
+``issue``          858,832      24,051,092     134        no error
+``issue_plan``     4,303        7,957          1          timing invariant fails in cycle 3
+``issue_ready``    17,563       75,050         1          timing invariant fails in cycle 4
 =================  ===========  =============  =========  ============================================
 
 The ``issue`` run covers 25 timing configurations (every constraint at 1, and
@@ -415,8 +435,8 @@ PIM column. The north mask (decision 15) removes it.
 
 Testbench case: while the fence is held, drive a normal RD in phase 0 in the
 cycle the PREA is due, and a normal ACT in phase 0 in the cycle a PIM column is
-due. The PIM command must move to the next cycle and the timing monitor must
-stay quiet.
+due. The PIM command must move to the next cycle and the monitor must stay
+quiet.
 
 The plan before its fix
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,9 +455,9 @@ Cycle  DFI output                   Note
 Without the watch pinned, the first trace found is PREA in cycle 1 and the
 PIM ACT in cycle 2 with tRP = 2.
 
-Testbench case: program tRRD = 3 and tRP = 2, issue a normal ACT in the cycle
-before the sequencer's ACT is due, and check that the ACT waits three cycles.
-Also run the entry PREA followed by the first ACT with tRP = 2.
+Testbench case: program tRRD = 3, issue a normal ACT in the cycle before the
+sequencer's ACT is due, and check that the ACT waits three cycles. Also run
+the entry PREA followed by the first ACT with tRP = 2.
 
 Ready bits blind to the output register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,24 +468,39 @@ activate at t, tRRD = 3, second activate two cycles later case:
 =====  ===========================  ==================================================
 Cycle  DFI output                   Note
 =====  ===========================  ==================================================
-1      PREA (PIM)                   normal ACT captured for cycle 2
-2      ACT (normal, phase 0)        ready bit for cycle 4 loaded without this ACT
-3      none                         counter reads 2, ready high, nothing to bypass
+1      PREA (PIM)
+2      ACT (PIM)                    ready bit for cycle 4 loaded without this ACT
+3      MRS (PIM register write)     counter reads 2, ready high, nothing to bypass
 4      ACT (PIM)                    gap 4 tCK, tRRD needs 6
 =====  ===========================  ==================================================
 
-Testbench case: tRRD = 3, a normal ACT in phase 0, then the sequencer's ACT
-requested two cycles later. It must go out in the third cycle after the normal
-ACT. Repeat with the normal ACT in phase 1, where it must go out in the
-fourth.
+Testbench case: tRRD = 3, tRAS = tRP = 1 and a descriptor that closes its
+row at once (ACT, PRE, ACT). The second ACT must go out three cycles after the
+first. Repeat with a normal ACT in phase 1 in place of the first,
+where the wait is four cycles.
 
-Fence alternatives that the model rejects
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Loss of ack counted one step late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The conforming fence model passed on its first complete run. The decisions
-above were settled by editing the rules to the obvious alternatives and
-running again. These edits are not kept in the model. Each is listed with what
-the model reported and the testbench case it becomes.
+The first version of the fence model counted the loss of ack in the step
+that moved the sequencer to ``SEQ_LOST``, after the step that sampled ack low.
+The rogue run then found a normal command arriving between the two, while the
+sequencer still held the DRAM, and it was not counted. The count and the move
+to ``SEQ_LOST`` now happen in the cycle ack is seen low, as ``lost_now`` does
+in ``pseq_fence``.
+
+Testbench case: during a descriptor, drop ``sch_fence_ack`` and send a normal
+ACT in the same cycle. FENCE_ERRORS must count the loss, no sequencer command
+may follow, and after ack rises again the sequencer must issue PREA and
+MRS_ENTER before anything else.
+
+Alternatives that the models reject
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The conforming fence model and the issue model with its three fixes were
+checked against the obvious alternatives by editing the rules and running
+again. These edits are not kept in the models. Each is listed with what the
+model reported and the testbench case it becomes.
 
 .. list-table::
    :header-rows: 1
@@ -477,11 +512,11 @@ the model reported and the testbench case it becomes.
    * - The scheduler drops ack first and yield_req a cycle later when req falls
        during its yield.
      - The error counter trips (yield_req high while ack low).
-     - Release with yield_req raised in the cycle req falls. The error counter
-       must stay at zero.
+     - Release with yield_req raised in the cycle req falls. FENCE_ERRORS must
+       stay at zero.
    * - The scheduler waits only for grant after raising yield_req.
      - Deadlock. The sequencer waits for ack low and the scheduler for grant.
-     - Same race. grant must never rise and req low must stay until ack falls.
+     - Same race. grant must never rise and req must stay low until ack falls.
    * - The scheduler raises yield_req again before it sees grant fall.
      - The error counter trips (yield_req rising while grant high).
      - Two yields back to back with the shortest legal gap.
@@ -501,22 +536,45 @@ the model reported and the testbench case it becomes.
      - DRAM handed back unclean.
      - Yield during a row. PREA and MRS must precede grant.
    * - The sequencer never takes the yield exit.
-     - Deadlock.
-     - yield_req during a long descriptor stream.
-   * - Stray commands counted only through ack.
-     - A stray command in the window is not counted (rogue run).
-     - The scheduler drops ack and issues a command during PIM.
-   * - The ack-fall check without the req term.
-     - The error counter trips on a normal release.
-     - Plain release. The error counter must stay at zero.
+     - yield_req is not answered (liveness).
+     - yield_req during a long descriptor stream, grant within T_yield.
+   * - The stray check without the grant term.
+     - The error counter trips on commands during a grant.
+     - Refresh during a grant. FENCE_ERRORS must stay at zero.
+   * - The ack-rise check without the req term.
+     - The error counter trips on a normal request.
+     - Plain request and release. FENCE_ERRORS must stay at zero.
    * - The withdrawal check without the req term.
      - The error counter trips on the release race.
-     - Release race. The error counter must stay at zero.
+     - Release race. FENCE_ERRORS must stay at zero.
+   * - Bypass at N' >= 1.
+     - The tracker blocks what the reference allows.
+     - Column stream at tCCD = 1, one column every cycle.
+   * - Ready bit at counter <= 0.
+     - The tracker blocks what the reference allows.
+     - ACT to RD at tRCD = 2, the RD two cycles after the ACT.
+   * - Ready bit at counter <= 2.
+     - A PIM command misses a window.
+     - ACT to RD at tRCD = 3, the RD not before the third cycle.
+   * - Counter load without the phase.
+     - A PIM command misses a window.
+     - Normal ACT in phase 1, then the sequencer's RD at tRCD = 2.
+   * - The PIM command sets the counter when a normal one of the same class
+       is in phase 1 of the same cycle.
+     - A PIM command misses a window.
+     - Sequencer ACT in phase 0 and normal ACT in phase 1 of one cycle, then
+       the next sequencer ACT at tRRD = 3.
+   * - North mask for row commands only.
+     - A PIM command misses a window.
+     - Normal ACT in phase 0 in the cycle a PIM column is due.
+   * - Counters that do not count down.
+     - A quiet channel waits for ever.
+     - First sequencer command after reset waits out all windows and no more.
 
 Not run
 -------
 
-The models are checked against themselves only. No RTL exists yet, so no
-testbench case above has been run. The liveness properties are not checked on
-the issue model, because rumur's liveness pass did not finish within the time
-limit there, and the bounded-wait invariant takes their place.
+The models are checked against themselves only. No testbench case listed here
+was run against the RTL as part of this work. The liveness properties are not
+checked on the issue model, because rumur's liveness pass did not finish within
+the time limit there, and the bounded-wait invariant takes their place.

@@ -1,0 +1,6 @@
+export PSEQ_CORE_UTILIZATION = 54
+export PSEQ_ASPECT_RATIO = 4.5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M9
+export PSEQ_SCAN_CHAINS = 20
+export PSEQ_SCAN_IN = scan_in
