@@ -66,30 +66,32 @@
     "files": [
       "tb/pseq_tb_pkg.sv",
       "tb/pseq_scoreboard_pkg.sv",
-      "tb/apb_host.sv",
-      "tb/axi_host.sv",
       "tb/dfi_monitor.sv",
-      "tb/phy_model.sv",
       "tb/sch_model.sv",
+      "tb/phy_model.sv",
+      "tb/axi_host.sv",
+      "tb/apb_host.sv",
+      "tb/pseq_tests_pkg.sv",
       "tb/pseq_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=timing +seed=1",
-      "+test=merge +seed=1",
-      "+test=fetch +seed=1",
-      "+test=results +seed=1",
-      "+test=yield +seed=1",
-      "+test=errors +seed=1",
-      "+test=reset_dfi +seed=1",
-      "+test=reset_each +seed=1",
-      "+test=reset_sweep +seed=1",
-      "+test=reset_random +seed=1",
-      "+test=mixed +seed=1"
-    ]
+      "+test=timing +seed=2",
+      "+test=merge +seed=3",
+      "+test=fetch +seed=4",
+      "+test=results +seed=5 +rl=40",
+      "+test=yield +seed=6",
+      "+test=errors +seed=7",
+      "+test=reset_dfi +seed=8",
+      "+test=reset_each +seed=9",
+      "+test=reset_sweep +seed=10",
+      "+test=reset_random +seed=11",
+      "+test=mixed +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/pseq_model.py",

@@ -84,7 +84,7 @@ module pseq_expand (
   logic        gen_valid;
   logic        gen_push;
   logic        gen_free;
-  logic [22:0] gen_entry;        // {is_row, payload}
+  logic [22:0] gen_command;      // {is_row, payload}
 
   assign gen_valid = gen_busy_q && (!gen_act_q || gen_row_ready_q);
   assign gen_push  = gen_valid && !next_valid_q;
@@ -93,9 +93,10 @@ module pseq_expand (
 
   assign instr_ready = !slot_valid_q || gen_free;
 
-  assign gen_entry = gen_col_q ? {1'b0, 2'b00, gen_line_q, gen_cmd_q[12:7], gen_column_q}
+  assign gen_command = gen_col_q ? {1'b0, 2'b00, gen_line_q, gen_cmd_q[12:7], gen_column_q}
                                : {1'b1, gen_cmd_q[21:15], gen_act_q ? row_address_q : gen_cmd_q[14:0]};
 
+  // Fetch hands over only commands and END, so any other code here is END.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       gen_busy_q <= 1'b0;
@@ -234,10 +235,10 @@ module pseq_expand (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      {cand_is_row_q, cand_data_q} <= next_valid_q ? {next_is_row_q, next_data_q} : gen_entry;
+      {cand_is_row_q, cand_data_q} <= next_valid_q ? {next_is_row_q, next_data_q} : gen_command;
     end
     if (gen_push) begin
-      {next_is_row_q, next_data_q} <= gen_entry;
+      {next_is_row_q, next_data_q} <= gen_command;
     end
   end
 

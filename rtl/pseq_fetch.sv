@@ -82,8 +82,9 @@ module pseq_fetch (
   assign target  = current[47:40];
 
   // STEERING
-  // Loop and row counts are exact here, so the steering below never
-  // mispredicts and no fetch is ever repeated.
+  // Each fetch is steered to the store or to the buffer before it is made, as
+  // in the predictive line buffer paper, Section III. Loop and row counts are
+  // exact here, so the steering never mispredicts.
   logic       fetch_ready;
   logic       is_command;
   logic       is_end;

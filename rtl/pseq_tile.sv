@@ -271,11 +271,11 @@ module pseq_tile (
   end
 
   // RESULT BUFFER
-  logic       result_we_q;
-  logic [5:0] result_line_q;
-  logic       host_read;
-  logic       host_read_q;
-  logic       host_resp_q;
+  logic         result_we_q;
+  logic [5:0]   result_line_q;
+  logic         host_read;
+  logic         host_read_q;
+  logic         host_resp_q;
   logic [255:0] result_rdata;
   logic [255:0] host_data_q;
 
