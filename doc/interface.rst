@@ -489,12 +489,18 @@ rst_dfi_n
     ``fence_grant`` are low from the first clk_dfi edge of the reset on. The
     descriptor queue is emptied and both result halves become FREE. On the
     clk_noc side every accepted read is answered with SLVERR beats through
-    RLAST, the remaining beats of every accepted write burst are taken and
-    answered with one SLVERR response, and AWREADY and ARREADY stay low until
-    both sides are out of reset. An APB transfer waiting on clk_dfi ends with
-    PSLVERR, and so does every transfer that starts before the clk_dfi side
-    is out of reset. The memory controller must initialize the DRAM again
-    after this reset, because PIM state and open rows are lost.
+    RLAST. This includes a beat already waiting for RREADY, whose response
+    and data change to SLVERR and zero while RVALID stays high. The remaining
+    beats of every accepted write burst are taken and answered with one
+    SLVERR response, and AWREADY and ARREADY stay low until both sides are
+    out of reset. An APB transfer waiting on clk_dfi ends with PSLVERR. The
+    pclk side sees the clk_dfi reset through a two-stage synchronizer, and a
+    transfer that starts while it still sees the reset is held with PREADY
+    low for up to two pclk cycles, until that view is newer than the start
+    of the transfer. If the reset is still seen then, the transfer ends with
+    PSLVERR, and otherwise it completes normally. The memory controller must
+    initialize the DRAM again after this reset, because PIM state and open
+    rows are lost.
 rst_noc_n
     The AXI slave returns to its reset state, and transfers in flight are
     lost. The clk_dfi side flushes its side of every crossing, so beats still

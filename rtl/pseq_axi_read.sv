@@ -66,6 +66,7 @@ module pseq_axi_read (
   logic        load_crossed;
   logic        load_local;
   logic        issue_step;
+  logic        scrub;
   logic        data_clk;
   logic [255:0] data_next;
   logic [255:0] rdata_q;
@@ -90,6 +91,11 @@ module pseq_axi_read (
   assign load_local   = load && issuing && !beat_cross_q && (outstanding_q == '0);
   assign resp_ready   = load_crossed;
   assign issue_step   = (req_valid && req_ready) || load_local;
+
+  // A beat still waiting on RREADY when the clk_dfi reset is seen becomes
+  // SLVERR with zero data. The payload then changes under RVALID, which AXI
+  // otherwise forbids, because no beat handed over after the reset may be OKAY.
+  assign scrub = axi_rvalid && !axi_rready && doomed && (axi_rresp == RESP_OKAY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,7 +154,7 @@ module pseq_axi_read (
 
   pseq_clock_gate u_cg_rdata (
     .clk     (clk),
-    .enable  (load_doomed || load_crossed || load_local),
+    .enable  (load_doomed || load_crossed || load_local || scrub),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
@@ -167,6 +173,8 @@ module pseq_axi_read (
         axi_rvalid <= 1'b1;
         axi_rresp  <= (load_crossed && !resp_refused) ? RESP_OKAY : RESP_SLVERR;
         axi_rlast  <= (load_left_q == 9'd1);
+      end else if (scrub) begin
+        axi_rresp  <= RESP_SLVERR;
       end else if (axi_rready) begin
         axi_rvalid <= 1'b0;
       end

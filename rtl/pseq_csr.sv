@@ -58,7 +58,9 @@ module pseq_csr (
   // the acknowledge returns, so clk_dfi reads them as settled data.
   typedef enum logic [1:0] {
     APB_IDLE,
-    APB_WAIT
+    APB_WAIT,
+    APB_HOLD,
+    APB_CHECK
   } apb_state_t;
 
   apb_state_t  apb_state_q;
@@ -87,13 +89,15 @@ module pseq_csr (
       if (apb_psel && apb_penable) begin
         apb_pready <= 1'b0;
       end
+      // The pclk view of the clk_dfi reset lags by two edges. A transfer that
+      // finds the domain in reset is held and judged again two cycles later,
+      // once the view is newer than its setup, to avoid refusing a transfer
+      // that starts just after the release.
       case (apb_state_q)
         APB_IDLE: begin
           if (apb_psel && !apb_pready) begin
             if (apb_peer_rst) begin
-              apb_pready  <= 1'b1;
-              apb_pslverr <= 1'b1;
-              apb_prdata  <= '0;
+              apb_state_q <= APB_HOLD;
             end else if (ack_sync == req_q) begin
               hold_addr_q  <= apb_paddr;
               hold_wdata_q <= apb_pwdata;
@@ -103,7 +107,26 @@ module pseq_csr (
             end
           end
         end
-        default: begin
+        APB_HOLD,
+        APB_CHECK: begin
+          if (!apb_peer_rst) begin
+            if (ack_sync == req_q) begin
+              hold_addr_q  <= apb_paddr;
+              hold_wdata_q <= apb_pwdata;
+              hold_write_q <= apb_pwrite;
+              req_q        <= !req_q;
+              apb_state_q  <= APB_WAIT;
+            end
+          end else if (apb_state_q == APB_CHECK) begin
+            apb_pready  <= 1'b1;
+            apb_pslverr <= 1'b1;
+            apb_prdata  <= '0;
+            apb_state_q <= APB_IDLE;
+          end else begin
+            apb_state_q <= APB_CHECK;
+          end
+        end
+        APB_WAIT: begin
           if (apb_peer_rst) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
