@@ -1,16 +1,20 @@
 Design review
 =============
 
-The plan for Nunlet-PSEQ was reviewed before any design work. Readers who had
-no part in the plan took the requirements and the plan, worked concrete cases
-through them step by step, recomputed the budgets, and reported only faults
-that they could show with a failing case. The plan was then fixed, and the
-fixes are part of *Specification*.
+The plan for Nunlet-PSEQ was reviewed before any design work. Concrete cases
+were worked through the requirements and the plan step by step, the budgets
+were recomputed, and only faults that could be shown with a failing case were
+kept. The plan was then fixed, and the fixes are part of *Specification*.
 
 A second review of the fixed plan, run the same way, found SR-1 to SR-5.
 CH-1 and CH-2 are the two changes made while the specification was written,
-listed with their reasons. Where a bench run is named below by what it does,
-its run name is added when the bench's run list is fixed.
+and RC-1 to RC-4 the four made while the RTL was written. Each is listed with
+its reason.
+
+Runs named in the last column are the bench runs of ``design.json``
+(``bench.plusargs``), described in *Specification*, section "Bench runs".
+The DFI protocol monitor is active in every run. Where a row names a check
+that is not written or a run that has not been made, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -27,13 +31,12 @@ its run name is added when the bench's run list is fixed.
        t+2, so bank 1 activates two cycles after bank 0. tRAS and tCCD slip
        the same way, and commands seen at the merged output had no bypass.
      - high
-     - All commands enter the tracker at the DFI output register. Counters,
-       ready bits and permits load together from the counters' next state,
-       and the command in the DFI output register masks the ready bits for
-       that cycle.
-     - Issue model, with the unfixed pipeline as a switch. Bench: back-to-back
-       activates at tRRD, tRAS and tCCD of 3 after normal activates. DFI
-       protocol monitor.
+     - All commands enter the tracker at the DFI output register, through its
+       decoded copy. Counters and permits load together, and each permit also
+       blocks for one cycle when the command entering the DFI output register
+       opens one of its windows with N' of 2 or more.
+     - Issue model, which must still fail with the unfixed pipeline
+       (``issue_plan``, ``issue_ready``). timing (bypass case). Monitor.
    * - DR-02
      - Broadcast activate, tRCD, 128 column writes, then a precharge as soon
        as tRAS allows. Write recovery is not tracked, so the precharge comes
@@ -42,7 +45,7 @@ its run name is added when the bench's run list is fixed.
      - high
      - The tracker also enforces tWR, tRTP, tWTR and tMRD, each from its own
        register.
-     - Monitor in all runs. Bench workload run.
+     - Monitor. workload, mixed.
    * - DR-03
      - A normal write in phase 1 of cycle n and a PIM write in phase 0 of n
        or n+1. The BL4 bursts are 1 tCK apart and their data overlap.
@@ -50,8 +53,8 @@ its run name is added when the bench's run list is fixed.
      - Column commands merge per clk_dfi cycle. A PIM column takes no cycle
        with a normal column and not the cycle after a normal column in
        phase 1. PIM data leaves tWL cycles after its own command (see CH-1).
-     - Bench: normal writes in each phase during a sequencer write stream.
-       Monitor checks burst spacing and data ownership.
+     - merge (normal writes in both phases during a PIM stream). Monitor
+       checks burst spacing and data ownership.
    * - DR-04
      - After reset, or after the host rewrites the store line that the fetch
        buffer holds, a descriptor that starts inside that line runs stale
@@ -59,8 +62,8 @@ its run name is added when the bench's run list is fixed.
      - medium
      - The buffer has a valid bit and a line tag, cleared by reset, at each
        descriptor start and by any host write to the store.
-     - Bench: first descriptor after reset. Rewrite of the buffered line
-       between two descriptors.
+     - fetch (first descriptor after reset, store line rewritten between
+       descriptors).
    * - DR-05
      - Two queued descriptors both return results into lines 0 to 63. The
        second starts a cycle after the first ends and overwrites results that
@@ -69,8 +72,8 @@ its run name is added when the bench's run list is fixed.
      - The result buffer is two 32-line halves used alternately. A
        descriptor that returns results starts only when the host has released
        its half, and a host read of the owned half gets SLVERR.
-     - Bench: two queued result descriptors with a slow host. Read of the
-       owned half.
+     - results (three result descriptors with a slow host, read of the
+       owned half).
    * - DR-06
      - rst_dfi_n alone after 6 beats of a 16-beat AXI read. The flushed
        clk_noc side does not send the last 10 beats or RLAST and the master
@@ -81,7 +84,7 @@ its run name is added when the bench's run list is fixed.
        RLAST, takes the rest of each accepted write burst and answers it once
        with SLVERR, and refuses new addresses until both sides leave reset.
        APB ends with PSLVERR.
-     - Bench: rst_dfi_n in mid-read, mid-write burst and mid-APB transfer.
+     - reset_dfi (mid-read, mid-write burst, mid-APB transfer), reset_sweep.
    * - DR-07
      - rst_dfi_n alone while PIM runs with all banks open. The fence is
        released with the DRAM still in PIM mode, the tracker takes all
@@ -92,8 +95,8 @@ its run name is added when the bench's run list is fixed.
        and PHY, and the controller initializes the DRAM again after it.
        Pass-through registers have no reset, and window counters reset to
        their register values.
-     - Bench: normal traffic during rst_dfi_n. First command after the reset
-       waits out all windows. *Integration notes*.
+     - reset_dfi (traffic during the reset, descriptors running). timing
+       (first command after rst_dfi_n). *Integration notes*.
    * - DR-08
      - The gates are closed at idle and all registers reset synchronously,
        so a gated region sees no edge during reset. After rst_noc_n alone the
@@ -102,8 +105,8 @@ its run name is added when the bench's run list is fixed.
      - Each gate enable is forced on while its domain's reset or any
        synchronized peer reset is asserted. The minimum reset length counts
        the enable flop and the gate latch.
-     - Bench: each reset from a random start with the gates closed.
-       Four-state reset simulation.
+     - reset_each (from idle with every gate closed), reset_random. The
+       four-state reset simulation is not written yet.
    * - DR-09
      - Idle with all gates closed, the host pushes a descriptor. The clk_dfi
        pointer synchronizer sits behind the closed ``u_cg_intake``, so the
@@ -111,7 +114,7 @@ its run name is added when the bench's run list is fixed.
      - high
      - The clk_dfi-side pointer synchronizers and the empty and level flags
        of each crossing are ungated and drive the intake gate's enable.
-     - Bench: idle until all gates have closed, then one push and one fill.
+     - fetch (idle until every gate closes, then one push and one fill).
    * - DR-10
      - Synthesis-inferred clk_noc gates tie their test enable low, so shift
        edges follow functional enables and chains break. With ``scan_en``
@@ -121,7 +124,8 @@ its run name is added when the bench's run list is fixed.
      - Each gate is the RTL wrapper with its test enable on ``scan_en``. The
        flow's repair constraints leave ``scan_en`` free, and sign-off's shift
        mode holds it at 1 by case analysis.
-     - Scan shift simulation through each chain. Sign-off hold in shift mode.
+     - Not covered yet. The scan shift simulation needs the chains, which
+       are stitched after placement, and no sign-off run exists.
    * - DR-11
      - At 6 entries a plain Gray pointer counts modulo 12, and the wrap from
        11 to 0 changes three bits. A synchronizer sampling during the change
@@ -129,24 +133,27 @@ its run name is added when the bench's run list is fixed.
      - medium
      - Pointers run over 2N states along the middle 2N codes of the reflected
        Gray code, whose wrap changes one bit.
-     - Unit simulation of the crossing FIFO at each depth from 2 to 6,
-       checking one bit of change per step.
+     - Crossing FIFO unit test (``tb/unit``, ``make unit``) at each depth
+       from 2 to 6. Assertion on each pointer step in ``pseq_cdc_fifo``.
    * - DR-12
      - The insertion budget of 150, 40 and 120 ps used LVT delays for an RVT
        tree. In RVT at the slow corner with derate it is about 395 ps against
-       the 350 ps limit, with loads 237 um each way.
+       the specification's limit of 350 ps, with loads 237 um each way.
      - high
      - Trunk, tree buffers and gates in LVT or SLVT, flops in RVT, clock wires
        estimated on M5. The budget becomes about 265 ps.
-     - Trial clock-tree run. Insertion and skew figures of each sign-off run.
+     - Trial clock-tree run and the insertion and skew of each sign-off run.
+       Neither has been run yet.
    * - DR-13
      - Gate-enable flops clocked from trunk taps see their clock about 150 ps
-       before the gated flops, and the 80 ps skew limit over all flops fails.
+       before the gated flops, and the specification's skew limit of 80 ps
+       over all flops fails.
      - medium
      - Enable flops hang on balanced leaves of the ungated tree. The gate's
        clock still arrives early, which leaves about 800 ps for the enable
        path.
-     - Sign-off skew figure. Setup on the gate enables with no exception.
+     - Sign-off skew and setup on the gate enables with no exception. Not
+       run yet.
    * - DR-14
      - Hold repair on the 3,536 macro inputs and on the scan links adds
        thousands of buffers after placement, which the outline estimate left
@@ -156,7 +163,9 @@ its run name is added when the bench's run list is fixed.
        synthesis, and the final utilization is expected near 65% from the
        54% start. The FIFO depth is still set from the first synthesis,
        because the size target counts cells as placed.
-     - Hold-buffer counts and final utilization in the run records.
+     - Placement runs in ``runs/`` give the starting figures. Hold buffers
+       and the final utilization come after clock-tree synthesis, which has
+       not been run.
    * - DR-15
      - Two tiles streamed one after the other would each report 100%, so the
        throughput figure would not show both pseudo-channels at once.
@@ -164,7 +173,7 @@ its run name is added when the bench's run list is fixed.
      - The figure counts the cycles in which both pseudo-channels issue a
        column write, over the window in which both stream a full tile, and a
        short overlap fails the run.
-     - Bench workload run, its FIGURE line and the goal.
+     - workload, its FIGURE line and the goal.
    * - SR-1
      - A sequencer WR follows a normal or sequencer RD by tCCD. Read data
        from the DRAM and the sequencer's write data meet on the data bus,
@@ -172,7 +181,7 @@ its run name is added when the bench's run list is fixed.
      - high
      - A tRTW register and window from each RD on the DFI output register to
        the next sequencer WR, normal reads included.
-     - Bench: a read followed by a sequencer write within tRTW. Monitor.
+     - timing (tRTW case). Monitor.
    * - SR-2
      - The scheduler raises a yield to refresh while a long descriptor runs.
        The plan gave no point at which a yield is answered. If the answer
@@ -182,9 +191,9 @@ its run name is added when the bench's run list is fixed.
      - Yields are honoured inside a descriptor at the next command. The
        grant comes within T_yield, and the resumption enters PIM mode again,
        reopens the row and continues at the stopped command.
-     - Fence model. Bench: yield in a long descriptor, with the grant within
-       T_yield, the row reopened before any column, and nothing lost or
-       repeated.
+     - Fence model. yield (grant within T_yield, row reopened before any
+       column, nothing lost or repeated), mixed. Trace check of the yield
+       run.
    * - SR-3
      - The host writes tile lines and pushes a descriptor without waiting for
        the write responses. The push is written into the queue macro on
@@ -193,8 +202,7 @@ its run name is added when the bench's run list is fixed.
      - high
      - A push takes effect only after all write beats accepted before it
        have been written or refused.
-     - Bench: push sent without waiting for the responses of earlier tile
-       writes.
+     - fetch (push without waiting).
    * - SR-4
      - The scheduler issues REFAB just before it acknowledges the fence, or
        during a yield just before it drops the request. The tracker does not
@@ -202,7 +210,7 @@ its run name is added when the bench's run list is fixed.
      - high
      - A tRFC register and window from each REFAB or REFPB on the DFI output
        register to any sequencer command.
-     - Bench: refresh just before the fence acknowledge. Monitor.
+     - timing (REFAB and REFPB before the acknowledge). Monitor.
    * - SR-5
      - A normal read that passes while the fence is held, or one issued just
        before the acknowledge with a long read latency, returns its burst
@@ -210,10 +218,10 @@ its run name is added when the bench's run list is fixed.
        descriptor, so the normal burst becomes a result and later results
        shift by one line.
      - medium
-     - The owner queue records each RD that leaves the DFI output register
+     - The owner queue records each RD as it enters the DFI output register
        with its owner, and only bursts of sequencer RDs are written to the
        result buffer.
-     - Bench: a normal read between two sequencer reads.
+     - merge (normal reads between sequencer reads).
    * - CH-1
      - Holding sequencer write data in a FIFO for its write latency costs
        about eight 256-bit entries per pseudo-channel, about 4,000 flops for
@@ -223,8 +231,8 @@ its run name is added when the bench's run list is fixed.
        the data reaches the DFI write-data register tWL cycles after the WR.
        This needs tWL of at least 4, and the tile half stays owned until the
        last WR's read is launched.
-     - Bench workload run with each data word checked. Sequencer writes at
-       the smallest tWL and at a larger one. PSLVERR on tWL below 4.
+     - workload (each data word checked, tWL of 4), mixed (tWL from 4 to
+       9), errors (PSLVERR on tWL below 4).
    * - CH-2
      - Ownership judged on clk_noc at the address decode is stale. A tile beat
        judged free can land on clk_dfi after the descriptor that owns the
@@ -233,5 +241,43 @@ its run name is added when the bench's run list is fixed.
      - Fill beats and host result reads are judged inside the channel at the
        point of writing, where descriptors also start, and the verdict is
        returned to the intake.
-     - Bench: fill beats to a tile half in the cycles around the start of the
-       descriptor that owns it. SLVERR on an owned tile half.
+     - errors (SLVERR on the owned tile half while a descriptor runs). No run
+       aims at the cycles around the start itself.
+   * - RC-1
+     - Window counters per bank are about 800 flops per pseudo-channel. The
+       issue decision has to reach all of them, which needs copies of the
+       DFI output register per group of counters.
+     - medium
+     - One counter per window and pseudo-channel, loaded by a command to any
+       bank, because every sequencer command is broadcast and only the
+       largest count matters. ACT to ACT uses the larger of tRRD and tFAW.
+       71 counter flops per pseudo-channel and one 13-flop decoded copy of
+       the DFI output register.
+     - Issue model, which keeps one counter per constraint. timing, mixed.
+       Monitor, which checks each window against every earlier command.
+   * - RC-2
+     - A yield is granted while a sequencer read burst is still on its way.
+       The scheduler then receives sequencer read data after the grant.
+     - high
+     - The exit waits for every window, for the DFI output register to be
+       empty and for the last sequencer read burst, before ``fence_grant``
+       rises or ``fence_req`` falls.
+     - yield (yields in a long descriptor with reads, yields during the
+       exit), mixed.
+   * - RC-3
+     - rst_dfi_n arrives while a read beat waits for RREADY. Beat 3 of the
+       read is answered OKAY 19 ns into the reset, where *Interface* asks
+       for SLVERR.
+     - medium
+     - A beat still waiting for RREADY when the clk_noc side sees the reset
+       turns into SLVERR with zero data while RVALID stays high.
+     - reset_dfi (rst_dfi_n in mid-read), reset_sweep.
+   * - RC-4
+     - The first APB access after rst_dfi_n is answered PSLVERR, because the
+       pclk side still sees the reset through its synchronizer.
+     - medium
+     - A transfer that starts while the pclk side sees the reset waits up to
+       two pclk cycles and is judged again. It ends with PSLVERR only if the
+       reset is still seen then.
+     - reset_each (access in the first cycle after the reset), reset_sweep
+       (APB transfer).

@@ -30,9 +30,10 @@ Clocks
 clk_dfi comes from the PHY and enters at the middle of the south edge. The
 block's clock insertion to its registers and macro clock pins must stay
 within the specification's 350 ps, because the PHY's DFI budget assumes it.
-The budget inside the block is about 265 ps. The Liberty abstract carries the
-measured latency from the clk_dfi pin to the registers, so chip timing sees
-the ports relative to the pin, and the chip balances the clk_dfi pin itself.
+The budget inside the block is about 265 ps. The Liberty abstract will carry
+the latency from the clk_dfi pin to the registers as measured in sign-off, so
+chip timing sees the ports relative to the pin, and the chip balances the
+clk_dfi pin itself.
 
 clk_noc and pclk enter at the west end. Both are asynchronous to clk_dfi and
 to each other. The block synchronizes its crossings itself, so these clocks
@@ -57,15 +58,15 @@ per bit, and the 470 ps input budget must cover the branch to it.
 The block records the owner of every RD on its DFI outputs and stores only the
 bursts of its own reads. The scheduler must likewise take as its own only the
 bursts of its own RDs. While the fence is held the bus carries sequencer read
-data. After a yield grant the last sequencer burst can still arrive up to one
-read latency after the sequencer's last RD, and the grant comes at least tRTP
-+ tRP + tMRD cycles after that RD (24 cycles at the reset values), because
-PREA, MRS_EXIT and the wait for every window lie between them. The read
-latency of the PHY and DRAM must be shorter than that, or the scheduler must
-skip bursts that arrive before its first RD can return.
+data. The sequencer raises ``fence_grant`` or drops ``fence_req`` only after
+the last burst of its own reads has returned, so the scheduler never receives
+sequencer read data, whatever the read latency of the PHY and DRAM. That
+latency enters T_yield instead.
 
-No more than 32 reads may be outstanding on a pseudo-channel, counting both
-owners.
+The scheduler must keep within the specification's limit of 32 outstanding
+reads per pseudo-channel, counting both owners. After a normal RD beyond 32
+the owner of later bursts is undefined until the outstanding reads drain, and
+results stored in that time may be wrong.
 
 Scheduler duties under the fence
 --------------------------------
@@ -81,11 +82,19 @@ scheduler must keep to the following:
   FENCE_ERRORS.
 * To refresh while the fence is held it raises ``sch_yield_req`` and waits
   for ``fence_grant``, or for ``fence_req`` to fall if the sequencer was
-  already leaving. The grant comes within T_yield.
+  already leaving. The grant comes within T_yield. A yield during the entry
+  can be answered with PREA and MRS_EXIT although no MRS_ENTER went out, so
+  the MRS_EXIT value must be harmless to a DRAM still in normal mode.
 * It drops ``sch_yield_req`` only after it has issued its last command,
   because the sequencer starts to enter PIM mode again at once.
 * It drops ``sch_fence_ack`` only after ``fence_req`` has fallen, and raises
   it again only for a new ``fence_req``.
+
+FENCE_ERRORS does not count three further breaches: ``sch_fence_ack`` rising
+while ``fence_req`` is low, ``sch_yield_req`` rising while ``fence_grant`` is
+high, and ``sch_yield_req`` withdrawn while ``fence_req`` is high and
+``fence_grant`` is low. A scheduler bring-up cannot rely on the counter to
+find them.
 
 Resets
 ------
@@ -118,7 +127,8 @@ Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
 ``scan_en`` at 1. ``test_mode`` bypasses the reset synchronizers so that the
 tester drives the resets directly, and ``scan_en`` opens every clock gate. In
 functional operation both must be 0. The chains are stitched after placement,
-and their order comes with the netlist.
+and their order comes with the netlist. No chain has been stitched yet, and
+until then the RTL ties ``scan_out`` to 0.
 
 Power
 -----
@@ -134,7 +144,9 @@ given in *Specification*, section "Power grid".
 Hand-off views
 --------------
 
-The Makefile builds each view from a clean checkout.
+Each view is to be built by the Makefile from a clean checkout. Today the
+flow runs through placement only. No clock tree, routing or sign-off run
+exists yet, so none of the views below has been built.
 
 .. list-table::
    :header-rows: 1
@@ -160,4 +172,4 @@ The Makefile builds each view from a clean checkout.
 
 A figure that rests on the macros' typical-only views or on the assumed
 macro power is an estimate. Which views have been built, and whether the
-block is signed off, is recorded in the run records and the README.
+block is signed off, is recorded in the run records under ``runs/``.

@@ -399,7 +399,11 @@ order with its owner. Each returned burst, two valid phases of
 sequencer RD commands are written to the result buffer. Up to 32 reads may be
 outstanding on each pseudo-channel. The sequencer issues no RD while 32 are
 outstanding, and a normal RD beyond 32 is counted in FENCE_ERRORS and its
-data is not recorded.
+data is not recorded. The owner of each later burst is then undefined until
+the outstanding reads have drained.
+
+Two normal RDs in one cycle, one in each phase, are recorded as one. tCCD
+forbids this, so it can only follow a scheduler error.
 
 Registers
 ---------

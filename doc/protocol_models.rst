@@ -331,7 +331,9 @@ Fence:
    enters again and then releases. A release already under way is not turned
    into a grant, and req low answers the yield.
 #. Both exits are PREA, MRS leaving PIM, and a wait until every tracker counter
-   is zero. Only then does req fall or grant rise.
+   is zero. Only then does req fall or grant rise. The RTL also waits for the
+   DFI output register to be empty and for the last sequencer read burst,
+   which the model's window flag stands for.
 #. Re-entry after a grant is PREA, MRS entering PIM, then ACT of the row that
    was open, then the program continues. The PREA is needed because the
    scheduler may leave a row open during the grant.

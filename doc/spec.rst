@@ -29,41 +29,57 @@ Each pseudo-channel is one instance of ``pseq_channel`` (``u_pc0`` and
 ``u_pc1``, parameter ``PC``). Module and instance names are fixed, because
 the flow scripts find macros, gates and registers by query.
 
-=========  ================  ===================  ================  ====================
-unit       module            instance             clock             regional gate
-=========  ================  ===================  ================  ====================
-intake     ``pseq_intake``   ``u_intake``         clk_noc, clk_dfi  ``u_cg_intake``
-registers  ``pseq_csr``      ``u_csr``            pclk, clk_dfi     none
-fetch      ``pseq_fetch``    ``u_pcN/u_fetch``    clk_dfi           ``u_cg_pcN_fetch``
-expansion  ``pseq_expand``   ``u_pcN/u_expand``   clk_dfi           ``u_cg_pcN_fetch``
-tracker    ``pseq_tracker``  ``u_pcN/u_tracker``  clk_dfi           ``u_cg_pcN_tracker``
-tile path  ``pseq_tile``     ``u_pcN/u_tile``     clk_dfi           ``u_cg_pcN_tile``
-fence      ``pseq_fence``    ``u_pcN/u_fence``    clk_dfi           none
-merge      ``pseq_merge``    ``u_pcN/u_merge``    clk_dfi           none
-=========  ================  ===================  ================  ====================
+===========  ====================  =============================  ================  ====================
+unit         module                instance                       clock             regional gate
+===========  ====================  =============================  ================  ====================
+intake       ``pseq_intake``       ``u_intake``                   clk_noc, clk_dfi  ``u_cg_intake``
+clock entry  ``pseq_entry``        ``u_entry``                    clk_dfi           ``u_cg_intake``
+registers    ``pseq_csr``          ``u_csr``                      pclk, clk_dfi     none
+fetch        ``pseq_fetch``        ``u_pcN/u_fetch``              clk_dfi           ``u_cg_pcN_fetch``
+expansion    ``pseq_expand``       ``u_pcN/u_expand``             clk_dfi           ``u_cg_pcN_fetch``
+tracker      ``pseq_tracker``      ``u_pcN/u_tracker``            clk_dfi           ``u_cg_pcN_tracker``
+tile path    ``pseq_tile``         ``u_pcN/u_tile``               clk_dfi           ``u_cg_pcN_tile``
+owner queue  ``pseq_owner_queue``  ``u_pcN/u_tile/u_owner``       clk_dfi           none
+fence        ``pseq_fence``        ``u_pcN/u_fence``              clk_dfi           none
+ownership    ``pseq_ownership``    ``u_pcN/u_fence/u_ownership``  clk_dfi           none
+merge        ``pseq_merge``        ``u_pcN/u_merge``              clk_dfi           none
+===========  ====================  =============================  ================  ====================
+
+The owner queue and the result-line bookkeeping sit inside ``u_tile`` but run
+on the ungated clock, because normal reads come and go while the tile region
+is gated.
 
 Intake
 ~~~~~~
 
-The intake holds the AXI write and read slaves. Addresses are decoded and
-beats are checked for format on clk_noc (burst type, size, alignment,
-strobes, map and access kind), and each beat crosses to clk_dfi in a
-Gray-pointer FIFO together with its decoded destination. On clk_dfi the
-intake sends fill beats to the channel of their pseudo-channel and passes
-host result reads to the channel's result port. Each fill beat comes back
-with a verdict from the channel, and the verdicts of a burst make its write
-response.
+The intake holds the AXI write and read slaves on clk_noc. Each beat is
+decoded and checked for format there (burst type, size, alignment, strobes,
+map and access kind). A beat refused for format is answered on clk_noc and
+does not cross. The other fill beats cross to clk_dfi in a Gray-pointer FIFO
+together with their decoded destination, and result reads cross as line
+requests.
 
-Row-list beats go to one channel at most once every 8 cycles, because each
-beat becomes eight 32-bit macro writes.
+On clk_dfi one 256-bit fill bus serves both channels, with a valid for each.
+It is registered at the intake exit and again at the clock entry
+(``u_entry``). Beats in flight go to one channel at a time, so the verdicts
+come back in beat order without a reorder buffer. They return to clk_noc
+through a 16-entry verdict FIFO, and the verdicts of a burst make its write
+response. Row-list beats go to one channel at most once every 8 cycles,
+because each beat becomes eight 32-bit macro writes.
 
-Descriptor pushes are written into a 64x64 two-clock macro per
-pseudo-channel on clk_noc. The channel reads the head on clk_dfi when it
-starts a descriptor.
+A descriptor push waits on clk_noc until no fill verdict is outstanding. It is
+then written into the 64x64 two-clock queue macro of its pseudo-channel, still
+on clk_noc. The channel reads the head on clk_dfi when it starts a
+descriptor. After ``desc_take`` the head register is reloaded from the macro,
+so ``desc_valid`` is low for 2 cycles. The intake gate stays open while a
+descriptor waits at the queue head.
 
-The host ports never wait on sequencer state. AXI back-pressure comes only
-from crossing FIFO occupancy and from a push waiting for the verdicts of
-earlier beats, which is bounded by the verdict round trip.
+Result reads are answered in order, with at most 4 outstanding on clk_dfi.
+
+The host ports never wait on sequencer state. AXI back-pressure shows only as
+crossing FIFO occupancy, which the row-list spacing and the limit of 4 result
+reads can raise, and as a push waiting for the verdicts of earlier beats,
+which is bounded by the verdict round trip.
 
 Registers
 ~~~~~~~~~
@@ -73,67 +89,115 @@ crosses with a toggle request and acknowledge, and the address and data are
 held stable while the request is open, so the data bus is a qualified
 crossing. The register file is small and stays ungated.
 
+The pclk side sees rst_dfi_n two pclk edges late. A transfer that starts
+while that view still shows the reset is held for up to two pclk cycles and
+judged again, so an access just after the reset ends completes normally
+(RC-4).
+
 Fetch
 ~~~~~
 
 A microinstruction is 64 bits and a store line holds four of them. The store
 is one 64x256 macro per pseudo-channel (64 lines, 256 instructions). The
-fetch unit keeps the program counter and the loop counters, executes SETL,
-LOOP and NEXTROW itself, and hands the other instructions to the expansion
-unit with the current row-list entry.
+fetch unit keeps the program counter, the row counter and four loop
+counters, executes SETL, LOOP and NEXTROW itself, and hands the other
+instructions to the expansion unit with the current row-list entry.
 
-In front of the store sits a one-line buffer with a valid bit and the tag of
-its line, steered as in the predictive line buffer paper, Section III. The
-paper predicts the next access from the branch target buffer. Here loop and
-row counts are known when the jump is fetched, so the next address is exact
-and the steering is a decision rather than a prediction. A fetch reads the
-macro when the address crosses into another line, when a taken jump targets
-another line, or when the buffer is not valid. Otherwise it reads the
-buffer. No fetch reads both, and the fetch unit asserts this.
+The register on the store output is the line buffer itself, with a valid bit
+and the tag of its line. It is steered as in the predictive line buffer
+paper, Section III. The paper predicts the next access from the branch target
+buffer. Here loop and row counts are known when the jump is fetched, so the
+next address is exact and the steering is a decision rather than a
+prediction. A fetch reads the macro when the address crosses into another
+line, when a taken jump targets another line, or when the buffer is not
+valid. Otherwise it reads the buffer. No fetch reads both, and the fetch unit
+asserts this.
 
-The valid bit is cleared by reset, at each descriptor start and by any host
-write to the store, so the first fetch of a descriptor always reads the
-macro.
+One instruction per cycle runs from the buffer. A macro read costs two idle
+cycles, one for the read and one to load the buffer. The valid bit is cleared
+by reset, at each descriptor start and by any host write to the store, so the
+first fetch of a descriptor always reads the macro.
 
 Expansion
 ~~~~~~~~~
 
 The expansion unit decodes ACT, WR, RD, PRE and REGW, reads the row address
 from the row list (one 256x32 macro per pseudo-channel), and counts out the
-columns and tile lines of a WR or RD modulo 128. It presents one registered
-row candidate and one registered column candidate in program order. After a
-take the next candidate is ready in the following cycle, so a column stream
-issues every cycle at tCCD of 1. The unit also keeps the row that the
-descriptor has open, which the fence unit reopens after a yield.
+columns and tile lines of a WR or RD modulo 128. An ACT reads its entry only
+after a row-list write in progress has finished.
+
+Commands leave the unit in program order through two registers. The head
+candidate is what the tracker sees, and the next candidate behind it is
+filled by the generator without looking at the take. After a take the
+following command is at the head in the next cycle, so a column stream issues
+one column per cycle at tCCD of 1, also across the boundary between two WR or
+RD instructions. The unit also keeps the row that the descriptor has open,
+which the fence unit reopens after a yield.
 
 Tracker and issue decision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker holds a counter for each window of *Interface*, section "Timing
-kept by the sequencer". Beside the six basic row and column windows (tRCD,
-tRP, tRAS, tRRD, tCCD, tFAW) it enforces write recovery, read to precharge,
-write to read, read to write, mode-register spacing and refresh time.
-Without write recovery a precharge would close the row on top of the last
-writes of a tile.
+The tracker keeps one counter for each window of *Interface*, section "Timing
+kept by the sequencer", per pseudo-channel and not per bank. Every sequencer
+command is broadcast, so only the largest count over the banks matters, and a
+command to any bank loads the counter. The 11 counters below take 71 flops
+per pseudo-channel, where counters per bank would take about 800.
 
-The issue decision takes one cycle. It reads registers only: the ready bits,
-the tFAW, tRRD and tCCD permits, the command candidates and the slot
-occupancy of the north capture register. It selects at most one row and one
-column command, and its result goes straight into the DFI output register
-with the merged normal slots. A normal command in phase 0 of that same cycle
-counts as earlier than the sequencer command, so the decision also masks the
-ready bits with the windows that the north capture register opens.
+====================  ============  =======================
+counter               loaded by     length
+====================  ============  =======================
+tRCD, tRAS            ACT           register value
+activate to activate  ACT           larger of tRRD and tFAW
+tRP                   PRE, PREA     register value
+write recovery        WR            tWL + 1 + tWR
+tRTP                  RD            register value
+tCCD                  RD, WR        register value
+write to read         WR            tWL + 1 + tWTR
+tRTW                  RD            register value
+tMRD                  MRS           register value
+tRFC                  REFAB, REFPB  register value
+====================  ============  =======================
 
-All commands, whether normal, mode-switch or PIM, enter the tracker at one
-point, the DFI output register. The counters and the registered ready and
-permit bits load together on the next edge from the counters' next state. For
-that one cycle the command in the DFI output register masks the ready bits.
-This bypass is what the issue model checks (see Verification). Replicated
-copies of the DFI output register drive the bank counters, about 800 flops for
-each pseudo-channel.
+A broadcast ACT takes the whole tFAW window, so activate to activate is one
+counter. PRE and PREA also hold MRS off for tRP, because an MRS needs every
+bank precharged. Without write recovery a precharge would close the row on
+top of the last writes of a tile.
 
-After reset each counter starts at its register value, so the first
-sequencer command waits out all windows.
+The counters load from a 13-flop decoded copy of the DFI output register
+(``u_merge``, ``out_*_q``), so every command, whether normal, mode-switch or
+PIM, enters the tracker at one point. A command in phase 1 opens its windows
+with N' = N + 1, because the later sequencer command is always in phase 0. The copy has no
+reset, like the register it follows. After rst_dfi_n each counter starts at
+its register value, so the first sequencer command waits out all windows.
+
+The issue decision takes one cycle and reads registers only:
+
+* five permit registers, one each for ACT, PRE, MRS, RD and WR,
+* the candidate, with the fence unit's row command ahead of the expansion
+  head,
+* the slot flags, decoded when the north capture register loads,
+* ``reads_full`` from the owner queue.
+
+It selects at most one command, and its result goes straight into the DFI
+output register with the merged normal slots.
+
+Each permit loads on the edge that loads the counters. It is set when the
+next state of each counter of its class is at most 1 and the command entering
+the DFI output register on that edge does not open one of those windows with
+N' of 2 or more. The second term is the one-cycle bypass of DR-01. It is
+folded into the permit registers, so the decision reads no counter.
+
+A normal phase-0 command in the same cycle counts as earlier than the
+sequencer command. The issue model found this north mask. A sequencer PREA
+therefore does not go beside a normal phase-0 RD or WR, and a sequencer column
+does not go beside a normal phase-0 ACT, MRS or REF. The issue model also
+showed that the rule against a sequencer column in the cycle after a normal
+phase-1 column is implied by tCCD and the bypass. The RTL keeps it as a slot
+rule.
+
+The decision drives the DFI output register, the decoded copy, the permits
+and the candidate takes. There is no 800-flop fanout, and no copies of the
+DFI output register per group of counters.
 
 Tile path
 ~~~~~~~~~
@@ -146,34 +210,125 @@ macro, and the tile read data passes one more register in the column channel
 before it reaches the merge.
 
 Fill writes reach only the half that the running descriptor does not own,
-because the channel has already refused the others. Sequencer write data is
-read from the tile through a delay line of requests (see Changes made while
-specifying). Result writes take the result macro ahead of host reads.
+because the ownership stage has already refused the others.
 
-The owner queue records each RD that enters the DFI output register, normal
-or sequencer, with its owner and result line. It holds 32 entries and drives
-the rule of *Interface*, section "Read data".
+Sequencer write data is read from the tile late (CH-1). The read request of a
+WR waits in an 11-stage delay line, and the macro read starts tWL minus 4
+cycles after the WR is issued. The macro, the register beside it and the
+column register then bring the data into the DFI write-data register exactly
+tWL cycles after the WR.
+
+The owner queue records each RD as it enters the DFI output register, normal
+or sequencer. It is a 32-entry shift register of owner bits and drives the
+rule of *Interface*, section "Read data". Any two valid phases of
+``dfi_pN_rddata_valid`` make one burst, whichever phase it starts in. The
+burst of a sequencer RD is written to the next line of the result half, and
+that line is counted when the burst returns. Two normal RDs in one cycle are
+recorded as one, which tCCD forbids anyway. A result write takes the result
+macro port, and a host read waits one cycle behind it.
 
 Fence
 ~~~~~
 
-The fence unit runs the handshake with the scheduler, the mode switch (PREA,
-then MRS with MRS_ENTER), descriptor start and end, the result-half states,
-the exit, the yield and the FENCE_ERRORS counters. Its row commands take
-priority over the expansion unit's candidates. It also computes the three
-regional gate enables of its pseudo-channel, and its ownership stage
-(``pseq_ownership``) judges fill beats and host result reads.
+The fence unit runs the handshake with the scheduler, the mode switch,
+descriptor start and end, the result-half states, the exit, the yield and the
+FENCE_ERRORS counters. Its row command is loaded into a register on entry to
+each state, and the expansion stream is enabled only in Run, so the two
+candidates never compete. The unit also computes the three regional gate
+enables of its pseudo-channel, and its ownership stage (``pseq_ownership``)
+judges fill beats and host result reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 70
+
+   * - state
+     - req
+     - grant
+     - leaves when
+   * - Released
+     - 0
+     - 0
+     - a descriptor can start and ``sch_fence_ack`` is low
+   * - Request
+     - 1
+     - 0
+     - ``sch_fence_ack`` is high
+   * - EnterPrea
+     - 1
+     - 0
+     - PREA is taken
+   * - EnterMrs
+     - 1
+     - 0
+     - MRS with MRS_ENTER is taken, to Reopen after a yield and to Next
+       otherwise
+   * - Reopen
+     - 1
+     - 0
+     - the ACT of the open row is taken, or no row was open (Run)
+   * - Next
+     - 1
+     - 0
+     - a descriptor starts (Run), or none can start (ExitPrea)
+   * - Run
+     - 1
+     - 0
+     - the descriptor ends (Next)
+   * - ExitPrea
+     - 1
+     - 0
+     - PREA is taken
+   * - ExitMrs
+     - 1
+     - 0
+     - MRS with MRS_EXIT is taken
+   * - ExitWait
+     - 1
+     - 0
+     - the exit conditions below hold, to Granted after a yield and to
+       Released otherwise
+   * - Granted
+     - 1
+     - 1
+     - ``sch_yield_req`` is low (EnterPrea)
+   * - Lost
+     - 1
+     - 0
+     - ``sch_fence_ack`` is high again (EnterPrea)
+
+From EnterPrea to ExitWait, ``sch_fence_ack`` low moves the unit to Lost.
+A yield seen in any state from EnterPrea to Run moves it to ExitPrea. A yield
+during the entry can therefore be answered with PREA and MRS_EXIT without an
+MRS_ENTER before them. A yield that arrives after the exit has started is
+answered by ``fence_req`` falling.
+
+ExitWait lasts until every window has expired, the DFI output register holds
+no command and every sequencer read burst has returned (RC-2). The scheduler
+therefore never receives sequencer read data.
+
+A descriptor ends when the expansion unit is done, no sequencer read and no
+write data is pending, and tWL + 3 cycles have passed since its last command.
+Its tile half can then be filled again, because no write data is still to be
+read from it.
+
+FENCE_ERRORS counts the cases of *Interface*, section "Scheduler protocol
+errors". The fence model counts three more, which the RTL does not count:
+``sch_fence_ack`` rising while ``fence_req`` is low, ``sch_yield_req`` rising
+while ``fence_grant`` is high, and ``sch_yield_req`` withdrawn while
+``fence_req`` is high and ``fence_grant`` is low. None of them occurs with a
+conforming scheduler.
 
 Merge
 ~~~~~
 
 The merge unit contains the north capture register, the slot merge, the DFI
-output register with the write-data register, and the read-data capture
-register. Normal pass-through is two registers, north capture and DFI
-output, so it takes 2 clk_dfi cycles against the specification's limit of 3.
-These registers have no reset, so normal commands and write data pass while
-rst_dfi_n is asserted. The merge rules are those of *Interface*, section
-"Merging".
+output register with the write-data register, its decoded copy for the
+tracker, and the read-data capture register. Normal pass-through is two
+registers, north capture and DFI output, so it takes 2 clk_dfi cycles against
+the specification's limit of 3. These registers have no reset, so normal
+commands and write data pass while rst_dfi_n is asserted. The merge rules are
+those of *Interface*, section "Merging".
 
 Ordering and timing rules
 -------------------------
@@ -188,10 +343,11 @@ failing case behind it.
 
 * Yield bound. The sequencer honours a yield inside a descriptor. It stops
   after the command it has already decided, exits PIM mode, waits out its
-  windows and grants. On resumption it enters PIM mode again with PREA and
-  MRS_ENTER, reopens the row that was open with an ACT, and continues at the
-  command where it stopped. This bounds the time from ``sch_yield_req`` to
-  ``fence_grant`` by T_yield, so a long descriptor cannot starve refresh.
+  windows and its read data, and grants. On resumption it enters PIM mode
+  again with PREA and MRS_ENTER, reopens the row that was open with an ACT,
+  and continues at the command where it stopped. This bounds the time from
+  ``sch_yield_req`` to ``fence_grant`` by T_yield, so a long descriptor
+  cannot starve refresh.
 
 * Descriptor after its data. A descriptor push takes effect only after all
   write beats accepted before it have been written or refused. The intake
@@ -204,7 +360,7 @@ failing case behind it.
   out before it ends. A refresh issued just before the fence acknowledge is
   therefore respected.
 
-* Read data ownership. The owner queue records each read that leaves the
+* Read data ownership. The owner queue records each read as it enters the
   DFI output register, so bursts of normal reads that return while the fence
   is held are not stored as results.
 
@@ -238,6 +394,23 @@ start and overwrite operands in use. Fill beats and host result reads are now
 judged inside the channel, in the fence unit that also starts descriptors,
 and the verdict is returned to the intake. A descriptor start and a fill
 beat are then ordered at one place.
+
+Changes made in the RTL
+-----------------------
+
+Four more changes came up while the RTL was written. *Design review* lists
+each with its failing case as RC-1 to RC-4.
+
+* Window counters per pseudo-channel instead of per bank (RC-1), as
+  described under Tracker and issue decision.
+* The exit and the grant wait for the last sequencer read burst (RC-2), so
+  the scheduler never receives sequencer read data.
+* A read beat that waits for RREADY when the clk_noc side sees rst_dfi_n
+  turns into SLVERR with zero data (RC-3). Its payload changes while RVALID
+  is high, which AXI otherwise forbids, because no beat handed over after
+  the reset may be OKAY.
+* An APB transfer that starts just after rst_dfi_n ends is held for up to
+  two pclk cycles instead of being refused (RC-4).
 
 Memories
 --------
@@ -325,9 +498,9 @@ clk_dfi there are seven regional gates, all in the top level, and no other.
      - region
      - enabled while
    * - ``u_cg_intake``
-     - clk_dfi side of the intake
-     - a crossing holds an entry, or a fill beat, verdict or result read is on
-       its way
+     - clk_dfi side of the intake and the clock entry
+     - a crossing holds an entry, a descriptor waits at a queue head, or a
+       fill beat, verdict or result read is on its way
    * - ``u_cg_pcN_fetch``
      - fetch and expansion
      - the fence is not released, a descriptor runs, or a store or row-list
@@ -348,24 +521,43 @@ skew like any other flop. Each enable is forced on while its domain's reset or
 any synchronized peer reset is asserted, because synchronous resets and
 flushes need clock edges.
 
-The following stay on the ungated clk_dfi: the north capture and DFI output
-registers, the read-data capture, the fence and merge units, the register
-file, the gate-enable flops, the reset synchronizers, and the clk_dfi-side
-pointer synchronizers with the empty and level flags of every crossing. The
-last group drives the enable of ``u_cg_intake``, because an idle intake
+The following stay on the ungated clk_dfi:
+
+* the pass-through registers (north capture and DFI output) and the decoded
+  copy of the DFI output register,
+* the read-data capture, which is a DFI register and must sample every
+  cycle,
+* the fence unit with its ownership stage, and the merge unit,
+* the owner queue and the result-line bookkeeping of the tile path,
+* the register file, the gate-enable flops and the reset synchronizers,
+* the clk_dfi-side pointer synchronizers with the empty and level flags of
+  every crossing.
+
+The last group drives the enable of ``u_cg_intake``, because an idle intake
 behind a closed gate would not see a new push.
 
-On clk_noc, gates from the same wrapper sit on the FIFO storage entries and
-the AXI data registers, enabled by their write enables.
+On clk_noc, gates from the same wrapper sit on the fill FIFO entries, the push
+register and the AXI read-data register, each enabled by its write enable.
 
 Crossings
 ~~~~~~~~~
 
-Crossings between clk_noc and clk_dfi are Gray-pointer FIFOs for AXI write
-data, read requests, read data and write responses, and the two descriptor
-queue macros with Gray pointers. Between pclk and clk_dfi there is the
-register handshake. Synchronizers are ``pseq_sync`` instances with two
-stages.
+Between clk_noc and clk_dfi there are four Gray-pointer FIFOs and the two
+descriptor queue macros with their own Gray pointers.
+
+===========================  =======  =======  ================
+FIFO                         from     to       entries
+===========================  =======  =======  ================
+fill beats with destination  clk_noc  clk_dfi  ``FIFO_ENTRIES``
+fill verdicts                clk_dfi  clk_noc  16
+result read requests         clk_noc  clk_dfi  ``FIFO_ENTRIES``
+result read data             clk_dfi  clk_noc  ``FIFO_ENTRIES``
+===========================  =======  =======  ================
+
+Verdicts stay counted from the fill pop until clk_noc has read them, about 13
+clk_dfi cycles, so the verdict FIFO is deeper than that. Between pclk and
+clk_dfi there is the register handshake. Synchronizers are ``pseq_sync``
+instances with two stages.
 
 A FIFO of N entries (N from 2 to 6) counts its pointers over 2N states. To
 keep one bit of change at the wrap for any N, the pointer runs along the
@@ -382,67 +574,67 @@ Resets
 Each domain has its own reset port (``rst_dfi_n``, ``rst_noc_n``,
 ``rst_apb_n``) and synchronizer (``u_rst_dfi``, ``u_rst_noc``, ``u_rst_apb``),
 asserted asynchronously and released after two edges of its clock. In test
-mode the synchronizer is bypassed so that the tester controls the reset. Each
-domain's synchronized reset also passes into the other two through
-``pseq_sync``. The peer side then flushes its half of each crossing and holds
-its ports not ready until both sides are out of reset. What each reset does
-at the ports is given in *Interface*, section "Resets". Inside the block:
+mode the synchronizer is bypassed so that the tester controls the reset.
+
+The synchronized rst_dfi_n passes into clk_noc and pclk, and the synchronized
+rst_noc_n and rst_apb_n pass into clk_dfi, each through ``pseq_sync``. pclk
+and clk_noc share no crossing, so their resets are not passed between them.
+The peer side flushes its half of each crossing and holds its ports not ready
+until both sides are out of reset. What each reset does at the ports is given
+in *Interface*, section "Resets". Inside the block:
 
 * rst_dfi_n clears the sequencer, the registers and the clk_dfi side of the
   host ports. Tracker counters load their register values and the fence comes
   out released. The pass-through registers keep running because they have no
-  reset.
+  reset. On clk_noc a read beat waiting for RREADY becomes SLVERR (RC-3), and
+  on pclk a transfer is held or ended as described under Registers.
 * rst_noc_n clears the AXI slave and the clk_noc side of the crossings. The
-  clk_dfi side flushes its half, and a running descriptor goes on to its end.
+  clk_dfi side flushes its half and stays flushed until the beats and reads
+  that had already left the FIFOs are answered, so that no late answer lands
+  in a fresh crossing. A running descriptor goes on to its end.
 * rst_apb_n clears the APB slave. The registers keep their values, because
   they live on clk_dfi.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-A reset must stay asserted until both peer domains have applied it, and
-until the peers' flushed crossing state has reached the source domain's
-synchronizers. Otherwise the source side leaves reset first and reads a stale
-pointer or toggle from the peer (an idle intake replaying old beats is the
-case behind DR-08). We count the chain in cycles of the slowest clock, pclk
-at 10 ns, since no step takes longer than one of them.
+A reset must stay asserted until each peer domain has applied it and the
+peer's flushed crossing state has reached the source domain's synchronizers.
+Otherwise the source side leaves reset first and reads a stale pointer or
+toggle from the peer (an idle intake replaying old beats is the case behind
+DR-08). The release of the source synchronizer takes two more edges of its
+own clock, which we do not count. Each chain below allows one first-stage
+sample lost to metastability, which costs one more cycle of the sampling
+clock.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 16 64 20
 
-   * - step
-     - pclk cycles
+   * - reset
+     - longest chain
      - ns
-   * - the asserted reset reaches the first stage of the peer synchronizer
-     - 1
-     - 10
-   * - second synchronizer stage
-     - 1
-     - 10
-   * - the gate-enable flop loads the forced enable (clk_dfi regions)
-     - 1
-     - 10
-   * - the ICG latch passes the next edge, at which the peer registers act
-     - 1
-     - 10
-   * - the flushed peer state crosses back to the source (up to a cycle to
-       the first stage, the second stage, and the cycle that reads it)
-     - 3
-     - 30
-   * - total
-     - 7
-     - 70
+   * - rst_dfi_n
+     - pclk synchronizer, up to one cycle to the first stage and one to the
+       second (20 ns), the APB side clears its toggle at the next edge
+       (10 ns), and the cleared toggle reaches the clk_dfi synchronizer
+       (about 1 ns). The lost sample adds 10 ns.
+     - about 41
+   * - rst_noc_n
+     - clk_dfi synchronizer (2.4 ns), the gate-enable flop and the edge on
+       which the gated intake flushes (2.4 ns), and the flushed pointers
+       reach the clk_noc synchronizers (about 1 ns). The lost sample adds
+       1.2 ns.
+     - about 7
+   * - rst_apb_n
+     - clk_dfi synchronizer, after which the clk_dfi side clears its
+       acknowledge. The pclk side samples it during its own release.
+     - about 2.4
 
-The specification's 80 ns leaves one pclk cycle of margin on this bound, for a
-first-stage sample lost to metastability. The bound is pessimistic because the
-gate steps run on clk_dfi and only one side of each chain is on pclk. Counted
-on the real clocks, the longest chain is that of rst_apb_n. The clk_dfi side
-acts behind its gates after about 4.7 ns, and its flushed state takes 30 ns to
-return through the pclk synchronizer, about 35 ns in all. For rst_dfi_n and
-rst_noc_n the pclk side takes 30 ns to act and the return is a few ns. The
-release of the source synchronizer adds one to two more cycles of its own
-clock, which we do not count.
+The longest chain is rst_dfi_n through the APB side, about 41 ns, or 30 ns
+without a lost sample. The specification's 80 ns covers it with about 39 ns
+to spare. This is a derivation. The bench holds every reset for 80 ns or
+longer, so no run tries a shorter one.
 
 Floorplan
 ---------
@@ -526,9 +718,9 @@ Fill path
 
 The fill path runs from the intake at the west edge to column C3 of
 pseudo-channel 1 at the far east end, about 430 um. It has clk_dfi pipeline
-registers at the intake exit (x about 45), at the clock entry (x about 237)
-and in the column channels of each pseudo-channel, so no segment is longer
-than about 200 um. Verdicts return through the same stages.
+registers at the intake exit (x about 45), at the clock entry (``u_entry``,
+x about 237) and in the fill stage of each channel's ownership unit, so no
+segment is longer than about 200 um. Verdicts return through the same stages.
 
 Clocking
 --------
@@ -609,9 +801,9 @@ and a few gates between pin and flop.
 
 Inside the block the long paths are cut in RTL before placement:
 
-* The issue decision reads registers only and drives the DFI output register
-  and, through its replicated copies, the bank counters. It is kept to about
-  14 gate levels.
+* The issue decision reads registers only. It drives the DFI output register,
+  its 13-flop decoded copy, the five permit registers and the candidate
+  takes, and its target is about 14 gate levels.
 * The fill path has the registers listed under Floorplan.
 * Each macro output is registered beside the macro. At the slow corner with
   derate a macro's clock-to-output is about 240 ps and its setup about 55 ps.
@@ -622,25 +814,56 @@ Power
 -----
 
 With no traffic and the regional gates closed, standard-cell power must be at
-most 18% of its full-load figure. The ungated flops are about 2,100 of roughly
-12,000. The two pass-through stages of both pseudo-channels are 1,320 of them
-and the read-data capture 516, and the rest are the fence, the register file,
-the gate-enable flops and the synchronizers. Their clock pins alone are about
-18% of all flop clock pins. Full-load power also contains data switching in
-logic and in the gated flops, which idle lacks, so we expect the idle share to
-come out below the limit. The measured ratio decides.
+most the specification's limit of 18% of its full-load figure. No power
+analysis has been run. What follows is a flop count from the RTL and an
+estimate built on it.
+
+Elaborating the RTL with yosys, with memories mapped to flops and the macros
+left out, gives about 12,800 flops. Per pseudo-channel these stay on the
+ungated clk_dfi:
+
+====================================================  =====
+group                                                 flops
+====================================================  =====
+north capture register with its slot and class flags  344
+DFI output register                                   328
+decoded copy of the DFI output register               13
+fence unit                                            186
+ownership stage, of which the fill stage is 266       284
+channel control units                                 1,155
+read-data capture                                     258
+owner queue and result-line bookkeeping               63
+total per pseudo-channel                              1,476
+====================================================  =====
+
+With the register file, the synchronizers, the queue levels and the intake
+gate-enable flop at the top level, about 3,240 flops run on the ungated
+clk_dfi. Another 380 run on clk_noc and pclk without a gate (AXI control,
+crossing pointers, synchronizers and the APB side).
+
+In the load window of the workload run the intake gate and the clk_noc gates
+are mostly closed, so about 9,300 flops are clocked, and the 3,620
+free-running flops are about 39% of them. If clock pins and the clock tree
+were all of the power, idle would come near 39% of full load. Idle falls to
+18% only if data switching at full load, mostly in the pass-through, tile and
+write-data paths, is at least about 1.2 times the clock power of the clocked
+flops (0.39 / 0.18 minus 1). Leakage adds the same to both figures and raises
+the share. We therefore expect the idle share near the limit, with little
+headroom and a real chance of exceeding it. The ratio measured over the
+workload run's idle and load windows decides.
 
 Leakage is held down by the Vt plan. Synthesis uses RVT only, and LVT and
-SLVT are used by repair and by the clock tree. SLVT must stay under 32% of
-cells.
+SLVT are used by repair and by the clock tree. SLVT must stay under the
+specification's limit of 32% of cells.
 
 Size
 ----
 
 The cell estimate is about 50,000, counted as placed. The parameter that
 moves it most is the entry count of the clk_noc crossing FIFOs,
-``FIFO_ENTRIES``, from 2 to 6 and planned at 4. It is set from the first
-synthesis to come nearest the estimate.
+``FIFO_ENTRIES``, from 2 to 6. The first flow runs on this RTL with
+``FIFO_ENTRIES`` at 4 gave 48,709 to 48,934 cells (run records in
+``runs/``). The plan's estimate holds, so ``FIFO_ENTRIES`` stays at 4.
 
 The depth also sets the fill rate, because an entry can be written again only
 after its read has crossed back to the writer:
@@ -657,44 +880,110 @@ next write into the freed entry                            clk_noc   1.00
 round trip                                                           6.53
 =========================================================  ========  =======
 
-The round trip is 5.6 clk_dfi cycles. A FIFO of N entries moves at most N
-beats per round trip, so 6 entries sustain one beat per clk_dfi cycle. With
-2 entries the fill port gets 2 / 5.6, about a third of a beat per cycle, and
-with 4 entries about 0.7.
+The round trip is at most 5.6 clk_dfi cycles, and a FIFO of N entries moves
+N beats per round trip. That bounds the rate from below at 2 / 5.6, about
+0.36 beats per clk_dfi cycle, for 2 entries and about 0.72 for 4, while 6
+entries sustain one beat per cycle. The first steps usually take less than a
+full cycle, so the measured rates are higher than the bound:
+
+=======  =======================  ===========================  =============
+entries  bound (beats per cycle)  unit test, 220 words         96-beat burst
+=======  =======================  ===========================  =============
+2        0.36                     529 cycles (0.42 per cycle)  231 cycles
+4        0.72                     267 cycles (0.82 per cycle)  116 cycles
+6        1                        220 cycles (1.0 per cycle)   96 cycles
+=======  =======================  ===========================  =============
+
+Cycles are clk_dfi cycles. The unit test is the crossing FIFO test of
+``make unit`` at the block's clock periods. The 96-beat figures come from a
+separate simulation of the fill crossing that is not kept in the repository.
+At 4 entries a 128-line tile half fills in about 156 clk_dfi cycles instead
+of 128.
 
 Verification
 ------------
 
-This specification and a cycle-level Python model come before the RTL. The
-top-level testbench is self-checking and is written from the specification
-by a different author than the RTL.
+This specification and a cycle-level Python model came before the RTL. The
+top-level testbench is self-checking and is written from the specification,
+independently of the RTL.
 
 * The bench contains a DFI protocol monitor that is active in all runs. It
   checks the pass-through, each window of each sequencer command against all
   earlier commands on its pseudo-channel (normal ones included), the merge
-  rules, write-data timing and ownership, and the fence order.
+  rules, write-data timing and content, the owner of each read burst, and the
+  fence order.
 * The workload run streams a full tile on both pseudo-channels at once and
   prints ``FIGURE column_rate_pct N``. The figure is the share of cycles in
   which both pseudo-channels issue a column write with its 256 bits, taken
   over the window in which both stream a full tile, from the later first
   column to the earlier last column. A window shorter than 120 of the tile's
   128 cycles fails the run. The specification's goal for the figure is 100.
-  The same run leaves an idle window of 200 clk_dfi cycles before the load,
+  The same run leaves an idle window of 220 clk_dfi cycles before the load,
   which gives the idle and full-load activity for power.
-* Two Murphi models come before the fence and tracker RTL (``model/fence.m``
+* Two Murphi models came before the fence and tracker RTL (``model/fence.m``
   and ``model/issue.m``, run by ``make model``). One covers the fence
   messages between the scheduler, the sequencer and the DRAM mode. The other
   steps the issue pipeline cycle by cycle with its bypass, and keeps the
   pipeline of the first plan as a switch so that its counterexample stays
-  visible. Their sizes, what they leave out, the choices made in writing them and
-  their results are in the protocol models note.
+  visible. Their sizes, what they leave out, the choices made in writing them
+  and their results are in the protocol models note.
 * The Python model in ``model/`` predicts the DFI outputs from what the bench
-  wrote. With ``+trace`` the bench prints a trace, described in the trace format
-  note, and ``python3 -m model.check_trace`` checks it independently of the
-  bench.
-* A scan shift simulation passes a pattern through each chain of the
-  netlist, and a short four-state simulation (Icarus) checks that no control
-  output is unknown after reset.
+  wrote. With ``+trace`` the bench prints a trace, described in the trace
+  format note, and ``python3 -m model.check_trace`` checks it independently of
+  the bench. ``make test-trace`` does this for the workload and yield runs.
+* The crossing FIFO has its own unit test (``tb/unit``, ``make unit``) at each
+  depth from 2 to 6, and an assertion in ``pseq_cdc_fifo`` checks that each
+  pointer step changes one bit.
+
+Two simulations are planned and not written yet. A scan shift simulation will
+pass a pattern through each chain of the netlist once the chains are stitched
+after placement. A short four-state simulation (Icarus) will check that no
+control output is unknown after reset.
+
+Bench runs
+~~~~~~~~~~
+
+The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - workload
+     - idle window, then both pseudo-channels stream 128 columns, FIGURE
+       column_rate_pct
+   * - timing
+     - the bypass case at tRRD, tRAS and tCCD of 3 with normal ACTs, tFAW,
+       tRTW, REFAB and REFPB before the acknowledge, the first command after
+       rst_dfi_n
+   * - merge
+     - normal writes in both phases during a PIM stream, normal reads between
+       sequencer reads, FENCE_ERRORS
+   * - fetch
+     - first descriptor after reset, store line rewritten between
+       descriptors, push without waiting, SETL, LOOP and NEXTROW, idle until
+       the gates close and then a push
+   * - results
+     - three result descriptors with a slow host, halves used alternately,
+       SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads
+   * - yield
+     - yields in a long descriptor, T_yield, the row reopened, yields during
+       the exit
+   * - errors
+     - each SLVERR and PSLVERR case, a full queue, FENCE_ERRORS
+   * - reset_dfi
+     - rst_dfi_n in mid-read, mid-write burst and mid-APB transfer, traffic
+       during the reset
+   * - reset_each
+     - each reset and combinations of them at 80 ns, from idle and in traffic
+   * - reset_sweep
+     - a reset swept over the cycles of an AXI burst and of an APB transfer
+   * - reset_random
+     - random resets under random traffic
+   * - mixed
+     - random descriptors, timing values, traffic and yields
 
 Test plan
 ~~~~~~~~~
@@ -706,84 +995,90 @@ Test plan
    * - case
      - checked by
    * - each ``sch_`` input on ``dfi_`` two cycles later, also during resets
-     - monitor, all runs
+     - monitor in every run, reset_dfi
    * - the windows of each sequencer command, normal commands included
-     - monitor, all runs, trace check
+     - monitor in every run, trace check
    * - both pseudo-channels stream a full tile, data against tile line and
        column
-     - bench workload run, column_rate_pct
+     - workload, column_rate_pct
    * - idle window with the gates closed
-     - bench workload run
+     - workload
    * - back-to-back activates with tRRD, tRAS and tCCD at 3 after normal
        activates
-     - bench, issue model
+     - timing, issue model
    * - first sequencer command after rst_dfi_n waits out all windows
-     - bench
+     - timing
    * - normal writes in each phase during a sequencer write stream
-     - bench, monitor
+     - merge, monitor
    * - first descriptor after reset, and a rewrite of the buffered store line
        between two descriptors
-     - bench
-   * - two queued result descriptors with a slow host, read of the owned half
-     - bench
+     - fetch
+   * - queued result descriptors with a slow host, read of the owned half
+     - results
+   * - the limit of 32 outstanding reads
+     - results, monitor
    * - rst_dfi_n in mid-read, mid-write burst and mid-APB transfer
-     - bench
+     - reset_dfi, reset_sweep
    * - normal traffic during rst_dfi_n
-     - bench, monitor
+     - reset_dfi, monitor
    * - each reset alone in mid-traffic, and an access in the first cycle after
        it ends
-     - bench
+     - reset_each, reset_sweep
    * - resets at their minimum length, alone and together, from a random
-       start with the gates closed, swept over each cycle of an AXI burst and
-       an APB transfer
-     - bench, four-state simulation
+       start with the gates closed
+     - reset_each, reset_random (the four-state simulation is not written)
    * - idle until all gates close, then one push and one fill
-     - bench
+     - fetch
    * - a read followed by a sequencer write within tRTW
-     - bench, monitor
+     - timing, monitor
    * - a refresh just before the fence acknowledge
-     - bench, monitor
+     - timing, monitor
    * - a yield in a long descriptor, grant within T_yield, row reopened before
        any column, nothing lost or repeated
-     - bench, fence model, trace check
+     - yield, fence model, trace check
+   * - a yield while the sequencer leaves
+     - yield
    * - a push sent without waiting for the responses of earlier tile writes
-     - bench
-   * - fill beats to a tile half in the cycles around the start of the
-       descriptor that owns it
-     - bench
+     - fetch
+   * - fill beats to a tile half while the descriptor that owns it runs
+     - errors (no run aims at the cycles around the start itself)
    * - a normal read between two sequencer reads
-     - bench
-   * - sequencer write data at the smallest tWL and at a larger one
-     - bench, monitor
+     - merge
+   * - sequencer write data at the smallest tWL and at larger ones
+     - workload (tWL of 4), mixed (tWL from 4 to 9)
    * - SLVERR cases (owned tile half, owned store and row list, full queue,
        burst type or size, strobes, unmapped, wrong access kind)
-     - bench
+     - errors
    * - PSLVERR cases (unmapped, timing write while a fence is held, tWL below
        4, release of an OWNED half)
-     - bench
+     - errors, results
    * - FENCE_ERRORS for a normal command while the fence is held
-     - bench
+     - errors, merge
    * - SETL, LOOP and NEXTROW over several rows
-     - bench, trace check
+     - fetch, trace check
    * - crossing FIFO at each depth from 2 to 6, one bit of change per step
-     - unit simulation of ``pseq_cdc_fifo``
+     - ``make unit``, assertion in ``pseq_cdc_fifo``
    * - fence messages, ownership, order and deadlock
      - fence model
    * - issue pipeline against the windows
      - issue model
    * - shift through every chain
-     - scan shift simulation
+     - scan shift simulation, not written yet
    * - clock insertion, skew and gate-enable setup
-     - sign-off timing, run records
+     - sign-off timing, not run yet
    * - idle power at most 18% of full load
-     - workload run activity, run records
+     - workload activity and a power run, not run yet
    * - utilization, outline, macro columns, pin edges, routing layers, chains
      - floorplan check in CI
 
 What the figures rest on
 ------------------------
 
-Each figure in this note is a budget or an estimate made before layout. The
-clock, IR and power figures rest on typical-only macro views and on assumed
-macro power, and stay estimates after measurement. Measured figures are kept
-in the run records under ``runs/``.
+Most figures in this note are budgets or estimates made before layout. The
+flop counts come from the elaborated RTL, and the cell counts and fill rates
+were measured. Synthesis and placement have been run, and their figures are
+in the run records under ``runs/``. No clock tree, routing or sign-off run
+exists yet, so the clock insertion and skew, the hold buffers, IR drop, the
+final utilization and power are still budgets or estimates. The clock, IR and
+power figures rest on typical-only macro views and on assumed macro power,
+and stay estimates after measurement.
