@@ -253,7 +253,8 @@ The sequencer never waits on these, and counts each in FENCE_ERRORS:
 * ``sch_fence_ack`` falling while ``fence_req`` is high and ``fence_grant`` is
   low (the sequencer stops issuing, as if the DRAM were taken, and resumes
   with PREA and MRS_ENTER once ``sch_fence_ack`` rises again);
-* ``sch_yield_req`` high while ``sch_fence_ack`` is low (ignored).
+* ``sch_yield_req`` rising while ``sch_fence_ack`` is low (ignored, and
+  counted once for each rising edge however long it stays high).
 
 Host memory map
 ---------------

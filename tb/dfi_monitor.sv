@@ -89,6 +89,15 @@ module dfi_monitor #(
   int yield_start = -1;
   bit yield_late_reported = 0;
 
+  // A command registered just before rst_dfi_n asserts stays on the outputs until the first edge of the reset, while the
+  // bench has already taken the reset values. That one cycle is judged against the MRS values held before, and it is
+  // not matched against the scoreboard, which the reset has emptied. Commands from that edge on still fail.
+  bit reset_cut = 0;
+  logic [18:0] enter_before = '0;
+  logic [18:0] exit_before = '0;
+  logic [18:0] enter_value;
+  logic [18:0] exit_value;
+
   // TRACE STATE
   sch_slot_t sch_traced;
   logic [21:0] dfi_traced_row_ph0 = '0;
@@ -160,7 +169,7 @@ module dfi_monitor #(
     hit.data = '0;
     hit.result_line = -1;
     hit.desc = -1;
-    if (board[PC].enabled) begin
+    if (board[PC].enabled && !reset_cut) begin
       string problem = board[PC].match(is_row, row, col, hit);
       if (problem != "") begin
         fail($sformatf("pc%0d scoreboard: %s", PC, problem));
@@ -208,12 +217,12 @@ module dfi_monitor #(
       M_ENTER: begin
         // A yield that arrives while the DRAM is being taken or taken back may be answered at once with PREA and MRS_EXIT.
         if (yield_start >= 0 && is_row && row[21:19] == ROW_PREA) mode = M_ENTER;
-        else if (yield_start >= 0 && is_row && row == {ROW_MRS, mrs_exit[PC]}) begin
+        else if (yield_start >= 0 && is_row && row == {ROW_MRS, exit_value}) begin
           mode = M_EXITED;
           saved_open = pending_reopen;
-        end else if (is_row && row == {ROW_MRS, mrs_enter[PC]}) mode = pending_reopen ? M_REOPEN : M_RUN;
+        end else if (is_row && row == {ROW_MRS, enter_value}) mode = pending_reopen ? M_REOPEN : M_RUN;
         else fail($sformatf("pc%0d fence: PREA must be followed by MRS_ENTER (%s), got %s at cycle %0d",
-                            PC, row_text({ROW_MRS, mrs_enter[PC]}), what, at_cycle));
+                            PC, row_text({ROW_MRS, enter_value}), what, at_cycle));
       end
       M_REOPEN: begin
         if (yield_start >= 0 && is_row && row[21:19] == ROW_PREA) begin
@@ -233,7 +242,7 @@ module dfi_monitor #(
         if (is_row && row[21:19] == ROW_PREA) begin
           if (prea_pending) deliver(1, row_cmd(ROW_PREA, 4'd0, 15'd0), '0, at_cycle);
           prea_pending = 1;
-        end else if (is_row && row == {ROW_MRS, mrs_exit[PC]} && prea_pending) begin
+        end else if (is_row && row == {ROW_MRS, exit_value} && prea_pending) begin
           prea_pending = 0;
           mode = M_EXITED;
           saved_open = row_open;
@@ -265,6 +274,10 @@ module dfi_monitor #(
     automatic int normal_col_kind = -1;
     automatic data_slot_t slot;
     automatic bit slot_valid = 0;
+
+    reset_cut = !rst_n && !reset_prev_edge;
+    enter_value = reset_cut ? enter_before : mrs_enter[PC];
+    exit_value = reset_cut ? exit_before : mrs_exit[PC];
 
     sch_now.row_ph0 = sch_row_ph0;
     sch_now.row_ph1 = sch_row_ph1;
@@ -557,6 +570,8 @@ module dfi_monitor #(
     ack_prev = sch_fence_ack;
     yield_prev = sch_yield_req;
     reset_prev_edge = !rst_n;
+    enter_before = mrs_enter[PC];
+    exit_before = mrs_exit[PC];
   end
 
 endmodule

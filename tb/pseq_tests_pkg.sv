@@ -783,6 +783,40 @@ package pseq_tests_pkg;
     endtask
 
     // TIMING WINDOWS
+    // In every set windows of 32 cycles or more are the binding ones, so bit 5 of the six-bit fields is in use.
+    function timing_t long_windows(int set);
+      timing_t value = timing_reset();
+      value.trfc = 40;
+      case (set)
+        0: begin
+          value.trrd = 45;
+          value.tfaw = 33;
+          value.tras = 32;
+          value.trp = 63;
+          value.trcd = 38;
+          value.trtp = 40;
+        end
+        1: begin
+          value.trrd = 2;
+          value.tfaw = 63;
+          value.tras = 63;
+          value.trp = 32;
+          value.trcd = 32;
+          value.trtp = 63;
+          value.tmrd = 34;
+        end
+        default: begin
+          value.trrd = 32;
+          value.tfaw = 32;
+          value.tras = 48;
+          value.trp = 36;
+          value.twr = 50;
+          value.tmrd = 33;
+        end
+      endcase
+      return value;
+    endfunction
+
     task test_timing();
       timing_t fast = timing_reset();
       int injected[2];
@@ -873,6 +907,16 @@ package pseq_tests_pkg;
         push_desc(pc, descriptor(80, 4, 1, 0, 0, 16'h150 + pc));
       end
       wait_idle(3);
+
+      case_name = "windows of 32 cycles and more";
+      for (int pc = 0; pc < 2; pc++)
+        load_kernel(pc, 96, '{mi_act(), mi_act(), mi_rd(1, 0), mi_pre(), mi_act(), mi_wr(1, 0, 0), mi_pre(), mi_regw(7, 15'h2A),
+                               mi_act(), mi_act(), mi_pre(), mi_end()});
+      for (int set = 0; set < 3; set++) begin
+        write_timing(long_windows(set));
+        for (int pc = 0; pc < 2; pc++) push_desc(pc, descriptor(96, 5 + set, 1, 0, 0, 16'h158 + set));
+        wait_idle(3);
+      end
 
       case_name = "first command after rst_dfi_n waits out every window";
       set_run(2'b00);
@@ -1039,10 +1083,20 @@ package pseq_tests_pkg;
     endtask
 
     // RESULT HALVES
+    task inject_among_reads(int pc, int count);
+      int reads_before = rd_count[pc];
+      realtime start = $realtime;
+      while (rd_count[pc] == reads_before && $realtime - start < 20us) @(posedge clk_dfi);
+      inject_while_held(pc, count, 3, 6, 1, 0, 0);
+    endtask
+
     task test_results();
       int first[2];
       int second[2];
       int third[2];
+      int deep[2];
+      int deepest[2];
+      timing_t value;
       logic [31:0] status;
 
       case_name = "two queued result descriptors with a slow host";
@@ -1100,6 +1154,34 @@ package pseq_tests_pkg;
         release_halves(pc, 2'b11);
         expect_register(pc_reg(pc, REG_STATUS), 32'h000F_7F0F, 32'h0, "STATUS after both releases");
         release_halves(pc, 2'b11);
+      end
+
+      // Normal reads issued while the fence is held mix with the sequencer reads in the read queue. With the long read
+      // latency of this run the queue holds more than twelve reads of both owners, and tCCD = 3 keeps it below 32.
+      case_name = "normal reads among sequencer reads with a deep read queue";
+      value = timing_reset();
+      value.tccd = 3;
+      write_timing(value);
+      for (int pc = 0; pc < 2; pc++) begin
+        load_kernel(pc, 40, '{mi_act(), mi_rd(32, 0), mi_pre(), mi_end()});
+        push_desc(pc, descriptor(40, 3, 1, 0, 1, 16'h430 + pc));
+        deep[pc] = last_desc(pc);
+      end
+      deepest = max_outstanding;
+      max_outstanding = '{0, 0};
+      sch_injected = '{0, 0};
+      fork
+        inject_among_reads(0, 16);
+        inject_among_reads(1, 16);
+      join
+      wait_idle(3);
+      for (int pc = 0; pc < 2; pc++) begin
+        check_results(pc, deep[pc], 32);
+        expect_fence_errors(pc, sch_injected[pc], sch_injected[pc], 0);
+        release_halves(pc, 2'b11);
+        if (max_outstanding[pc] < 13)
+          fail($sformatf("bench: pc%0d read queue reached only %0d entries", pc, max_outstanding[pc]));
+        max_outstanding[pc] = larger(max_outstanding[pc], deepest[pc]);
       end
     endtask
 
@@ -1197,6 +1279,114 @@ package pseq_tests_pkg;
       job.expect_resp = RESP_SLVERR;
       case_name = what;
       axi_send(job);
+    endtask
+
+    // STATUS PER PSEUDO-CHANNEL
+    function logic [31:0] status_word(bit running, int entries, int half_state[2]);
+      logic [31:0] word = '0;
+      word[0] = running;
+      word[1] = running;
+      word[2] = running;
+      word[14:8] = 7'(entries);
+      word[17:16] = 2'(half_state[0]);
+      word[19:18] = 2'(half_state[1]);
+      return word;
+    endfunction
+
+    // One channel holds its fence in the middle of a long result descriptor, while the other has its run bit clear,
+    // queued descriptors and one FULL half, so a field read from the wrong channel shows.
+    task status_alone(int busy);
+      int idle = 1 - busy;
+      int full_desc;
+      int held_desc;
+      int idle_halves[2] = '{0, 0};
+      int busy_halves[2] = '{0, 0};
+      logic [31:0] status;
+      realtime start;
+
+      case_name = $sformatf("STATUS with only pc%0d in PIM mode", busy);
+      for (int pc = 0; pc < 2; pc++) begin
+        release_halves(pc, 2'b11);
+        load_kernel(pc, 60, '{mi_act(), mi_rd(2, 0), mi_pre(), mi_end()});
+      end
+      load_kernel(busy, 64, '{mi_act(), mi_setl(0, 120), mi_wr(8, 0, 0), mi_rd(4, 0), mi_loop(0, 66), mi_pre(), mi_end()});
+      push_desc(idle, descriptor(60, 0, 1, 0, 1, 16'h780 + idle));
+      full_desc = last_desc(idle);
+      set_run(2'(1 << idle));
+      wait_idle(1 << idle);
+      set_run(2'b00);
+      repeat (2 + idle) push_desc(idle, descriptor(60, 2, 1, 1, 0, 16'h790 + idle));
+      push_desc(busy, descriptor(64, 1, 1, 0, 1, 16'h7A0 + busy));
+      held_desc = last_desc(busy);
+      push_desc(busy, descriptor(60, 3, 1, 1, 0, 16'h7B0 + busy));
+      if (board[idle].desc_half[full_desc] < 0 || board[busy].desc_half[held_desc] < 0) fail("bench: result half not predicted");
+      idle_halves[board[idle].desc_half[full_desc]] = 2;
+      busy_halves[board[busy].desc_half[held_desc]] = 1;
+      set_run(2'(1 << busy));
+      start = $realtime;
+      do begin
+        read_status(busy, status);
+        if ($realtime - start > 10us) begin
+          fail($sformatf("pc%0d never showed the PIM mode in STATUS (%h)", busy, status));
+          break;
+        end
+      end while (!status[2]);
+      expect_register(pc_reg(busy, REG_STATUS), 32'h000F_7F0F, status_word(1, 1, busy_halves), "STATUS of the running channel");
+      expect_register(pc_reg(idle, REG_STATUS), 32'h000F_7F0F, status_word(0, 2 + idle, idle_halves), "STATUS of the idle channel");
+
+      case_name = $sformatf("STATUS with only pc%0d yielded", busy);
+      sch_yield_hold[busy] = 200;
+      sch_yield_refresh[busy] = 0;
+      sch_yield_go[busy] = 1;
+      start = $realtime;
+      while (!seen_fence_grant[busy] && $realtime - start < 5us) @(posedge clk_dfi);
+      expect_register(pc_reg(busy, REG_STATUS), 32'h0000_000F, 32'h0000_000B, "STATUS of the yielded channel");
+      expect_register(pc_reg(idle, REG_STATUS), 32'h0000_000F, 32'h0000_0000, "STATUS of the idle channel");
+      while (seen_yield_req[busy] && $realtime - start < 5us) @(posedge clk_dfi);
+      while (seen_fence_grant[busy] && $realtime - start < 5us) @(posedge clk_dfi);
+      sch_yield_refresh[busy] = 1;
+      if (seen_fence_grant[busy]) fail($sformatf("pc%0d: the yield did not end", busy));
+
+      case_name = $sformatf("FENCE_ERRORS: sch_fence_ack falling on pc%0d only", busy);
+      apb_write(pc_reg(busy, REG_FENCE_ERRORS), 32'h0);
+      sch_ack_drop[busy] = 6;
+      #100ns;
+      expect_register(pc_reg(idle, REG_FENCE_ERRORS), '1, 32'h0, "FENCE_ERRORS of the idle channel");
+      expect_fence_errors(busy, 0, 0, 1);
+      wait_idle(1 << busy);
+      check_results(busy, held_desc, 32);
+
+      case_name = $sformatf("FENCE_ERRORS: sch_yield_req on pc%0d while sch_fence_ack is low", busy);
+      sch_stray_yield[busy] = 1;
+      #100ns;
+      expect_register(pc_reg(idle, REG_FENCE_ERRORS), '1, 32'h0, "FENCE_ERRORS of the idle channel");
+      expect_fence_errors(busy, 0, 0, 1);
+
+      run_and_wait(3);
+      for (int pc = 0; pc < 2; pc++) release_halves(pc, 2'b11);
+    endtask
+
+    // REGISTER WALK
+    // A walking one in TIMING2 carries tWL = 4 outside its own field, and the walking ones that leave tWL below 4 are
+    // refused.
+    task walk_register(logic [11:0] address, logic [31:0] mask, string what);
+      logic [31:0] held;
+      apb_read(address, held);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int index = 0; index < 32; index++) begin
+          logic [31:0] value = ((pass == 0) ? (32'd1 << index) : ~(32'd1 << index)) & mask;
+          bit refused = 0;
+          if (!mask[index]) continue;
+          if (address == REG_TIMING2 && value[27:24] < 4) begin
+            if (index < 24) value[27:24] = 4'd4;
+            else refused = 1;
+          end
+          apb_write(address, value, refused ? APB_ERROR : APB_OKAY);
+          if (!refused) held = value;
+          expect_register(address, mask, held,
+                          $sformatf("%s after a walking %0d at bit %0d", what, (pass == 0) ? 1 : 0, index));
+        end
+      end
     endtask
 
     task test_errors();
@@ -1360,6 +1550,29 @@ package pseq_tests_pkg;
       expect_register(pc_reg(1, REG_MRS_ENTER), 32'h7FFFF, {13'd0, mrs_enter[1]}, "MRS_ENTER");
       expect_register(pc_reg(0, REG_MRS_EXIT), 32'h7FFFF, {13'd0, mrs_exit[0]}, "MRS_EXIT");
       expect_register(REG_CTRL, 32'h3, {30'd0, run_bits}, "CTRL");
+
+      status_alone(1);
+      status_alone(0);
+
+      case_name = "walking ones and zeros through every RW register";
+      for (int index = 0; index < 4; index++) walk_register(REG_TIMING0 + 12'(4 * index), timing_mask(index), "TIMING");
+      walk_register(REG_CTRL, 32'h3, "CTRL");
+      for (int pc = 0; pc < 2; pc++) begin
+        walk_register(pc_reg(pc, REG_MRS_ENTER), 32'h7FFFF, $sformatf("pc%0d MRS_ENTER", pc));
+        walk_register(pc_reg(pc, REG_MRS_EXIT), 32'h7FFFF, $sformatf("pc%0d MRS_EXIT", pc));
+      end
+      write_timing(timing_reset());
+
+      // Each bit of both MRS registers goes out as 0 and as 1, and the two channels never carry the same value.
+      case_name = "MRS_ENTER and MRS_EXIT values on the DFI";
+      for (int round = 0; round < 2; round++) begin
+        for (int pc = 0; pc < 2; pc++) begin
+          bit odd = (round + pc) % 2;
+          write_mrs(pc, odd ? 19'h55555 : 19'h2AAAA, odd ? 19'h2AAAA : 19'h55555);
+          push_desc(pc, descriptor(60, 4, 1, 0, 0, 16'h7C0 + 2 * round + pc));
+        end
+        run_and_wait(3);
+      end
     endtask
 
     // RESETS
@@ -1485,6 +1698,42 @@ package pseq_tests_pkg;
       first_cycle_access("rst_dfi_n while descriptors run");
       recover();
       small_check("rst_dfi_n while descriptors run");
+
+      // The write starts at steps around the release, so some points meet the pclk view of the reset and are held.
+      // A held write that completes must write its own data, and one that ends with PSLVERR leaves the reset value.
+      // The APB write just before each point carries the complement, so a held write that took older data shows.
+      case_name = "register write that starts as rst_dfi_n ends";
+      for (int point = 0; point < 10; point++) begin
+        int pc = point % 2;
+        logic [11:0] address = pc_reg(pc, REG_MRS_ENTER);
+        logic [18:0] value = 19'($urandom);
+        apb_request request;
+        apb_write(pc_reg(pc, REG_MRS_EXIT), {13'd0, ~value});
+
+        request = new(1, address, {13'd0, value});
+        align_to_dfi();
+        assert_resets(1, 0, 0);
+        fork
+          begin
+            #80ns;
+            release_resets(1, 0, 0);
+          end
+          begin
+            #(65ns + point * 4ns);
+            apb_queue.push_back(request);
+          end
+        join
+        while (!request.done) @(posedge pclk);
+        if (request.result == APB_OKAY) begin
+          register_written(request.address, request.data);
+          expect_register(request.address, 32'h7FFFF, {13'd0, value}, "MRS_ENTER written as the reset ended");
+        end else if (request.result == APB_ERROR) begin
+          expect_register(request.address, 32'h7FFFF, {13'd0, mrs_enter_reset[pc]}, "MRS_ENTER after a refused write");
+        end else begin
+          fail($sformatf("APB write as rst_dfi_n ended: %s", apb_result_name(request.result)));
+        end
+        note($sformatf("write queued %0d ns from the release ended %s", -15 + point * 4, apb_result_name(request.result)));
+      end
     endtask
 
     function string reset_label(bit dfi, bit noc, bit apb);
