@@ -15,7 +15,7 @@ test: test-function unit test-model test-trace flow-ci test-early
 	@echo "test: all steps passed"
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 test-model:
 	python3 -m pytest -q tests

@@ -15,6 +15,63 @@ sdc = ["constraints/pseq_func.sdc"]
 name = "shift"
 sdc = ["constraints/pseq_shift.sdc"]
 
+# SHIFT-MODE PORTS
+# The specification gives budgets for the functional mode only. The shift
+# mode keeps the same port delays, drivers and loads, so it is held to them.
+[[timing.port]]
+name = "dfi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "fence_*"
+modes = ["shift"]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# The resets are asynchronous. Their input delay of half a shift period
+# only places the release, which set_max_delay bounds.
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# CLOCK, RESET AND TEST PORTS
+# The same driver and load as the interface ports.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]

@@ -1,0 +1,64 @@
+export PSEQ_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = pseq
+export DESIGN_NICKNAME = pseq
+export VERILOG_FILES ?= $(sort $(wildcard $(PSEQ_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PSEQ_ROOT)/constraints/pseq_flow.sdc
+
+export PSEQ_MACROS = fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(PSEQ_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(PSEQ_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# CORNERS
+# Synthesis maps at SS. Placement repairs against SS and FF at once.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# RVT comes first, so flops, tie cells and clock cells are RVT. Synthesis maps
+# to RVT only, and repair may use LVT and SLVT. DONT_USE_CELLS is set on make's
+# command line in flow/flow.mk, because the platform overwrites it here.
+# The ABC target is the clk_dfi period less its setup uncertainty.
+export ASAP7_USE_VT = RVT LVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 1141
+export SYNTH_HIERARCHICAL = 0
+
+# The stock adder map builds counters as ripple chains of HAxp5 and FAx1, which
+# set the worst placed paths (32-bit counters, write-strobe counts). Without it
+# ABC and the Kogge-Stone map build the carries.
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+export PSEQ_CORE_UTILIZATION = 54
+export PSEQ_ASPECT_RATIO = 4.5
+export PRE_FLOORPLAN_TCL = $(PSEQ_ROOT)/flow/core_size.tcl
+export FOOTPRINT_TCL = $(PSEQ_ROOT)/flow/place_pins.tcl
+export POST_FLOORPLAN_TCL = $(PSEQ_ROOT)/flow/scan_flops.tcl
+export MACRO_PLACEMENT_TCL = $(PSEQ_ROOT)/flow/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PSEQ_ROOT)/flow/pdn.tcl
+
+# SCAN
+export PSEQ_SCAN_ENABLE = scan_en
+export PSEQ_SCAN_IN = scan_in
+export PSEQ_SCAN_OUT = scan_out
+export PSEQ_SCAN_CHAINS = 20
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(PSEQ_ROOT)/flow/place_repair.tcl
+
+# REPORTS
+export PRE_FINAL_REPORT_TCL = $(PSEQ_ROOT)/flow/layer_rc.tcl

@@ -1,0 +1,79 @@
+# PHYSICAL FLOW
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/pseq/$(FLOW_VARIANT)
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/pseq/$(FLOW_VARIANT)
+FLOW_THREADS := 8
+
+# The platform overwrites DONT_USE_CELLS in its config, so it goes on the command
+# line. DFFHQx4 has no scan twin, and synthesis also keeps off LVT and SLVT,
+# which only repair may use.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS)
+ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
+ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
+# a change to them needs flow-clean before the next run.
+.PHONY: flow-synth flow-floorplan flow-place flow-ci flow-report flow-check-floorplan \
+  flow-check-floorplan-bad flow-image flow-clean
+
+flow-synth:
+	$(ORFS_SYNTH) synth
+
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-place: flow-synth
+	$(ORFS) place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-report
+
+# CI stops after global placement and holds the database to the constraints,
+# the macros and the supply, one OpenROAD session per mode.
+flow-ci: flow-synth
+	$(ORFS) 3_3_place_gp
+	for mode in func shift flow; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$$mode \
+	    PSEQ_MODE=$$mode PSEQ_DB=$(FLOW_RESULTS)/3_3_place_gp.odb || exit 1; \
+	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check-floorplan FLOW_STAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_synth \
+	  PSEQ_DB=$(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  PSEQ_DB=$(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=grid_place \
+	  PSEQ_MODE=grid PSEQ_DB=$(FLOW_RESULTS)/3_place.odb
+
+FLOW_STAGE_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+flow-check-floorplan:
+	timeout 600 $(PYTHON_EXE) tools/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_STAGE_DB)
+
+# The same check on a configuration that lets signals use M9 must fail, and
+# must say why.
+flow-check-floorplan-bad:
+	@if timeout 600 $(PYTHON_EXE) tools/check_floorplan.py --config tests/cases/flow_config_m9.mk \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_STAGE_DB) > $(FLOW_REPORTS)/check_floorplan_bad.log; then \
+	  echo "check_floorplan passed a configuration with MAX_ROUTING_LAYER = M9"; exit 1; \
+	fi
+	grep "^FAIL routing layers: MAX_ROUTING_LAYER is M9" $(FLOW_REPORTS)/check_floorplan_bad.log
+
+FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+flow-image:
+	timeout 600 $(PYTHON_EXE) flow/save_image.py --db $(FLOW_STAGE_DB) --image $(FLOW_REPORTS)/pseq_place.png \
+	  $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/asap7/pseq/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/pseq/$(FLOW_VARIANT) \
+	  $(FLOW_WORK)/reports/asap7/pseq/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/pseq/$(FLOW_VARIANT)
