@@ -57,7 +57,7 @@ Python 3 with pytest, and `rumur` (Debian package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: `signoff run --only lock,design,bench`, the crossing FIFO unit test, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan check |
+| `make test` | the CI set: `signoff run --only lock,design,bench,mutants`, the crossing FIFO unit test, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan check |
 | `make model` | both Murphi models, and the plan's pipeline shown failing |
 | `make flow-place` | synthesis, floorplan and placement |
 | `signoff run signoff/pseq.toml` | the sign-off |
