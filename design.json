@@ -12,6 +12,7 @@
     "rtl/pseq_entry.sv",
     "rtl/pseq_expand.sv",
     "rtl/pseq_fence.sv",
+    "rtl/pseq_fence_select.sv",
     "rtl/pseq_fetch.sv",
     "rtl/pseq_intake.sv",
     "rtl/pseq_merge.sv",

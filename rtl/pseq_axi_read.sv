@@ -60,16 +60,24 @@ module pseq_axi_read (
   logic        issuing;
   logic        doomed;
 
-  // OUTPUT REGISTER
-  logic        load;
-  logic        load_doomed;
-  logic        load_crossed;
-  logic        load_local;
-  logic        issue_step;
-  logic        scrub;
-  logic        data_clk;
+  // OUTPUT BUFFER
+  logic         load;
+  logic         load_doomed;
+  logic         load_crossed;
+  logic         load_local;
+  logic         slot_load;
+  logic         issue_step;
+  logic         hand_over;
+  logic         beat_okay;
   logic [255:0] data_next;
-  logic [255:0] rdata_q;
+  logic [1:0]   slot_write;
+  logic [1:0]   scrub;
+  logic [1:0]   slot_valid_q;
+  logic [1:0]   slot_error_q;     // SLVERR
+  logic [1:0]   slot_last_q;
+  logic         write_slot_q;
+  logic         read_slot_q;
+  logic [255:0] slot_data [2];
 
   assign axi_arready   = rst_n && !peer_rst && !burst_active_q;
   assign ar_take       = axi_arvalid && axi_arready;
@@ -83,19 +91,20 @@ module pseq_axi_read (
   assign next_addr   = {1'b0, beat_addr_q} + 13'd1;
   assign next_usable = burst_usable_q && !next_addr[12];
 
+  // Beats load into a free slot of a two-slot buffer, so the load decision uses
+  // registered state only. RREADY arrives late and reaches just the slot valid
+  // flags, the read pointer and the burst flag.
+  assign load      = !slot_valid_q[write_slot_q];
+  assign hand_over = axi_rvalid && axi_rready;
+
   // A refused beat may only follow the answers of every earlier crossed beat,
   // so it waits for the outstanding count to drain.
-  assign load         = !axi_rvalid || axi_rready;
   assign load_doomed  = load && burst_active_q && doomed && (load_left_q != '0);
   assign load_crossed = load && !doomed && resp_valid;
   assign load_local   = load && issuing && !beat_cross_q && (outstanding_q == '0);
+  assign slot_load    = load_doomed || load_crossed || load_local;
   assign resp_ready   = load_crossed;
   assign issue_step   = (req_valid && req_ready) || load_local;
-
-  // A beat still waiting on RREADY when the clk_dfi reset is seen becomes
-  // SLVERR with zero data. The payload then changes under RVALID, which AXI
-  // otherwise forbids, because no beat handed over after the reset may be OKAY.
-  assign scrub = axi_rvalid && !axi_rready && doomed && (axi_rresp == RESP_OKAY);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,10 +135,10 @@ module pseq_axi_read (
           burst_usable_q <= next_usable;
           {beat_cross_q, beat_target_q} <= decode(next_addr[11:0], next_usable);
         end
-        if (load_doomed || load_crossed || load_local) begin
+        if (slot_load) begin
           load_left_q <= load_left_q - 9'd1;
         end
-        if (axi_rvalid && axi_rready && axi_rlast) begin
+        if (hand_over && axi_rlast) begin
           burst_active_q <= 1'b0;
         end
         if (peer_rst && burst_active_q) begin
@@ -149,40 +158,78 @@ module pseq_axi_read (
     end
   end
 
-  // READ DATA REGISTER
-  assign data_next = (load_crossed && !resp_refused) ? resp_data : '0;
+  // SLOT CONTROL
+  assign beat_okay = load_crossed && !resp_refused;
+  assign data_next = beat_okay ? resp_data : '0;
 
-  pseq_clock_gate u_cg_rdata (
-    .clk     (clk),
-    .enable  (load_doomed || load_crossed || load_local || scrub),
-    .scan_en (scan_en),
-    .gclk    (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    rdata_q <= data_next;
+  // A beat not yet handed over when the clk_dfi reset is seen becomes SLVERR
+  // with zero data, even under RVALID, because no beat handed over after the
+  // reset may be OKAY. The head is scrubbed even in the cycle it is handed
+  // over, which is harmless and keeps RREADY off the payload enables.
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_write[slot] = slot_load && (write_slot_q == slot[0]);
+      scrub[slot]      = doomed && slot_valid_q[slot] && !slot_error_q[slot];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_rvalid <= 1'b0;
-      axi_rresp  <= RESP_OKAY;
-      axi_rlast  <= 1'b0;
+      slot_valid_q <= '0;
+      slot_error_q <= '0;
+      slot_last_q  <= '0;
+      write_slot_q <= 1'b0;
+      read_slot_q  <= 1'b0;
     end else begin
-      if (load_doomed || load_crossed || load_local) begin
-        axi_rvalid <= 1'b1;
-        axi_rresp  <= (load_crossed && !resp_refused) ? RESP_OKAY : RESP_SLVERR;
-        axi_rlast  <= (load_left_q == 9'd1);
-      end else if (scrub) begin
-        axi_rresp  <= RESP_SLVERR;
-      end else if (axi_rready) begin
-        axi_rvalid <= 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (slot_write[slot]) begin
+          slot_valid_q[slot] <= 1'b1;
+          slot_error_q[slot] <= !beat_okay;
+          slot_last_q[slot]  <= (load_left_q == 9'd1);
+        end else begin
+          if (scrub[slot]) begin
+            slot_error_q[slot] <= 1'b1;
+          end
+          if (hand_over && (read_slot_q == slot[0])) begin
+            slot_valid_q[slot] <= 1'b0;
+          end
+        end
+      end
+
+      if (slot_load) begin
+        write_slot_q <= !write_slot_q;
+      end
+      if (hand_over) begin
+        read_slot_q <= !read_slot_q;
       end
     end
   end
 
-  assign axi_rid   = burst_id_q;
-  assign axi_rdata = rdata_q;
+  // SLOT PAYLOAD
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic         slot_clk;
+    logic [255:0] data_q;
+
+    assign slot_data[slot] = data_q;
+
+    pseq_clock_gate u_cg_rdata (
+      .clk     (clk),
+      .enable  (slot_write[slot] || scrub[slot]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= data_next;
+    end
+  end
+
+  // R CHANNEL
+  assign axi_rvalid = slot_valid_q[read_slot_q];
+  assign axi_rresp  = slot_error_q[read_slot_q] ? RESP_SLVERR : RESP_OKAY;
+  assign axi_rlast  = slot_last_q[read_slot_q];
+  assign axi_rdata  = slot_data[read_slot_q];
+  assign axi_rid    = burst_id_q;
 
   // ASSERTIONS
   always @(posedge clk) begin

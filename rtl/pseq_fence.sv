@@ -133,7 +133,6 @@ module pseq_fence (
 
   // STATE
   fence_state_t state_q;
-  fence_state_t state_d;
   logic         req_q;
   logic         grant_q;
   logic         yield_q;         // the exit under way answers a yield
@@ -150,78 +149,251 @@ module pseq_fence (
   logic         result_half_q;   // half owned by the running descriptor
   logic         result_next_q;   // half the next result descriptor takes
   logic [1:0]   result_state_q [2];
+  logic         yield_error_q;
+  logic [1:0]   tile_linger_q;
 
   logic         desc_results;
   logic         desc_ready;
   logic         can_start;
   logic         fill_busy;
+  logic         fetch_work;
+  logic         tile_work;
+  logic         tile_trigger;
   logic         held;
-  logic         yield_now;
+  logic         yield_window;
   logic         descriptor_end;
-  logic         start_now;
-  logic         lost_now;
 
   assign desc_results   = desc_data[25];
   assign desc_ready     = cfg_run && desc_valid && (take_hold_q == '0) &&
                           (!desc_results || (result_state_q[result_next_q] == HalfFree));
   assign can_start      = desc_ready && !fill_busy;
   assign held           = (state_q != Released) && (state_q != Request) && (state_q != Granted) && (state_q != Lost);
-  assign lost_now       = held && !sch_fence_ack;
-  assign yield_now      = sch_fence_ack && sch_yield_req &&
-                          ((state_q == EnterPrea) || (state_q == EnterMrs) || (state_q == Reopen) ||
-                           (state_q == Next) || (state_q == Run));
+  assign yield_window   = (state_q == EnterPrea) || (state_q == EnterMrs) || (state_q == Reopen) ||
+                          (state_q == Next) || (state_q == Run);
   assign descriptor_end = (state_q == Run) && expand_done && !pim_reads_pending && !pim_writes_pending &&
                           (quiet_q == '0) && (take_hold_q == '0);
-  assign start_now      = !lost_now && !yield_now && (state_q == Next) && can_start;
 
-  // NEXT STATE
-  always_comb begin
-    state_d = state_q;
-    if (lost_now) begin
-      state_d = Lost;
-    end else if (yield_now) begin
-      state_d = ExitPrea;
+  // NEXT VALUES
+  // sch_fence_ack and sch_yield_req arrive late in the cycle. Every register
+  // they feed therefore has its next value formed here from registered state
+  // for each of their four levels, and the two inputs only select at the end.
+  typedef struct packed {
+    fence_state_t state;
+    logic         req;
+    logic         grant;
+    logic         expand_enable;
+    logic         yield;
+    logic         row_valid;
+    logic [21:0]  row;
+    logic         start;
+    logic         handshake_count;
+    logic         fetch_on;
+    logic         tracker_on;
+    logic         tile_on;
+  } fence_next_t;
+
+  typedef struct packed {
+    logic [2:0]      take_hold;
+    logic            running;
+    logic            result_half;
+    logic            result_next;
+    logic [1:0][1:0] result_state;
+    logic [25:0]     desc;
+    logic [15:0]     tag;
+  } descriptor_next_t;
+
+  function automatic fence_next_t fence_next(input logic ack, input logic yield_req);
+    fence_next_t candidate;
+    logic        lost;
+    logic        yield_taken;
+    logic        active;
+
+    lost        = held && !ack;
+    yield_taken = ack && yield_req && yield_window;
+
+    // Fence state
+    candidate.state = state_q;
+    if (lost) begin
+      candidate.state = Lost;
+    end else if (yield_taken) begin
+      candidate.state = ExitPrea;
     end else begin
       case (state_q)
-        Released:  if (desc_ready && !sch_fence_ack) state_d = Request;
-        Request:   if (sch_fence_ack) state_d = EnterPrea;
-        EnterPrea: if (fence_row_take) state_d = EnterMrs;
+        Released:  if (desc_ready && !ack) candidate.state = Request;
+        Request:   if (ack) candidate.state = EnterPrea;
+        EnterPrea: if (fence_row_take) candidate.state = EnterMrs;
         EnterMrs: begin
           if (fence_row_take && running_q) begin
-            state_d = Reopen;
+            candidate.state = Reopen;
           end else if (fence_row_take) begin
-            state_d = Next;
+            candidate.state = Next;
           end
         end
-        Reopen:    if (!fence_row_valid_q || fence_row_take) state_d = Run;
+        Reopen:    if (!fence_row_valid_q || fence_row_take) candidate.state = Run;
         Next: begin
           if (can_start) begin
-            state_d = Run;
+            candidate.state = Run;
           end else if (!desc_ready && (take_hold_q == '0)) begin
-            state_d = ExitPrea;
+            candidate.state = ExitPrea;
           end
         end
-        Run:       if (descriptor_end) state_d = Next;
-        ExitPrea:  if (fence_row_take) state_d = ExitMrs;
-        ExitMrs:   if (fence_row_take) state_d = ExitWait;
+        Run:       if (descriptor_end) candidate.state = Next;
+        ExitPrea:  if (fence_row_take) candidate.state = ExitMrs;
+        ExitMrs:   if (fence_row_take) candidate.state = ExitWait;
         // The scheduler must never receive sequencer read data, so the
         // handover also waits for the last sequencer burst.
         ExitWait: begin
           if (!windows_open && !out_any && !pim_reads_pending && yield_q) begin
-            state_d = Granted;
+            candidate.state = Granted;
           end else if (!windows_open && !out_any && !pim_reads_pending) begin
-            state_d = Released;
+            candidate.state = Released;
           end
         end
-        Granted:   if (!sch_yield_req) state_d = EnterPrea;
-        Lost:      if (sch_fence_ack) state_d = EnterPrea;
-        default:   state_d = Released;
+        Granted:   if (!yield_req) candidate.state = EnterPrea;
+        Lost:      if (ack) candidate.state = EnterPrea;
+        default:   candidate.state = Released;
       endcase
     end
-  end
 
-  // The row command for each state is loaded on entry, so the tracker
-  // only ever sees a registered candidate.
+    candidate.req           = (candidate.state != Released);
+    candidate.grant         = (candidate.state == Granted);
+    candidate.expand_enable = (candidate.state == Run);
+
+    candidate.yield = yield_q;
+    if (yield_taken) begin
+      candidate.yield = 1'b1;
+    end else if ((candidate.state == EnterPrea) || (candidate.state == Released)) begin
+      candidate.yield = 1'b0;
+    end
+
+    // Fence row command
+    // The row command for each state is loaded on entry, so the tracker
+    // only ever sees a registered candidate.
+    candidate.row_valid = fence_row_valid_q;
+    candidate.row       = fence_row_q;
+    case (candidate.state)
+      EnterPrea, ExitPrea: begin
+        candidate.row_valid = 1'b1;
+        candidate.row       = CmdPrea;
+      end
+      EnterMrs: begin
+        candidate.row_valid = 1'b1;
+        candidate.row       = {3'd6, cfg_mrs_enter};
+      end
+      ExitMrs: begin
+        candidate.row_valid = 1'b1;
+        candidate.row       = {3'd6, cfg_mrs_exit};
+      end
+      Reopen: begin
+        if (state_q != Reopen) begin
+          candidate.row_valid = open_row_valid;
+          candidate.row       = {3'd1, 4'd0, open_row};
+        end
+      end
+      default: begin
+        candidate.row_valid = 1'b0;
+      end
+    endcase
+
+    // Descriptor start
+    candidate.start = !lost && !yield_taken && (state_q == Next) && can_start;
+
+    // Protocol errors
+    candidate.handshake_count = lost || (yield_req && !ack && !yield_error_q);
+
+    // Clock enables
+    active               = (state_q != Released) || (candidate.state != Released);
+    candidate.fetch_on   = active || running_q || fetch_work || expand_busy;
+    candidate.tracker_on = active || north_any || out_any || windows_open;
+    candidate.tile_on    = active || running_q || tile_trigger || (tile_linger_q != '0);
+
+    return candidate;
+  endfunction
+
+  // A descriptor can start only with sch_fence_ack high and sch_yield_req
+  // low, so the descriptor registers need just two candidates.
+  function automatic descriptor_next_t descriptor_next(input logic start);
+    descriptor_next_t candidate;
+
+    candidate.take_hold = take_hold_q;
+    if (start) begin
+      candidate.take_hold = 3'd6;
+    end else if (take_hold_q != '0) begin
+      candidate.take_hold = take_hold_q - 3'd1;
+    end
+
+    candidate.running     = running_q;
+    candidate.result_half = result_half_q;
+    candidate.result_next = result_next_q;
+    if (start) begin
+      candidate.running = 1'b1;
+      if (desc_results) begin
+        candidate.result_half = result_next_q;
+        candidate.result_next = !result_next_q;
+      end
+    end else if (descriptor_end) begin
+      candidate.running = 1'b0;
+    end
+
+    candidate.desc = start ? desc_data[25:0] : desc_q;
+    candidate.tag  = start ? desc_data[47:32] : tag_q;
+
+    for (int half = 0; half < 2; half++) begin
+      candidate.result_state[half] = result_state_q[half];
+      if (start && desc_results && (result_next_q == half[0])) begin
+        candidate.result_state[half] = HalfOwned;
+      end else if (descriptor_end && desc_q[25] && (result_half_q == half[0])) begin
+        candidate.result_state[half] = HalfFull;
+      end else if (result_release[half] && (result_state_q[half] == HalfFull)) begin
+        candidate.result_state[half] = HalfFree;
+      end
+    end
+
+    return candidate;
+  endfunction
+
+  fence_next_t next_by_input [4];   // indexed by {sch_fence_ack, sch_yield_req}
+  fence_next_t next_ack_low;
+  fence_next_t next_ack_high;
+  fence_next_t next;
+
+  descriptor_next_t descriptor_idle;
+  descriptor_next_t descriptor_start;
+  descriptor_next_t descriptor_ack_high;
+  descriptor_next_t descriptor;
+
+  assign next_by_input[0] = fence_next(1'b0, 1'b0);
+  assign next_by_input[1] = fence_next(1'b0, 1'b1);
+  assign next_by_input[2] = fence_next(1'b1, 1'b0);
+  assign next_by_input[3] = fence_next(1'b1, 1'b1);
+  assign descriptor_idle  = descriptor_next(1'b0);
+  assign descriptor_start = descriptor_next(next_by_input[2].start);
+
+  pseq_fence_select #(.Width($bits(fence_next_t))) u_yield_ack_low (
+    .pick_zero (!sch_yield_req),
+    .pick_one  (sch_yield_req),
+    .zero      (next_by_input[0]),
+    .one       (next_by_input[1]),
+    .picked    (next_ack_low)
+  );
+
+  pseq_fence_select #(.Width($bits(fence_next_t) + $bits(descriptor_next_t))) u_yield_ack_high (
+    .pick_zero (!sch_yield_req),
+    .pick_one  (sch_yield_req),
+    .zero      ({next_by_input[2], descriptor_start}),
+    .one       ({next_by_input[3], descriptor_idle}),
+    .picked    ({next_ack_high, descriptor_ack_high})
+  );
+
+  pseq_fence_select #(.Width($bits(fence_next_t) + $bits(descriptor_next_t))) u_ack (
+    .pick_zero (!sch_fence_ack),
+    .pick_one  (sch_fence_ack),
+    .zero      ({next_ack_low, descriptor_idle}),
+    .one       ({next_ack_high, descriptor_ack_high}),
+    .picked    ({next, descriptor})
+  );
+
+  // FENCE STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q           <= Released;
@@ -233,46 +405,19 @@ module pseq_fence (
       fence_row_valid_q <= 1'b0;
       fence_row_q       <= '0;
     end else begin
-      state_q         <= state_d;
-      req_q           <= (state_d != Released);
-      grant_q         <= (state_d == Granted);
-      expand_enable_q <= (state_d == Run);
-
-      if (yield_now) begin
-        yield_q <= 1'b1;
-      end else if ((state_d == EnterPrea) || (state_d == Released)) begin
-        yield_q <= 1'b0;
-      end
+      state_q           <= next.state;
+      req_q             <= next.req;
+      grant_q           <= next.grant;
+      yield_q           <= next.yield;
+      expand_enable_q   <= next.expand_enable;
+      fence_row_valid_q <= next.row_valid;
+      fence_row_q       <= next.row;
 
       if (fence_row_take && (state_q == EnterMrs)) begin
         pim_mode_q <= 1'b1;
       end else if (fence_row_take && (state_q == ExitMrs)) begin
         pim_mode_q <= 1'b0;
       end
-
-      case (state_d)
-        EnterPrea, ExitPrea: begin
-          fence_row_valid_q <= 1'b1;
-          fence_row_q       <= CmdPrea;
-        end
-        EnterMrs: begin
-          fence_row_valid_q <= 1'b1;
-          fence_row_q       <= {3'd6, cfg_mrs_enter};
-        end
-        ExitMrs: begin
-          fence_row_valid_q <= 1'b1;
-          fence_row_q       <= {3'd6, cfg_mrs_exit};
-        end
-        Reopen: begin
-          if (state_q != Reopen) begin
-            fence_row_valid_q <= open_row_valid;
-            fence_row_q       <= {3'd1, 4'd0, open_row};
-          end
-        end
-        default: begin
-          fence_row_valid_q <= 1'b0;
-        end
-      endcase
     end
   end
 
@@ -293,42 +438,30 @@ module pseq_fence (
       take_hold_q   <= '0;
       result_half_q <= 1'b0;
       result_next_q <= 1'b0;
-      done_count_q  <= '0;
-      last_tag_q    <= '0;
+      desc_q        <= '0;
     end else begin
-      start_q <= start_now;
-
-      if (start_now) begin
-        take_hold_q <= 3'd6;
-      end else if (take_hold_q != '0) begin
-        take_hold_q <= take_hold_q - 3'd1;
-      end
-
-      if (start_now) begin
-        running_q <= 1'b1;
-        if (desc_results) begin
-          result_half_q <= result_next_q;
-          result_next_q <= !result_next_q;
-        end
-      end else if (descriptor_end) begin
-        running_q    <= 1'b0;
-        done_count_q <= done_count_q + 32'd1;
-        last_tag_q   <= tag_q;
-      end
+      running_q     <= descriptor.running;
+      start_q       <= next.start;
+      take_hold_q   <= descriptor.take_hold;
+      result_half_q <= descriptor.result_half;
+      result_next_q <= descriptor.result_next;
+      desc_q        <= descriptor.desc;
     end
   end
 
+  always_ff @(posedge clk) begin
+    tag_q <= descriptor.tag;
+  end
+
+  // A descriptor ends only in Run and starts only in Next, so the count
+  // does not wait for the handshake inputs.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_q <= '0;
-    end else if (start_now) begin
-      desc_q <= desc_data[25:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_now) begin
-      tag_q <= desc_data[47:32];
+      done_count_q <= '0;
+      last_tag_q   <= '0;
+    end else if (descriptor_end) begin
+      done_count_q <= done_count_q + 32'd1;
+      last_tag_q   <= tag_q;
     end
   end
 
@@ -360,15 +493,8 @@ module pseq_fence (
       result_state_q[0] <= HalfFree;
       result_state_q[1] <= HalfFree;
     end else begin
-      for (int half = 0; half < 2; half++) begin
-        if (start_now && desc_results && (result_next_q == half[0])) begin
-          result_state_q[half] <= HalfOwned;
-        end else if (descriptor_end && desc_q[25] && (result_half_q == half[0])) begin
-          result_state_q[half] <= HalfFull;
-        end else if (result_release[half] && (result_state_q[half] == HalfFull)) begin
-          result_state_q[half] <= HalfFree;
-        end
-      end
+      result_state_q[0] <= descriptor.result_state[0];
+      result_state_q[1] <= descriptor.result_state[1];
     end
   end
 
@@ -377,7 +503,6 @@ module pseq_fence (
   // of the cycle in which it was on the scheduler inputs.
   logic        ack_q;
   logic        grant_seen_q;
-  logic        yield_error_q;
   logic [2:0]  traffic_count_q;
   logic        handshake_count_q;
   logic [15:0] traffic_errors_q;
@@ -412,7 +537,7 @@ module pseq_fence (
         handshake_errors_q <= '0;
       end else begin
         traffic_count_q   <= traffic_count;
-        handshake_count_q <= lost_now || (yield_error && !yield_error_q);
+        handshake_count_q <= next.handshake_count;
         if ({1'b0, traffic_errors_q} + 17'(traffic_count_q) > 17'hffff) begin
           traffic_errors_q <= 16'hffff;
         end else begin
@@ -438,9 +563,6 @@ module pseq_fence (
   assign st_fence_errors   = {handshake_errors_q, traffic_errors_q};
 
   // OWNERSHIP
-  logic fetch_work;
-  logic tile_work;
-
   pseq_ownership u_ownership (
     .clk,
     .rst_n,
@@ -507,14 +629,10 @@ module pseq_fence (
   // Each enable is decided a cycle ahead from registers or from inputs that
   // reach the region one register later. Read data and normal RDs keep the
   // tile region running for the owner queue, also while the fence is released.
-  logic       active;
-  logic       fetch_on_q;
-  logic       tracker_on_q;
-  logic       tile_on_q;
-  logic [1:0] tile_linger_q;
-  logic       tile_trigger;
+  logic fetch_on_q;
+  logic tracker_on_q;
+  logic tile_on_q;
 
-  assign active       = (state_q != Released) || (state_d != Released);
   assign tile_trigger = north_rd_in || (|out_rd) || (read_phases_q != '0) || (|dfi_rddata_valid) ||
                         tile_work || tile_busy || pim_reads_pending;
 
@@ -525,9 +643,9 @@ module pseq_fence (
       tile_on_q     <= 1'b1;
       tile_linger_q <= 2'd3;
     end else begin
-      fetch_on_q    <= active || running_q || fetch_work || expand_busy;
-      tracker_on_q  <= active || north_any || out_any || windows_open;
-      tile_on_q     <= active || running_q || tile_trigger || (tile_linger_q != '0);
+      fetch_on_q    <= next.fetch_on;
+      tracker_on_q  <= next.tracker_on;
+      tile_on_q     <= next.tile_on;
       tile_linger_q <= tile_trigger ? 2'd3 : ((tile_linger_q != '0) ? tile_linger_q - 2'd1 : 2'd0);
     end
   end
