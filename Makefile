@@ -9,13 +9,14 @@ all: test
 include flow/flow.mk
 include model/model.mk
 include tb/unit/unit.mk
+include tb/scan/scan.mk
 
 # CONTINUOUS INTEGRATION
 test: test-function unit test-model test-trace flow-ci test-early
 	@echo "test: all steps passed"
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 test-model:
 	python3 -m pytest -q tests

@@ -115,33 +115,32 @@ if {$pseq_mode eq "shift"} {
 }
 
 # SCAN PORTS
-# Chains 0 to 14 shift on clk_dfi, 15 to 18 on clk_noc and 19 on pclk.
-if {$pseq_mode ne "func"} {
-  set scan_groups [list 0 14 $dfi_outside $dfi_period 15 18 $noc_outside $noc_period \
-    19 19 $apb_outside $apb_period]
-  foreach {first last outside period} $scan_groups {
-    set scan_inputs {}
-    set scan_outputs {}
-    for {set chain $first} {$chain <= $last} {incr chain} {
-      lappend scan_inputs "scan_in\[$chain\]"
-      lappend scan_outputs "scan_out\[$chain\]"
-    }
-    set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports $scan_inputs]
-    set_input_delay {*}$outside -min 0 [get_ports $scan_inputs]
-    set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports $scan_outputs]
-    set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
+# Chains 0 to 14 shift on clk_dfi, 15 to 18 on clk_noc and 19 on pclk. The
+# same budgets hold in every mode, because scan_out carries the last flop of a
+# chain in functional operation too.
+set scan_groups [list 0 14 $dfi_outside $dfi_period 15 18 $noc_outside $noc_period \
+  19 19 $apb_outside $apb_period]
+foreach {first last outside period} $scan_groups {
+  set scan_inputs {}
+  set scan_outputs {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend scan_inputs "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
   }
+  set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports $scan_inputs]
+  set_input_delay {*}$outside -min 0 [get_ports $scan_inputs]
+  set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports $scan_outputs]
+  set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
 }
 
-# The flow times scan_en as a tester input on clk_dfi. It only changes with the
-# shift clock (10 ns), so its paths get eight clk_dfi cycles.
+# The flow leaves scan_en free only so that clock edges pass every gate and the
+# scan links get hold repair. Its own paths reach SE pins in all three domains,
+# and every signed-off mode holds it constant, so the flow does not time them.
 if {$pseq_mode eq "flow"} {
   set_input_delay {*}$dfi_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$dfi_outside -min 0 [get_ports scan_en]
-  # scan_en settles a whole shift period before the capture edge
-  set_multicycle_path -setup 8 -from [get_ports scan_en]
-  # Hold stays on the launch edge for the multicycle above
-  set_multicycle_path -hold 7 -from [get_ports scan_en]
+  # constant in func and shift, so never a timed path at sign-off
+  set_false_path -from [get_ports scan_en]
 }
 
 # CROSSINGS

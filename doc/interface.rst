@@ -475,7 +475,8 @@ offset   name             type  fields
 0x18     MRS_EXIT         RW    [18:15] register, [14:0] value, reset 0
 =======  ===============  ====  ============================================
 
-RESULT_RELEASE reads as 0. An APB transfer takes a few pclk cycles, because
+RESULT_RELEASE reads as 0. Bits outside the fields in these tables are
+ignored on write and read as 0. An APB transfer takes a few pclk cycles, because
 every register lives on clk_dfi and each access crosses with a request and
 acknowledge handshake.
 

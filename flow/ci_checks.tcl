@@ -64,10 +64,28 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
   -generated_clocks
 set setup_report [sta::redirect_string_end]
+# The flow SDC leaves scan_en free and does not time its own paths, so in
+# that mode alone the SE pins of the scan flops stand unconstrained, and the
+# count line that heads them passes when nothing else is listed.
+set other_lines {}
+set exempt 0
 foreach line [split $setup_report "\n"] {
-  if {[string trim $line] ne ""} {
-    ci_fail "check_setup ($mode): $line"
+  set line [string trim $line]
+  if {$line eq ""} {
+    continue
   }
+  if {$mode eq "flow" && [regexp {/SE$} $line]} {
+    incr exempt
+    continue
+  }
+  lappend other_lines $line
+}
+foreach line $other_lines {
+  if {$exempt > 0 && [llength $other_lines] == 1 && [regexp {unconstrained endpoints} $line]} {
+    puts "CI: $exempt scan-enable pins unconstrained in mode flow, as the flow SDC intends"
+    continue
+  }
+  ci_fail "check_setup ($mode): $line"
 }
 
 sta::redirect_string_begin

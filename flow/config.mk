@@ -26,7 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The ABC target is the clk_dfi period less its setup uncertainty.
 export ASAP7_USE_VT = RVT LVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1141
-export SYNTH_HIERARCHICAL = 0
+
+# Hierarchical synthesis keeps the modules of each pseudo-channel apart. Flat
+# synthesis merged 265 equal registers across them, so single flops drove
+# loads on both halves of the strip and the AXI read path.
+export SYNTH_HIERARCHICAL = 1
 
 # The stock adder map builds counters as ripple chains of HAxp5 and FAx1, which
 # set the worst placed paths (32-bit counters, write-strobe counts). Without it
@@ -58,7 +62,33 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PSEQ_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PSEQ_ROOT)/flow/place_repair.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(PSEQ_ROOT)/flow/layer_rc.tcl
+
+# CLOCK TREE
+# SLVT buffers keep clk_dfi insertion under the specification's 350 ps. The
+# repair after the tree runs in POST_CTS_TCL, once the SDC has been read again
+# with propagated clocks.
+export PRE_CTS_TCL = $(PSEQ_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PSEQ_ROOT)/flow/cts_finish.tcl
+export PSEQ_FLOW_SDC = $(PSEQ_ROOT)/constraints/pseq_flow.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# TIMING REPAIR
+# The memories' inputs need about 50 ps of hold at every corner, and the flow's
+# estimate runs a little ahead of extracted parasitics.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export FASTROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISHING
+# The memories have no layout in the platform, so the merge leaves them empty.
+export GDS_ALLOW_EMPTY = fake.*

@@ -20,7 +20,7 @@ ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
-.PHONY: flow-synth flow-floorplan flow-place flow-ci flow-report flow-check-floorplan \
+.PHONY: flow-synth flow-floorplan flow-place flow-final flow-ci flow-report flow-check-floorplan \
   flow-check-floorplan-bad flow-image flow-clean
 
 flow-synth:
@@ -32,6 +32,10 @@ flow-floorplan: flow-synth
 flow-place: flow-synth
 	$(ORFS) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-report
+
+# Clock tree, routing, fill, final report and GDS.
+flow-final: flow-synth
+	$(ORFS) finish
 
 # CI stops after global placement and holds the database to the constraints,
 # the macros and the supply, one OpenROAD session per mode.

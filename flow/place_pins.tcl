@@ -15,14 +15,21 @@ set edge_layers {
 }
 set pin_length 0.2
 
-# Bits of a bus in index order, or the port itself
+# Bits of a bus in index order, or the port itself. A name may carry a range
+# (axi_rdata[127:0]) to split a bus around other pins.
 proc pseq_port_bits {block name} {
+  set low 0
+  set high -1
+  if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $name -> name high low]} {
+    lassign [lsort -integer [list $high $low]] low high
+  }
   set bits {}
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {$port eq $name} {
       lappend bits [list -1 $port]
-    } elseif {[regexp {^(.+)\[([0-9]+)\]$} $port -> base index] && $base eq $name} {
+    } elseif {[regexp {^(.+)\[([0-9]+)\]$} $port -> base index] && $base eq $name &&
+              ($high < 0 || ($index >= $low && $index <= $high))} {
       lappend bits [list $index $port]
     }
   }

@@ -34,9 +34,8 @@ picture = kdb.Layout()
 picture.dbu = layout.dbu
 top = picture.create_cell("pseq")
 layers = {name: picture.layer(index, 0) for index, name in enumerate(
-    ("die", "cells", "memories", "blockages", "pins"), start=1)}
+    ("cells", "memories", "blockages", "pins"), start=1)}
 
-top.shapes(layers["die"]).insert(source.bbox())
 for instance in source.each_inst():
     name = instance.cell.name
     target = "memories" if name.startswith("fakeram") or name.startswith("fakeregfile") else "cells"
@@ -55,7 +54,6 @@ view.set_config("cell-box-visible", "false")
 view.show_layout(picture, True)
 view.max_hier()
 styles = {
-    "die": (0x000000, 0xffffff, 1),
     "cells": (0x4a7fb5, 0x4a7fb5, 0),
     "memories": (0x404040, 0x8c8c8c, 0),
     "blockages": (0xd08030, 0xd08030, 5),

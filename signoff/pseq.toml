@@ -1,11 +1,14 @@
-include = "signoff/pseq.limits.toml"
+include = ["signoff/pseq.limits.toml", "signoff/pseq_crossings.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/pseq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pseq/base/6_final.odb"
-gds = "build/flow/results/asap7/pseq/base/6_final.gds"
+synth = "build/flow/results/asap7/pseq/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/pseq/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pseq/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

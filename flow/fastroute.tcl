@@ -1,0 +1,9 @@
+# GLOBAL ROUTE LAYERS
+# Over the memory columns only M5 to M7 are free, so every wire that crosses a
+# column east-west runs on M6. The intake's fill and read-return buses cross
+# the three pseudo-channel 0 columns there, on top of that pseudo-channel's own
+# tile traffic, and M6 is derated less than the stock 25% so that they fit.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M6 0.10
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
