@@ -13,6 +13,7 @@ PIN_CHANNEL = 10.0
 FLUSH_TOLERANCE = 0.05
 SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 SCAN_CHAINS = 20
+SCAN_CLOCKS = [("clk_dfi", 0, 14), ("clk_noc", 15, 18), ("pclk", 19, 19)]
 
 # pattern, region, column (1 nearest the slab), edge
 MACRO_ROLES = [
@@ -85,16 +86,144 @@ foreach bterm [$block getBTerms] {
 }
 """
 
+# Masters are classed by name, since the dump reads no Liberty.
+CHAIN_DUMP = r"""
+proc kind {master} {
+  set name [$master getName]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $name]} { return register }
+  if {[regexp {^ICG} $name]} { return gate }
+  if {[regexp {^(BUF|HB[0-9]|INV|CKINV)} $name]} { return buffer }
+  if {[regexp {^TIE} $name]} { return tie }
+  return logic
+}
+proc clock_iterm {inst} {
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc inputs {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+proc roots {net} {
+  if {$net eq "NULL"} { return <open> }
+  set id [$net getId]
+  if {[info exists ::roots($id)]} { return $::roots($id) }
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { lappend found [$bterm getName] }
+  }
+  set iterm [driver $net]
+  if {$iterm ne "NULL"} {
+    set inst [$iterm getInst]
+    switch [kind [$inst getMaster]] {
+      buffer { foreach input [inputs $inst] { lappend found {*}[roots $input] } }
+      gate { lappend found {*}[roots [[clock_iterm $inst] getNet]] }
+      default { lappend found <[$inst getName]> }
+    }
+  }
+  if {![llength $found]} { lappend found <undriven> }
+  set ::roots($id) [lsort -unique $found]
+  return $::roots($id)
+}
+proc clock_of {inst} {
+  set iterm [clock_iterm $inst]
+  if {$iterm eq "NULL"} { return <none> }
+  return [join [roots [$iterm getNet]] +]
+}
+proc cone_clocks {inst} {
+  set pending [list [[$inst findITerm D] getNet]]
+  set seen [dict create]
+  set clocks {}
+  while {[llength $pending] && [dict size $seen] < 50000} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} { continue }
+    dict set seen [$net getId] 1
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} { continue }
+    set source [$iterm getInst]
+    switch [kind [$source getMaster]] {
+      register - gate { lappend clocks [clock_of $source] }
+      buffer - logic { lappend pending {*}[inputs $source] }
+    }
+  }
+  if {[llength $pending]} { lappend clocks <unfinished> }
+  return [lsort -unique $clocks]
+}
+proc walk {bterm} {
+  set net [$bterm getNet]
+  set flops {}
+  set seen [dict create]
+  set inversions 0
+  while {1} {
+    if {$net eq "NULL"} { return [list open - $inversions $flops] }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} { return [list ok [$port getName] $inversions $flops] }
+    }
+    set iterm [driver $net]
+    if {$iterm eq "NULL"} { return [list undriven - $inversions $flops] }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "QN"} {
+      if {[dict exists $seen [$inst getName]]} { return [list loop - $inversions $flops] }
+      dict set seen [$inst getName] 1
+      set flops [linsert $flops 0 [$inst getName]]
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[kind [$inst getMaster]] eq "buffer"} {
+      if {[string match *INV* $master]} { incr inversions }
+      set net [lindex [inputs $inst] 0]
+    } else {
+      return [list driver:[$inst getName]:$master - $inversions $flops]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    puts "scan_flop [$inst getName] [clock_of $inst]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^%s\[[0-9]+\]$} [$bterm getName]]} { continue }
+  lassign [walk $bterm] status scan_in inversions flops
+  # One flop a line, because OpenROAD breaks very long output lines
+  foreach flop $flops {
+    puts "chain_flop [$bterm getName] $flop"
+  }
+  puts "chain [$bterm getName] $status $scan_in $inversions [llength $flops]"
+  if {[llength $flops]} {
+    set last [lindex $flops end]
+    set clocks [cone_clocks [$block findInst $last]]
+    puts "chain_end [$bterm getName] $last [join [concat - $clocks] ,]"
+  }
+}
+puts "chains_done"
+"""
 
-def dump(database):
+
+def dump(database, scan_out=None):
     with tempfile.NamedTemporaryFile("w", suffix=".tcl") as script:
         script.write(DUMP % database)
+        if scan_out:
+            script.write(CHAIN_DUMP % re.escape(scan_out))
         script.flush()
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script.name],
                                 capture_output=True, text=True, timeout=600)
     if result.returncode != 0:
         sys.exit(f"FAIL dump of {database}: openroad exited {result.returncode}\n{result.stderr}")
-    layout = {"macros": [], "blockages": [], "pins": []}
+    layout = {"macros": [], "blockages": [], "pins": [], "scan_clocks": {}, "chains": {}, "chain_ends": {}}
+    links = {}
     for line in result.stdout.splitlines():
         words = line.split()
         if not words:
@@ -117,7 +246,23 @@ def dump(database):
         elif key == "pin":
             layout["pins"].append({"name": words[1], "layer": words[2],
                                    "box": [float(value) for value in words[3:7]]})
-    for key in ("die", "core", "cell_area", "plain_flops"):
+        elif key == "scan_flop" and len(words) == 3:
+            layout["scan_clocks"][words[1]] = words[2]
+        elif key == "chain_flop" and len(words) == 3:
+            links.setdefault(words[1], []).append(words[2])
+        elif key == "chain" and len(words) == 6:
+            flops = links.pop(words[1], [])
+            if len(flops) != int(words[5]):
+                sys.exit(f"FAIL dump of {database}: {words[1]} lists {len(flops)} flops of {words[5]}")
+            layout["chains"][words[1]] = {"status": words[2], "scan_in": words[3],
+                                          "inversions": int(words[4]), "flops": flops}
+        elif key == "chain_end" and len(words) == 4:
+            layout["chain_ends"][words[1]] = {"flop": words[2], "clocks": words[3].split(",")}
+        elif key == "chains_done":
+            layout["chains_done"] = True
+        elif key in ("scan_flop", "chain_flop", "chain", "chain_end"):
+            sys.exit(f"FAIL dump of {database}: unparsed line {line[:200]}")
+    for key in ("die", "core", "cell_area", "plain_flops") + (("chains_done",) if scan_out else ()):
         if key not in layout:
             sys.exit(f"FAIL dump of {database} has no {key}")
     return layout
@@ -289,6 +434,51 @@ def check_scan(checker, layout):
     checker.check(layout["scan_open"] == 0, f"scan: {layout['scan_open']} SE or SI pins unconnected")
 
 
+def check_chains(checker, layout, scan_in, scan_out):
+    chains = layout["chains"]
+    chained = {}
+    complete = 0
+    for clock, first, last in SCAN_CLOCKS:
+        lengths = []
+        for index in range(first, last + 1):
+            name = f"{scan_out}[{index}]"
+            chain = chains.get(name)
+            if chain is None:
+                checker.check(False, f"scan: chain {index} has no {name} port")
+                continue
+            flops = chain["flops"]
+            lengths.append(len(flops))
+            for flop in flops:
+                chained[flop] = chained.get(flop, 0) + 1
+            source = f"{scan_in}[{index}]"
+            whole = chain["status"] == "ok" and chain["scan_in"] == source and len(flops) > 0
+            complete += whole
+            checker.check(whole, f"scan: chain {index} runs from {chain['scan_in']} to {name} through "
+                          f"{len(flops)} SDFH flops and {chain['inversions']} inverters ({chain['status']})")
+            clocks = sorted({layout["scan_clocks"].get(flop, "<unknown>") for flop in flops})
+            checker.check(clocks == [clock], f"scan: chain {index} is clocked by {' '.join(clocks) or 'nothing'}, "
+                          f"planned {clock}")
+            end = layout["chain_ends"].get(name)
+            if end is None:
+                checker.check(False, f"scan: chain {index} has no last flop")
+                continue
+            foreign = [source for source in end["clocks"][1:] if source != clock]
+            checker.check(not foreign, f"scan: chain {index} ends on {end['flop']}, whose D cone reaches "
+                          f"{' '.join(foreign) or 'no other clock'}")
+        if lengths:
+            checker.check(max(lengths) - min(lengths) <= 1,
+                          f"scan: {clock} chain lengths {min(lengths)} to {max(lengths)}")
+    checker.check(complete == SCAN_CHAINS and len(chains) == SCAN_CHAINS,
+                  f"scan: {complete} of {len(chains)} chains run from their {scan_in} bit to their "
+                  f"{scan_out} bit, {SCAN_CHAINS} wanted")
+    missing = [flop for flop in layout["scan_clocks"] if flop not in chained]
+    repeated = [flop for flop, count in chained.items() if count > 1]
+    checker.check(not missing, f"scan: {len(missing)} of {len(layout['scan_clocks'])} SDFH flops in no chain "
+                  f"{' '.join(missing[:3])}".rstrip())
+    checker.check(not repeated, f"scan: {len(repeated)} SDFH flops in more than one chain "
+                  f"{' '.join(repeated[:3])}".rstrip())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True)
@@ -301,10 +491,13 @@ def main():
     check_settings(checker, settings)
     floorplan = dump(args.floorplan)
     check_outline(checker, floorplan)
-    placed = dump(args.placed)
+    scan_in = settings.get("PSEQ_SCAN_IN", "scan_in")
+    scan_out = settings.get("PSEQ_SCAN_OUT", "scan_out")
+    placed = dump(args.placed, scan_out)
     check_macros(checker, placed)
-    check_pins(checker, placed, settings.get("PSEQ_SCAN_IN", "scan_in"))
+    check_pins(checker, placed, scan_in)
     check_scan(checker, placed)
+    check_chains(checker, placed, scan_in, scan_out)
 
     if checker.failures:
         print(f"check_floorplan: {checker.failures} failed")
