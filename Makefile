@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/pseq.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test test-function test-model test-trace test-early signoff-run clean
+.PHONY: all test test-function test-model test-trace test-early signoff signoff-run floorplan-final clean
 
 all: test
 
@@ -10,9 +10,11 @@ include flow/flow.mk
 include model/model.mk
 include tb/unit/unit.mk
 include tb/scan/scan.mk
+include tb/xreset/xreset.mk
+include tools/reports.mk
 
 # CONTINUOUS INTEGRATION
-test: test-function unit test-model test-trace flow-ci test-early
+test: test-function unit xreset xreset-bad test-model test-trace flow-ci test-early
 	@echo "test: all steps passed"
 
 test-function:
@@ -42,8 +44,34 @@ test-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
+# make signoff rebuilds the layout and the hand-off views from the committed
+# files, runs the sign-off command on every check, then the project's own
+# reports on the same database. A miss passes only where signoff/pending lists
+# it, under the report's own name for the project's reports.
+OWN_CHECKS := clock-report power-idle cell-report scan-shift xreset floorplan-final
+OWN_BAD_CHECKS := clock-report-bad power-idle-bad cell-report-bad scan-shift-bad scan-check-bad \
+  xreset-bad flow-check-floorplan-bad
+
+signoff: flow-final flow-views
+	$(MAKE) --no-print-directory signoff-run
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	mkdir -p $(SIGNOFF_OUT)/own
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
+	  if timeout 7200 $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "OPEN  $$check (signoff/pending): $$(grep "^$$check " signoff/pending | cut -c1-120)"; \
+	  else \
+	    echo "FAIL  $$check, see $(SIGNOFF_OUT)/own/$$check.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+floorplan-final:
+	$(MAKE) --no-print-directory flow-check-floorplan FLOW_STAGE_DB=$(FLOW_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/*

@@ -43,7 +43,11 @@ if {$pseq_mode eq "func"} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because the model
+# would otherwise count the driving cell into every arc.
+if {![info exists pseq_views] || !$pseq_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # DERATES

@@ -105,8 +105,8 @@ that is not written or a run that has not been made, the row says so.
      - Each gate enable is forced on while its domain's reset or any
        synchronized peer reset is asserted. The minimum reset length counts
        the enable flop and the gate latch.
-     - reset_each (from idle with every gate closed), reset_random. The
-       four-state reset simulation is not written yet.
+     - reset_each (from idle with every gate closed), reset_random, and the
+       four-state reset simulation (``make xreset``).
    * - DR-09
      - Idle with all gates closed, the host pushes a descriptor. The clk_dfi
        pointer synchronizer sits behind the closed ``u_cg_intake``, so the

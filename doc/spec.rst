@@ -75,6 +75,10 @@ so ``desc_valid`` is low for 2 cycles. The intake gate stays open while a
 descriptor waits at the queue head.
 
 Result reads are answered in order, with at most 4 outstanding on clk_dfi.
+Read data leaves through a two-slot buffer. A beat loads into a free slot,
+which is decided from registered state, and RREADY only clears the valid flag
+of the head slot and moves the read pointer. The late RREADY input therefore
+drives four flops and not the 256-bit data registers.
 
 The host ports never wait on sequencer state. AXI back-pressure shows only as
 crossing FIFO occupancy, which the row-list spacing and the limit of 4 result
@@ -412,6 +416,15 @@ each with its failing case as RC-1 to RC-4.
 * An APB transfer that starts just after rst_dfi_n ends is held for up to
   two pclk cycles instead of being refused (RC-4).
 
+Two later changes came from placed timing and leave the ports exactly as they
+were. The worst placed paths of the first runs started at the late inputs
+RREADY (about 300 register loads) and ``sch_pN_fence_ack`` (eight gate levels
+into the fence row register). The read data now leaves through a two-slot
+buffer, and the fence handshake inputs only select between precomputed next
+states, as described under Timing budgets. The fence module was proved equal
+to its earlier form, and the read path was compared with it cycle by cycle in
+a side-by-side bench.
+
 Memories
 --------
 
@@ -537,7 +550,8 @@ The last group drives the enable of ``u_cg_intake``, because an idle intake
 behind a closed gate would not see a new push.
 
 On clk_noc, gates from the same wrapper sit on the fill FIFO entries, the push
-register and the AXI read-data register, each enabled by its write enable.
+register and the two slots of the AXI read-data buffer, each enabled by its
+write enable or by its reset scrub.
 
 Crossings
 ~~~~~~~~~
@@ -586,7 +600,8 @@ in *Interface*, section "Resets". Inside the block:
 * rst_dfi_n clears the sequencer, the registers and the clk_dfi side of the
   host ports. Tracker counters load their register values and the fence comes
   out released. The pass-through registers keep running because they have no
-  reset. On clk_noc a read beat waiting for RREADY becomes SLVERR (RC-3), and
+  reset. On clk_noc a read beat not yet handed over, in either buffer slot,
+  becomes SLVERR (RC-3), and
   on pclk a transfer is held or ended as described under Registers.
 * rst_noc_n clears the AXI slave and the clk_noc side of the crossings. The
   clk_dfi side flushes its half and stays flushed until the beats and reads
@@ -809,6 +824,15 @@ Inside the block the long paths are cut in RTL before placement:
   derate a macro's clock-to-output is about 240 ps and its setup about 55 ps.
 * The gate enables are registered and have the 800 ps derived under
   Clocking.
+* The fence takes ``sch_pN_fence_ack`` and ``sch_pN_yield_req`` only as
+  selects. The next value of every register they feed is formed from
+  registered state for each of their four levels, and ``pseq_fence_select``,
+  which synthesis keeps as a module of its own, picks one. The acknowledge
+  reaches a flop through one AND-OR gate and the reset gate, and the yield
+  request through two AND-OR gates and the reset gate.
+* The AXI read data leaves through the two-slot buffer described under
+  Intake, so RREADY, which arrives 450 ps into the clk_noc cycle, loads four
+  flops.
 
 Power
 -----
@@ -935,10 +959,21 @@ independently of the RTL.
   depth from 2 to 6, and an assertion in ``pseq_cdc_fifo`` checks that each
   pointer step changes one bit.
 
-Two simulations are planned and not written yet. A scan shift simulation will
-pass a pattern through each chain of the netlist once the chains are stitched
-after placement. A short four-state simulation (Icarus) will check that no
-control output is unknown after reset.
+Two more simulations run outside the bench:
+
+* A short four-state simulation (``make xreset``) runs the RTL in Icarus with
+  every register unknown. It applies the power-on reset of all three domains,
+  and in three more cases one reset alone after it, each for 80 ns with all
+  clocks running and idle inputs, and fails if any output is unknown after
+  the power-on reset. ``make xreset-bad`` removes the reset of PREADY in a
+  copy of ``pseq_csr.sv`` and passes only if the check fails.
+* The scan shift simulation (``make scan-shift``) runs the final netlist in
+  Icarus with ``test_mode`` and ``scan_en`` at 1 and all three clocks at
+  100 MHz. It pushes a random stream through each of the 20 chains, measures
+  each chain's length from the first bit that reaches ``scan_out``, and
+  compares it with the stitching report. ``make scan-shift-bad`` takes one
+  flop out of a chain in a copy of the netlist and passes only if the check
+  fails for that chain.
 
 Bench runs
 ~~~~~~~~~~
@@ -967,12 +1002,15 @@ The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
        the gates close and then a push
    * - results
      - three result descriptors with a slow host, halves used alternately,
-       SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads
+       SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads,
+       normal reads far beyond 32 with a read latency of 160 cycles
    * - yield
      - yields in a long descriptor, T_yield, the row reopened, yields during
        the exit
    * - errors
-     - each SLVERR and PSLVERR case, a full queue, FENCE_ERRORS
+     - each SLVERR and PSLVERR case, a full queue, FENCE_ERRORS, yield
+       requests held while sch_fence_ack is low, FENCE_ERRORS saturated by
+       normal commands in every slot
    * - reset_dfi
      - rst_dfi_n in mid-read, mid-write burst and mid-APB transfer, traffic
        during the reset
@@ -1026,7 +1064,7 @@ Test plan
      - reset_each, reset_sweep
    * - resets at their minimum length, alone and together, from a random
        start with the gates closed
-     - reset_each, reset_random (the four-state simulation is not written)
+     - reset_each, reset_random, ``make xreset``
    * - idle until all gates close, then one push and one fill
      - fetch
    * - a read followed by a sequencer write within tRTW
@@ -1063,7 +1101,7 @@ Test plan
    * - issue pipeline against the windows
      - issue model
    * - shift through every chain
-     - scan shift simulation, not written yet
+     - ``make scan-shift`` on the final netlist
    * - clock insertion, skew and gate-enable setup
      - sign-off timing, not run yet
    * - idle power at most 18% of full load

@@ -85,7 +85,10 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTING
+# The layer adjustments are read at floorplan and kept in the database. They
+# are set again before global routing, so a change reaches a run restarted there.
 export FASTROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -2,8 +2,11 @@
 # Over the memory columns only M5 to M7 are free, so every wire that crosses a
 # column east-west runs on M6. The intake's fill and read-return buses cross
 # the three pseudo-channel 0 columns there, on top of that pseudo-channel's own
-# tile traffic, and M6 is derated less than the stock 25% so that they fit.
+# tile traffic. M6 runs straight over the macros with no pins to reach, so it
+# is derated by 5%, and M4, the horizontal layer of the middle channel, by 15%.
+# At 10% on M6 alone, 3,574 overflow units stayed over those columns.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.05
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

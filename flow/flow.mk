@@ -21,7 +21,7 @@ ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
 .PHONY: flow-synth flow-floorplan flow-place flow-final flow-ci flow-report flow-check-floorplan \
-  flow-check-floorplan-bad flow-image flow-clean
+  flow-check-floorplan-bad flow-image flow-views power-sources flow-clean
 
 flow-synth:
 	$(ORFS_SYNTH) synth
@@ -77,6 +77,26 @@ FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 flow-image:
 	timeout 600 $(PYTHON_EXE) flow/save_image.py --db $(FLOW_STAGE_DB) --image $(FLOW_REPORTS)/pseq_place.png \
 	  $(foreach lef,$(FLOW_LEFS),--lef $(lef))
+
+# Hand-off views of the final database: GDS, netlist, LEF, Liberty and SPEF for
+# each corner, and the constraints of both modes.
+FLOW_VIEWS := build/views
+
+flow-views:
+	mkdir -p $(FLOW_VIEWS)
+	for corner in slow fast typical; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    PSEQ_CORNER=$$corner PSEQ_VIEWS=$(abspath $(FLOW_VIEWS)) PSEQ_RESULTS=$(FLOW_RESULTS) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/pseq.gds
+	cp constraints/pseq_func.sdc constraints/pseq_shift.sdc $(FLOW_VIEWS)/
+	cp flow/pins.txt $(FLOW_VIEWS)/pseq_pins.txt
+
+# Static IR feed points for sign-off, from the final database's M9 straps. The
+# generated file is committed, so run this after a change of outline or grid.
+power-sources:
+	PSEQ_DB=$(FLOW_RESULTS)/6_final.odb PSEQ_OUT=signoff/pseq_power.toml \
+	  timeout 600 openroad -no_init -no_splash -exit tools/bump_sources.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/pseq/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/pseq/$(FLOW_VARIANT) \

@@ -314,6 +314,7 @@ module pseq_fence (
   // low, so the descriptor registers need just two candidates.
   function automatic descriptor_next_t descriptor_next(input logic start);
     descriptor_next_t candidate;
+    logic [1:0]       half_state [2];
 
     candidate.take_hold = take_hold_q;
     if (start) begin
@@ -339,20 +340,22 @@ module pseq_fence (
     candidate.tag  = start ? desc_data[47:32] : tag_q;
 
     for (int half = 0; half < 2; half++) begin
-      candidate.result_state[half] = result_state_q[half];
+      half_state[half] = result_state_q[half];
       if (start && desc_results && (result_next_q == half[0])) begin
-        candidate.result_state[half] = HalfOwned;
+        half_state[half] = HalfOwned;
       end else if (descriptor_end && desc_q[25] && (result_half_q == half[0])) begin
-        candidate.result_state[half] = HalfFull;
+        half_state[half] = HalfFull;
       end else if (result_release[half] && (result_state_q[half] == HalfFull)) begin
-        candidate.result_state[half] = HalfFree;
+        half_state[half] = HalfFree;
       end
     end
+    candidate.result_state = {half_state[1], half_state[0]};
 
     return candidate;
   endfunction
 
   fence_next_t next_by_input [4];   // indexed by {sch_fence_ack, sch_yield_req}
+  fence_next_t next_ack_only;
   fence_next_t next_ack_low;
   fence_next_t next_ack_high;
   fence_next_t next;
@@ -362,12 +365,18 @@ module pseq_fence (
   descriptor_next_t descriptor_ack_high;
   descriptor_next_t descriptor;
 
-  assign next_by_input[0] = fence_next(1'b0, 1'b0);
-  assign next_by_input[1] = fence_next(1'b0, 1'b1);
-  assign next_by_input[2] = fence_next(1'b1, 1'b0);
-  assign next_by_input[3] = fence_next(1'b1, 1'b1);
-  assign descriptor_idle  = descriptor_next(1'b0);
-  assign descriptor_start = descriptor_next(next_by_input[2].start);
+  // The functions read module state as well as their arguments. An assign
+  // would be evaluated again only when an argument changes, so the candidates
+  // are formed in always_comb, which also follows what the functions read.
+  always_comb begin
+    next_by_input[0] = fence_next(1'b0, 1'b0);
+    next_by_input[1] = fence_next(1'b0, 1'b1);
+    next_ack_only    = fence_next(1'b1, 1'b0);
+    next_by_input[2] = next_ack_only;
+    next_by_input[3] = fence_next(1'b1, 1'b1);
+    descriptor_idle  = descriptor_next(1'b0);
+    descriptor_start = descriptor_next(next_ack_only.start);
+  end
 
   pseq_fence_select #(.Width($bits(fence_next_t))) u_yield_ack_low (
     .pick_zero (!sch_yield_req),

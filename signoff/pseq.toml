@@ -1,4 +1,4 @@
-include = ["signoff/pseq.limits.toml", "signoff/pseq_crossings.toml"]
+include = ["signoff/pseq.limits.toml", "signoff/pseq_crossings.toml", "signoff/pseq_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -95,3 +95,24 @@ reason = "scan flops are swapped in after floorplan and stitched after placement
 
 [power]
 workload = "test=workload"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "pseq_csr"
+text = ["end else if (ack_sync == req_q) begin", "if (ack_sync == req_q) begin"]
+reason = "every reset clears both toggles and the acknowledge only follows the request, so after a reset of the specified length the idle, hold and check states never see the two differ"
+
+[[coverage.exclude]]
+module = "pseq_fence"
+text = ["default: candidate.state = Released;"]
+reason = "the state register only takes the named codes"
+
+[[coverage.exclude]]
+module = "pseq_ownership"
+text = ["if (tile_rd_req_ready && tile_rd_resp_valid) begin"]
+reason = "the tile answers a host read two cycles after taking it, when this stage has already left the request state"
+
+[[coverage.exclude]]
+module = "pseq_reset_sync"
+text = ["test_mode ? rst_n_in : sync_q"]
+reason = "test_mode is 0 in functional operation, and the bypass is exercised by the scan shift simulation on the netlist"

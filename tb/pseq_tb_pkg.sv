@@ -353,6 +353,8 @@ package pseq_tb_pkg;
   bit sch_yield_refresh[2] = '{1, 1};
   int sch_ack_drop[2] = '{0, 0};
   bit sch_stray_yield[2] = '{0, 0};
+  int sch_stray_hold[2] = '{1, 1};
+  int sch_flood[2] = '{0, 0};
   int sch_injected[2] = '{0, 0};
   int sch_yields_done[2] = '{0, 0};
   int sch_yields_refused[2] = '{0, 0};

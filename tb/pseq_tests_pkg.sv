@@ -494,6 +494,56 @@ package pseq_tests_pkg;
       end
     endtask
 
+    task yield_while_requested(int pc);
+      realtime start = $realtime;
+      while (!seen_fence_req[pc] && $realtime - start < 10us) @(posedge clk_dfi);
+      if (!seen_fence_req[pc] || seen_fence_ack[pc]) begin
+        fail($sformatf("pc%0d: fence_req did not wait for sch_fence_ack", pc));
+        return;
+      end
+      sch_stray_hold[pc] = 6;
+      sch_stray_yield[pc] = 1;
+      while (sch_stray_yield[pc] || seen_yield_req[pc]) begin
+        @(posedge clk_dfi);
+        if (!seen_fence_req[pc]) begin
+          fail($sformatf("pc%0d: fence_req fell on a yield request while sch_fence_ack was low", pc));
+          return;
+        end
+      end
+      sch_stray_hold[pc] = 1;
+    endtask
+
+    task yield_while_dropped(int pc);
+      realtime start = $realtime;
+      while (!(seen_fence_ack[pc] && seen_fence_req[pc] && !seen_fence_grant[pc]) && $realtime - start < 10us) @(posedge clk_dfi);
+      if (!(seen_fence_ack[pc] && seen_fence_req[pc] && !seen_fence_grant[pc])) begin
+        fail($sformatf("pc%0d: the fence was never held", pc));
+        return;
+      end
+      sch_stray_hold[pc] = 4;
+      sch_stray_yield[pc] = 1;
+      sch_ack_drop[pc] = 8;
+      do begin
+        @(posedge clk_dfi);
+        if (seen_fence_grant[pc]) begin
+          fail($sformatf("pc%0d: fence_grant rose on a yield request while sch_fence_ack was low", pc));
+          return;
+        end
+      end while (sch_stray_yield[pc] || !seen_fence_ack[pc]);
+      sch_stray_hold[pc] = 1;
+    endtask
+
+    task flood_while_held(int pc, int cycles);
+      realtime start = $realtime;
+      while (!(seen_fence_ack[pc] && seen_fence_req[pc] && !seen_fence_grant[pc]) && $realtime - start < 20us) @(posedge clk_dfi);
+      if (!(seen_fence_ack[pc] && seen_fence_req[pc] && !seen_fence_grant[pc])) begin
+        fail($sformatf("pc%0d: the fence was never held, so the flood did not start", pc));
+        return;
+      end
+      sch_flood[pc] = cycles;
+      while (sch_flood[pc] > 0) @(posedge clk_dfi);
+    endtask
+
     task expect_fence_errors(int pc, int low, int high, int handshake);
       logic [31:0] errors;
       apb_read(pc_reg(pc, REG_FENCE_ERRORS), errors);
@@ -1096,6 +1146,7 @@ package pseq_tests_pkg;
       int third[2];
       int deep[2];
       int deepest[2];
+      int drained[2];
       timing_t value;
       logic [31:0] status;
 
@@ -1182,6 +1233,36 @@ package pseq_tests_pkg;
         if (max_outstanding[pc] < 13)
           fail($sformatf("bench: pc%0d read queue reached only %0d entries", pc, max_outstanding[pc]));
         max_outstanding[pc] = larger(max_outstanding[pc], deepest[pc]);
+      end
+
+      // More than 127 reads are outstanding only with a read latency of 128 cycles or more, so the PHY model's latency
+      // is raised while nothing is outstanding. Of 140 normal reads in a row, 108 are beyond the limit of 32.
+      case_name = "normal reads far beyond 32 with a long read latency";
+      begin
+        int latency = read_latency;
+        wait_cycles(latency + 20);
+        for (int pc = 0; pc < 2; pc++) apb_write(pc_reg(pc, REG_FENCE_ERRORS), 32'h0);
+        read_latency = 160;
+        for (int i = 0; i < 140; i++)
+          for (int pc = 0; pc < 2; pc++)
+            sch_inject[pc].push_back('{row_ph0: '0, row_ph1: '0, col_ph0: col_cmd(COL_RD, 4'($urandom), 7'($urandom)), col_ph1: '0,
+                                       wrdata: '0, wrdata_en: '0});
+        while (sch_inject[0].size() > 0 || sch_inject[1].size() > 0) @(posedge clk_dfi);
+        wait_cycles(read_latency + 8);
+        read_latency = latency;
+        for (int pc = 0; pc < 2; pc++) expect_fence_errors(pc, 108, 108, 0);
+      end
+
+      case_name = "sequencer reads after the reads beyond 32 have drained";
+      for (int pc = 0; pc < 2; pc++) begin
+        load_kernel(pc, 48, '{mi_act(), mi_rd(8, 0), mi_pre(), mi_end()});
+        push_desc(pc, descriptor(48, 4, 1, 0, 1, 16'h440 + pc));
+        drained[pc] = last_desc(pc);
+      end
+      wait_idle(3);
+      for (int pc = 0; pc < 2; pc++) begin
+        check_results(pc, drained[pc], 8);
+        release_halves(pc, 2'b11);
       end
     endtask
 
@@ -1519,6 +1600,56 @@ package pseq_tests_pkg;
       sch_stray_yield[0] = 1;
       #100ns;
       expect_fence_errors(0, 0, 0, 1);
+
+      // One count for each rising edge, however long the request stays high
+      case_name = "FENCE_ERRORS: sch_yield_req held high while sch_fence_ack is low";
+      for (int pc = 0; pc < 2; pc++) apb_write(pc_reg(pc, REG_FENCE_ERRORS), 32'h0);
+      for (int requests = 1; requests <= 2; requests++) begin
+        for (int i = 0; i < requests; i++) begin
+          for (int pc = 0; pc < 2; pc++) begin
+            sch_stray_hold[pc] = $urandom_range(3, 9);
+            sch_stray_yield[pc] = 1;
+          end
+          while (sch_stray_yield[0] || sch_stray_yield[1]) @(posedge clk_dfi);
+        end
+        wait_cycles(4);
+        for (int pc = 0; pc < 2; pc++) expect_fence_errors(pc, 0, 0, requests);
+      end
+      sch_stray_hold = '{1, 1};
+
+      // The scheduler holds back its acknowledge, so the request meets fence_req high and sch_fence_ack low
+      case_name = "sch_yield_req ignored while fence_req waits for the acknowledge";
+      set_run(2'b00);
+      sch_ack_delay = '{40, 40};
+      for (int pc = 0; pc < 2; pc++) begin
+        load_kernel(pc, 232, '{mi_act(), mi_wr(16, 0, 0), mi_pre(), mi_end()});
+        push_desc(pc, descriptor(232, 2, 1, 0, 0, 16'h640 + pc));
+      end
+      fork
+        set_run(2'b11);
+        yield_while_requested(0);
+        yield_while_requested(1);
+      join
+      sch_ack_delay = '{-1, -1};
+
+      // 16,400 cycles with all four slots taken give 65,600 fields, past the top of the 16-bit count
+      case_name = "FENCE_ERRORS saturates under normal commands in every slot";
+      fork
+        flood_while_held(0, 16400);
+        flood_while_held(1, 16400);
+      join
+      wait_idle(3);
+      for (int pc = 0; pc < 2; pc++) expect_fence_errors(pc, 65535, 65535, 1);
+
+      // Both errors are counted, and the sequencer stays stopped without a grant until the acknowledge returns
+      case_name = "sch_yield_req ignored while sch_fence_ack is dropped in a held fence";
+      for (int pc = 0; pc < 2; pc++) push_desc(pc, descriptor(232, 3, 1, 0, 0, 16'h650 + pc));
+      fork
+        yield_while_dropped(0);
+        yield_while_dropped(1);
+      join
+      wait_idle(3);
+      for (int pc = 0; pc < 2; pc++) expect_fence_errors(pc, 0, 0, 2);
 
       case_name = "refused beats left the old data";
       load_kernel(0, 32, '{mi_act(), mi_wr(4, 0, 0), mi_wr(4, 8, 8), mi_pre(), mi_end()});

@@ -31,6 +31,7 @@ module sch_model #(
   int ready_cycle = 0;
   int release_cycle = 0;
   int work_left = 0;
+  int stray_left = 0;
   bit refresh_due = 0;
   logic [127:0] write_beats[longint];
   bit read_busy[longint];
@@ -123,6 +124,20 @@ module sch_model #(
     return slot;
   endfunction
 
+  // A yield request while sch_fence_ack is low, high for sch_stray_hold cycles
+  function automatic bit stray_yield_level();
+    if (!yield_req) begin
+      stray_left = sch_stray_hold[PC] - 1;
+      return 1;
+    end
+    if (stray_left > 0) begin
+      stray_left--;
+      return 1;
+    end
+    sch_stray_yield[PC] = 0;
+    return 0;
+  endfunction
+
   // PER CYCLE
   always @(posedge clk) begin
     automatic int next = cycle + 1;
@@ -140,14 +155,14 @@ module sch_model #(
           ready_cycle = int'((last_data_tck + 2) / 2) + 1;
           ready_cycle = larger(ready_cycle, next) + ((sch_ack_delay[PC] >= 0) ? sch_ack_delay[PC] : $urandom_range(0, 3));
         end else if (sch_stray_yield[PC]) begin
-          yield_next = !yield_req;
-          if (yield_req) sch_stray_yield[PC] = 0;
+          yield_next = stray_yield_level();
         end else begin
           may_issue = 1;
         end
       end
       S_DRAIN: begin
         if (!fence_req) state = S_OWN;
+        else if (sch_stray_yield[PC]) yield_next = stray_yield_level();
         else if (next >= ready_cycle) begin
           if (sch_pre_ack[PC].size() > 0) begin
             slot = sch_pre_ack[PC].pop_front();
@@ -177,6 +192,7 @@ module sch_model #(
       end
       S_ACK_DROP: begin
         if (!fence_req) state = S_OWN;
+        else if (sch_stray_yield[PC]) yield_next = stray_yield_level();
         else if (next >= release_cycle) begin
           ack_next = 1;
           state = S_HELD;
@@ -234,6 +250,17 @@ module sch_model #(
         if (extra.col_ph1 != 0) slot.col_ph1 = extra.col_ph1;
         extra_col[0] = extra.col_ph0;
         extra_col[1] = extra.col_ph1;
+      end
+
+      // Normal commands in every slot
+      if (sch_flood[PC] > 0) begin
+        slot.row_ph0 = row_cmd(ROW_PRE, 4'($urandom), 15'd0);
+        slot.row_ph1 = row_cmd(ROW_PRE, 4'($urandom), 15'd0);
+        slot.col_ph0 = col_cmd(COL_WR, 4'($urandom), 7'($urandom));
+        slot.col_ph1 = col_cmd(COL_WR, 4'($urandom), 7'($urandom));
+        extra_col[0] = slot.col_ph0;
+        extra_col[1] = slot.col_ph1;
+        sch_flood[PC]--;
       end
       if (extra_col[0] != 0) book(extra_col[0], next, 0);
       if (extra_col[1] != 0) book(extra_col[1], next, 1);
