@@ -126,9 +126,15 @@ chains    clock    ports
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
 ``scan_en`` at 1. ``test_mode`` bypasses the reset synchronizers so that the
 tester drives the resets directly, and ``scan_en`` opens every clock gate. In
-functional operation both must be 0. The chains are stitched after placement,
-and their order comes with the netlist. No chain has been stitched yet, and
-until then the RTL ties ``scan_out`` to 0.
+functional operation both must be 0. The RTL ties ``scan_out`` to 0, and the
+flow stitches the chains by location after global placement, so their order
+comes with the netlist. Each chain is cut from the flops of one clock domain
+ordered along the strip, the lengths within a domain differ by at most one,
+and no chain ends on the first stage of a synchronizer. The flow writes the
+order to ``scan_chains.txt`` in its reports. In the netlist of the first full
+run the chains hold 709 or 708 flops on clk_dfi, 477 on clk_noc and 84 on
+pclk. SDFH flops have only an inverting output, so a chain of odd length
+inverts its pattern.
 
 Power
 -----

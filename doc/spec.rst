@@ -673,8 +673,13 @@ over the core:
    * - core at 4.5:1
      - about 473 x 105 um
 
-The core is recomputed from the cell area of the first placed run and then
-fixed at RTL freeze. Hold buffers on the 3,536 macro inputs and on the scan
+The core was recomputed from the synthesized cell area of each run until RTL
+freeze. For the final RTL (commit d079742, run R1) 54% gives a core of
+495.612 x 106.920 um and a die of 499.932 x 111.240 um, 4.49:1, at 53.93%
+utilization with the scan flops counted at their own area. The RTL is ready to
+freeze at that point, and the flow now fixes the core to this size
+(``PSEQ_CORE_SIZE``). A later RTL change needs a reason from a report, a
+review or a failing test. Hold buffers on the 3,536 macro inputs and on the scan
 links, and the clock tree, are added after placement, and we expect the final
 utilization near 65%.
 
@@ -740,15 +745,20 @@ segment is longer than about 200 um. Verdicts return through the same stages.
 Clocking
 --------
 
-The clk_dfi trunk rises from the entry at the middle of the south edge to
-mid-height and runs east and west along the middle channel. It has a balanced
-tap for each regional gate and one for the ungated logic. The farthest loads
-are about 237 um along the strip from the entry, plus the 52 um rise. The
-trunk uses wide buffers and a double-width, double-spacing rule on M5 to M7,
-and the flow estimates clock wires on M5.
+The clk_dfi port drives a single entry buffer at the pin, in the middle of
+the south edge. The entry buffer drives the trunk net, whose loads all stand
+on the middle channel: the seven regional gates and six tap buffers for the
+ungated registers. Each gate stands at the x of its loads' centroid, which is
+the head of its region on the trunk, with its enable flop beside it. The
+ungated registers are cut by x into six groups of equal count, and each
+group's tap stands at its centroid, so taps are closer together under the DFI
+registers in the middle of the strip. The tree builder then buffers the trunk
+net along the strip and builds and balances the branches below each gate and
+tap (``flow/cts_prepare.tcl``, ``flow/clock_trunk.tcl``). The flow estimates
+clock wires on M5.
 
-Trunk buffers, tree buffers and the gates are LVT or SLVT, chosen from a trial
-tree. Flops stay RVT.
+Trunk buffers, tree buffers and the gates are SLVT, and flops stay RVT. The
+plan's budget was:
 
 ======================================================  ======
 part                                                    budget
@@ -761,19 +771,24 @@ specification's insertion limit                         350 ps
 skew over flops and macro clock pins                    80 ps
 ======================================================  ======
 
-This leaves 85 ps of insertion margin. RVT clock buffers are about one and a
-half times slower than SLVT at the slow corner, so the same tree in RVT would
-take about 395 ps and would not fit.
+RVT clock buffers are about one and a half times slower than SLVT at the
+slow corner, so the same tree in RVT would take about 395 ps and would not
+fit. The trial trees of *runs* T1 and the trunk variants came out at 295 to
+405 ps over all flops and macro clock pins at the slow corner, because the
+tree builder pads every branch to its slowest one. The figures of the
+current layout are in the README.
 
-The SRAM clock pins are taken off the clock nets before clock-tree synthesis
-and joined to the register tree after it. Each macro then sees the same
-arrival as the registers beside it, which we expect to halve the hold
-buffers on the macro inputs.
+The memory clock pins are taken off the clock nets before the tree is built.
+Afterwards each gets a leaf buffer of its own beside the pin, driven from the
+net above the nearest leaf of its own branch (``flow/cts_finish.tcl``). Each
+macro is then clocked at the leaf level of the registers beside it. Hold
+repair after the tree added 507 buffers this way, against 6,988 when the
+macros hung on existing leaves.
 
-The gate's clock pin sits at the end of the trunk, about 145 ps ahead of the
-leaves. The enable path from a leaf flop to the ICG latch therefore keeps
-about 800 ps after uncertainty, latch setup and derate, and it meets setup
-with no exception.
+The gate's clock pin sits at the head of its branch, ahead of the leaves. The
+enable path from a leaf flop to the ICG latch therefore keeps most of a
+cycle, and it meets setup with no exception (``make clock-report`` lists each
+gate's enable slack).
 
 Power grid
 ----------
@@ -1103,9 +1118,9 @@ Test plan
    * - shift through every chain
      - ``make scan-shift`` on the final netlist
    * - clock insertion, skew and gate-enable setup
-     - sign-off timing, not run yet
+     - ``make clock-report``, one session per corner, and sign-off timing
    * - idle power at most 18% of full load
-     - workload activity and a power run, not run yet
+     - ``make power-idle`` on the final netlist at the typical corner
    * - utilization, outline, macro columns, pin edges, routing layers, chains
      - floorplan check in CI
 

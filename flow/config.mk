@@ -40,6 +40,10 @@ export ADDER_MAP_FILE =
 # FLOORPLAN
 export PSEQ_CORE_UTILIZATION = 54
 export PSEQ_ASPECT_RATIO = 4.5
+
+# The core that 54% gave for the RTL of commit d079742 (run R1), fixed at RTL
+# freeze: die 499.932 x 111.240 um.
+export PSEQ_CORE_SIZE = 495.612 106.920
 export PRE_FLOORPLAN_TCL = $(PSEQ_ROOT)/flow/core_size.tcl
 export FOOTPRINT_TCL = $(PSEQ_ROOT)/flow/place_pins.tcl
 export POST_FLOORPLAN_TCL = $(PSEQ_ROOT)/flow/scan_flops.tcl
@@ -89,6 +93,12 @@ export SETUP_SLACK_MARGIN = 5
 # are set again before global routing, so a change reaches a run restarted there.
 export FASTROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
+
+# Over the pseudo-channel 0 columns the global router leaves about 3,000
+# overflow units on M6 however long it iterates (runs T2 and R1). Global
+# routing stops after ten rounds with that overflow, and detailed routing gets
+# the rest, so the layout reaches sign-off with every routing miss counted.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

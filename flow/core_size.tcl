@@ -58,6 +58,13 @@ set rows [expr {2 * int(round($core_height / $row_height / 2.0))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+
+# FROZEN OUTLINE
+# At RTL freeze the core is fixed to the size that 54% gave for the final
+# RTL, so later netlist changes no longer move the floorplan.
+if {[info exists ::env(PSEQ_CORE_SIZE)] && $::env(PSEQ_CORE_SIZE) ne ""} {
+  lassign $::env(PSEQ_CORE_SIZE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -81,7 +81,10 @@ estimate_parasitics -placement
 # REPAIR AT BOTH CORNERS
 repair_timing_helper -setup
 repair_timing_helper -hold
-detailed_placement
+
+# Hold buffers crowd the pin channels beside the memories, where the default
+# search window of the legalizer found no free site for a few of them.
+detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
