@@ -493,7 +493,10 @@ rst_dfi_n
     return to their reset state. Normal commands and write data keep passing
     through. No sequencer command goes out, and ``fence_req`` and
     ``fence_grant`` are low from the first clk_dfi edge of the reset on. The
-    descriptor queue is emptied and both result halves become FREE. On the
+    pass-through registers have no reset, so after power-up the ``dfi_``
+    command and write-data outputs are undefined until the second clk_dfi
+    edge, which falls inside the power-up reset while the PHY is held in
+    reset too. The descriptor queue is emptied and both result halves become FREE. On the
     clk_noc side every accepted read is answered with SLVERR beats through
     RLAST. This includes a beat already waiting for RREADY, whose response
     and data change to SLVERR and zero while RVALID stays high. The remaining

@@ -286,7 +286,11 @@ module dfi_monitor #(
     sch_now.wrdata = sch_wrdata;
     sch_now.wrdata_en = sch_wrdata_en;
 
-    if (checks_on && history >= 2) begin
+    // After the first edge of the power-up reset the DFI slots still hold power-up values, but the fence is already low.
+    if (history == 1 && in_reset && (fence_req || fence_grant))
+      fail($sformatf("pc%0d reset: fence_req=%0d fence_grant=%0d at cycle %0d during rst_dfi_n", PC, fence_req, fence_grant, c));
+
+    if (history >= 2) begin
 
       // PASS-THROUGH
       if (dfi_row_ph1 !== sch_d2.row_ph1)
@@ -362,7 +366,7 @@ module dfi_monitor #(
           if (seq_col_valid) classify(0, '0, dfi_col_ph0, c);
         end
       end
-      if (seq_col_valid && seq_col_kind == K_RD) begin
+      if (dfi_powered_up && seq_col_valid && seq_col_kind == K_RD) begin
         automatic read_owner_t owner;
         owner.seq = !in_reset;
         owner.desc = rd_desc;
@@ -419,14 +423,14 @@ module dfi_monitor #(
           end
         end
       end
-      if (normal_col_kind == K_RD) begin
+      if (dfi_powered_up && normal_col_kind == K_RD) begin
         automatic read_owner_t owner;
         owner.seq = 0;
         owner.desc = -1;
         owner.line = -1;
         reads.push_back(owner);
       end
-      if (sch_d2.col_ph1 != 0 && col_kind(sch_d2.col_ph1) == K_RD) begin
+      if (dfi_powered_up && sch_d2.col_ph1 != 0 && col_kind(sch_d2.col_ph1) == K_RD) begin
         automatic read_owner_t owner;
         owner.seq = 0;
         owner.desc = -1;

@@ -32,7 +32,7 @@ module phy_model #(
     automatic logic [12:0] cols[2] = '{dfi_col_ph0, dfi_col_ph1};
 
     for (int phase = 0; phase < 2; phase++) begin
-      if (cols[phase][12:11] == COL_RD) begin
+      if (dfi_powered_up && cols[phase][12:11] == COL_RD) begin
         automatic longint tck = 2 * longint'(cycle + read_latency) + phase;
         if (beats.exists(tck) || beats.exists(tck + 1))
           fail($sformatf("pc%0d PHY: read burst of the RD at cycle %0d phase %0d overlaps an earlier burst", PC, cycle, phase));

@@ -16,10 +16,13 @@ module pseq_tb;
   end
 
   // CLOCKS AND RESETS
+  // The PHY and the scheduler share rst_dfi_n, so their models ignore the DFI until its first release. The DFI slots come
+  // from registers without reset and carry power-up values until the second clk_dfi edge.
   always @(posedge reset_strobe) begin
     rst_dfi_n = reset_level[0];
     rst_noc_n = reset_level[1];
     rst_apb_n = reset_level[2];
+    if (rst_dfi_n) dfi_powered_up = 1;
   end
 
   task automatic run_clocks();

@@ -313,6 +313,7 @@ package pseq_tb_pkg;
   bit trace_on = 0;
   bit verbose = 0;
   bit checks_on = 0;
+  bit dfi_powered_up = 0;
   int read_latency = 10;
   timing_t cfg = timing_reset();
   logic [18:0] mrs_enter[2] = '{19'd0, 19'd0};

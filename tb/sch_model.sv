@@ -148,7 +148,7 @@ module sch_model #(
     automatic logic [12:0] extra_col[2] = '{13'd0, 13'd0};
 
     // Fence handshake, reacting to the outputs of the cycle that just ended
-    case (state)
+    if (dfi_powered_up) case (state)
       S_OWN: begin
         if (fence_req) begin
           state = S_DRAIN;

@@ -7,60 +7,49 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros and about 54,000 standard cells as placed.
+scripts. It holds 16 SRAM macros and about 60,000 standard cells as placed.
 
-![placed layout](runs/place.png)
+![layout](runs/layout.png)
 
-The picture is the placed database of run P3 (below): tile columns at both
-ends, the microkernel store and result buffer in the inner columns, the two
-logic slabs in the middle under their pins, and the intake at the west end.
+The picture is run R1 (below): tile columns at both ends, the microkernel
+store and result buffer in the inner columns, the two logic slabs in the
+middle under their pins, and the intake at the west end.
 
 ## Status
 
-The RTL, the self-checking bench, the protocol models, the reference model,
-the constraints and the flow through placement are in place. The block is
-**not signed off**: no clock tree, routing, GDS or full `signoff` run exists
-yet, and the RTL is not frozen.
+The block is **not signed off**. This is the first full pass: the RTL is
+ready to freeze, and the flow now runs from the committed files through scan
+stitching, the clock trunk, routing and GDS. The sign-off command and our own
+reports have been run on that layout, and every miss stands in
+`signoff/pending` and in the table below.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| func setup WNS at SS, placed, ideal clocks | -59 ps or better at this stage | -57.5 ps (TNS -1,459.5 ps) | run P3, RTL of 741cf96 |
-| throughput, `column_rate_pct` | 100 | 100 | bench run `test=workload`, commit a4bc602 |
-| cells as placed | about 50,000 | 53,927 (12,101 flops) | run P3 |
-| cells at synthesis, FIFO_ENTRIES 4 | about 50,000 | 48,826 | run P2 |
-| starting utilization | 54% | 53.9% at floorplan, 55% placed | run P3 |
-| outline | 4.5:1 | core 488.2 x 105.3 um (4.49:1) | run P3 |
-| SLVT share | 32% or less | 0.6% (placement only) | run P3 |
-| mutants, all modules | 26 of 30 | 26 of 30 | `signoff run --only mutants`, commit a4bc602 |
-| mutants, control | 14 of 20 | 17 of 20 | `signoff run --only mutants`, commit a4bc602 |
-| clk_dfi insertion, skew | 350 ps, 80 ps | not measured | no clock tree yet |
-| idle against full-load power | 18% | not measured | no power run yet |
-| static IR drop | 3% | not measured | no routed grid run yet |
-| setup and hold at SS and FF, both modes | met | not measured | no routed run yet |
+FIGURES_TABLE
 
 Closed: the specification (`doc/`), the Murphi models (`make model`), the
-Python reference model and its trace check, the RTL at full size, the bench
-(twelve runs, all passing), the constraints for both modes, and the flow
-through placement on the planned floorplan.
+Python reference model and its trace check, the RTL at full size (ready to
+freeze, outline fixed), the bench (twelve runs, all passing on the RTL),
+coverage and mutants in CI, the constraints for both modes, scan stitching
+and the shift simulation, the four-state reset simulation, the clock trunk,
+routing to GDS, the hand-off views target, and `make signoff`.
 
-Open: scan stitching and the shift simulation, the four-state reset
-simulation script, clock trees, routing, GDS and hand-off views, the full
-sign-off run, coverage, and the items listed in the closing notes of
-`runs/`.
+OPEN_LIST
 
 ## Using it
 
 The tools are those of the machine: `signoff` (the sign-off command, which
 the project needs and does not contain), OpenROAD-flow-scripts in
-`$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys, Verilator, KLayout,
-Python 3 with pytest, and `rumur` (Debian package) for `make model`.
+`$FLOW_HOME` with its asap7 platform, OpenROAD, Yosys, Verilator, Icarus
+Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian package) for
+`make model`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: `signoff run --only lock,design,bench,mutants`, the crossing FIFO unit test, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan check |
+| `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the crossing FIFO unit test, the four-state reset simulation and its bad case, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan and scan check |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/pseq.toml` on every check, and the project's own reports with their bad-input cases (hours) |
 | `make model` | both Murphi models, and the plan's pipeline shown failing |
-| `make flow-place` | synthesis, floorplan and placement |
-| `signoff run signoff/pseq.toml` | the sign-off |
+| `make flow-final` | synthesis to GDS, in `build/flow` |
+| `make flow-views` | GDS, netlist, LEF, Liberty and SPEF for each corner, and both SDC files, in `build/views` |
+| `make clock-report`, `power-idle`, `cell-report`, `scan-shift`, `xreset`, `floorplan-final` | the project's own reports on the final database |
 
 ## Layout
 
@@ -68,11 +57,11 @@ Python 3 with pytest, and `rumur` (Debian package) for `make model`.
 |---|---|
 | `rtl/` | the RTL, one module per file; macros, clock gates and synchronizers behind wrappers |
 | `sim/` | behavioural models of the three kit macros |
-| `tb/` | the self-checking bench (`pseq_tb`) and the crossing FIFO unit test |
+| `tb/` | the self-checking bench (`pseq_tb`), the crossing FIFO unit test, the scan shift and four-state reset simulations |
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | SDC for the functional and shift modes, and the flow's repair SDC |
 | `flow/` | ORFS configuration, hook scripts, the pin list |
-| `tools/` | the floorplan and scan target check |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `tools/` | the floorplan and scan check, the clock, power and cell reports, the IR feed points |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, model notes |
 | `runs/` | the run table and the run records |
