@@ -124,8 +124,9 @@ that is not written or a run that has not been made, the row says so.
      - Each gate is the RTL wrapper with its test enable on ``scan_en``. The
        flow's repair constraints leave ``scan_en`` free, and sign-off's shift
        mode holds it at 1 by case analysis.
-     - Not covered yet. The scan shift simulation needs the chains, which
-       are stitched after placement, and no sign-off run exists.
+     - ``make scan-shift``: all 20 chains shift at 100 MHz through the gates
+       on the netlist of run R1 after the tree. Sign-off's shift-mode hold
+       waits for the routed run.
    * - DR-11
      - At 6 entries a plain Gray pointer counts modulo 12, and the wrap from
        11 to 0 changes three bits. A synchronizer sampling during the change
@@ -142,8 +143,10 @@ that is not written or a run that has not been made, the row says so.
      - high
      - Trunk, tree buffers and gates in LVT or SLVT, flops in RVT, clock wires
        estimated on M5. The budget becomes about 265 ps.
-     - Trial clock-tree run and the insertion and skew of each sign-off run.
-       Neither has been run yet.
+     - ``make clock-report`` on runs T1 and R1. The SLVT tree of R1 reads
+       445 ps at the slow corner, still over the limit, because the tree
+       builder pads each branch to the slowest one (listed in
+       ``signoff/pending``).
    * - DR-13
      - Gate-enable flops clocked from trunk taps see their clock about 150 ps
        before the gated flops, and the specification's skew limit of 80 ps
@@ -152,8 +155,9 @@ that is not written or a run that has not been made, the row says so.
      - Enable flops hang on balanced leaves of the ungated tree. The gate's
        clock still arrives early, which leaves about 800 ps for the enable
        path.
-     - Sign-off skew and setup on the gate enables with no exception. Not
-       run yet.
+     - ``make clock-report`` gives each gate's enable slack at the slow
+       corner. In R1 six meet with no exception and ``u_cg_pc1_tile`` misses
+       by 38 ps, and skew is 175 ps (listed in ``signoff/pending``).
    * - DR-14
      - Hold repair on the 3,536 macro inputs and on the scan links adds
        thousands of buffers after placement, which the outline estimate left
@@ -163,9 +167,9 @@ that is not written or a run that has not been made, the row says so.
        synthesis, and the final utilization is expected near 65% from the
        54% start. The FIFO depth is still set from the first synthesis,
        because the size target counts cells as placed.
-     - Placement runs in ``runs/`` give the starting figures. Hold buffers
-       and the final utilization come after clock-tree synthesis, which has
-       not been run.
+     - Runs T1 and R1: 6,988 hold buffers with the memories on existing
+       leaves, 507 with a leaf buffer of their own, and 57% utilization after
+       the tree in R1.
    * - DR-15
      - Two tiles streamed one after the other would each report 100%, so the
        throughput figure would not show both pseudo-channels at once.

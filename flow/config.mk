@@ -98,7 +98,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
 # overflow units on M6 however long it iterates (runs T2 and R1). Global
 # routing stops after ten rounds with that overflow, and detailed routing gets
 # the rest, so the layout reaches sign-off with every routing miss counted.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

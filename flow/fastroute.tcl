@@ -10,3 +10,13 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# CLOCK WIRES
+# The tree builder's double-spacing rule on the clock root nets makes the
+# global router give them up one at a time, each after a full set of
+# congestion rounds. They route at the default rule from the start.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

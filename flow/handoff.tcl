@@ -1,3 +1,5 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
 # HAND-OFF VIEWS
 # One session for each corner, because with several corners loaded the fast
 # view takes the slow clock-to-output delays. The views carry the clock tree's
