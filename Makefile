@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/pseq.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all test test-function test-model test-trace test-early signoff signoff-run floorplan-final clean
+.PHONY: all test test-logic test-layout test-function test-model test-trace test-early signoff signoff-run floorplan-final clean
 
 all: test
 
@@ -14,8 +14,16 @@ include tb/xreset/xreset.mk
 include tools/reports.mk
 
 # CONTINUOUS INTEGRATION
-test: test-function unit xreset xreset-bad test-model test-trace flow-ci test-early
+# The checks of the RTL and the flow through placement run side by side.
+test:
+	$(MAKE) --no-print-directory -j2 test-logic test-layout
 	@echo "test: all steps passed"
+
+test-logic:
+	$(MAKE) --no-print-directory -j1 test-function unit xreset xreset-bad test-model test-trace
+
+test-layout:
+	$(MAKE) --no-print-directory -j1 flow-ci test-early
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

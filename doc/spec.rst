@@ -853,9 +853,9 @@ Power
 -----
 
 With no traffic and the regional gates closed, standard-cell power must be at
-most the specification's limit of 18% of its full-load figure. No power
-analysis has been run. What follows is a flop count from the RTL and an
-estimate built on it.
+most the specification's limit of 18% of its full-load figure. We estimated
+the share from a flop count before any layout, and then measured it on the
+netlist of run R1.
 
 Elaborating the RTL with yosys, with memories mapped to flops and the macros
 left out, gives about 12,800 flops. Per pseudo-channel these stay on the
@@ -887,9 +887,22 @@ were all of the power, idle would come near 39% of full load. Idle falls to
 18% only if data switching at full load, mostly in the pass-through, tile and
 write-data paths, is at least about 1.2 times the clock power of the clocked
 flops (0.39 / 0.18 minus 1). Leakage adds the same to both figures and raises
-the share. We therefore expect the idle share near the limit, with little
-headroom and a real chance of exceeding it. The ratio measured over the
-workload run's idle and load windows decides.
+the share. We therefore expected the idle share near the limit, with little
+headroom and a real chance of exceeding it.
+
+``make power-idle`` runs the workload on the gate-level netlist, with cell
+models generated at build time from the kit's Liberty, and computes
+standard-cell power at the typical corner over the bench's idle and load
+windows, with the macros left out. On the netlist of run R1 after the clock
+tree, with placement parasitics, idle reads 10.94 mW against 27.90 mW at full
+load, 39.2%, with every pin annotated. Sequential and clock-tree power make
+up most of the idle figure: the pass-through, DFI, read-capture and
+synchronizer flops and the trunk run at every edge, as the clock plan
+requires. The data switching at full load is far less than the 1.2 times
+the clock power that the limit needs, so the limit is not met, and the miss
+stands in ``signoff/pending``. Meeting it needs a change of the plan that
+the design review must see first, such as gating the read-capture and
+pass-through registers of a pseudo-channel that carries no traffic.
 
 Leakage is held down by the Vt plan. Synthesis uses RVT only, and LVT and
 SLVT are used by repair and by the clock tree. SLVT must stay under the

@@ -68,6 +68,26 @@ input_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# SCAN PORTS
+# The specification gives the scan ports no budget. They are held to half a
+# period of the fastest clock that shifts a chain in each mode, with the same
+# driver and load as the interface ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # CLOCK, RESET AND TEST PORTS
 # The same driver and load as the interface ports.
 [[timing.port]]
