@@ -88,8 +88,8 @@ pseudo-channel 1 taken across in the middle channel.
 
 After the first global route, repair at both corners inserted 198 buffers
 for 127 slew misses, and the incremental global route that follows the
-repair was still running 30 minutes later, in the same congestion, when
-this record was written. Detailed routing, fill, GDS and every check that
+repair had not finished after about 70 minutes in the same congestion. It
+was stopped there. Detailed routing, fill, GDS and every check that
 needs a routed layout have not run on R1.
 
 On the database after the tree, these checks ran as well:
