@@ -7,13 +7,15 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros and about 60,000 standard cells as placed.
+scripts. It holds 16 SRAM macros, and about 63,000 standard cells as placed
+and 78,000 after the clock tree and hold repair (run R1).
 
 ![layout](runs/layout.png)
 
-The picture is run R1 after the clock tree: tile columns at both ends, the microkernel
-store and result buffer in the inner columns, the two logic slabs in the
-middle under their pins, and the intake at the west end.
+The picture is run R1 after the clock tree: tile columns at both ends, the
+microkernel store and result buffer in the inner columns, the two logic slabs
+in the middle under their pins, and the intake at the west end. The hatched
+strips are the placement blockages of the middle channel in each column.
 
 ## Status
 
