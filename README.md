@@ -7,7 +7,7 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros, and about 63,000 standard cells as placed
+scripts. It holds 16 SRAM macros, and about 60,000 standard cells as placed
 and 78,000 after the clock tree and hold repair (run R1).
 
 ![layout](runs/layout.png)
