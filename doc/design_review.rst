@@ -8,8 +8,9 @@ kept. The plan was then fixed, and the fixes are part of *Specification*.
 
 A second review of the fixed plan, run the same way, found SR-1 to SR-5.
 CH-1 and CH-2 are the two changes made while the specification was written,
-and RC-1 to RC-4 the four made while the RTL was written. Each is listed with
-its reason.
+and RC-1 to RC-4 the four made while the RTL was written. LC-1 is a change
+called for by global routing, reviewed the same way before it was run. Each
+is listed with its reason.
 
 Runs named in the last column are the bench runs of ``design.json``
 (``bench.plusargs``), described in *Specification*, section "Bench runs".
@@ -178,6 +179,23 @@ that is not written or a run that has not been made, the row says so.
        column write, over the window in which both stream a full tile, and a
        short overlap fails the run.
      - workload, its FIGURE line and the goal.
+   * - LC-1
+     - Global routing of run R1 left 3,639 overflow units over the
+       pseudo-channel 0 columns, where the macros block M1 to M4 and only M6
+       runs east-west. About 1,800 nets crossed each column against about
+       1,340 M6 tracks and the middle channel. The tile read data, fill data,
+       read responses and the pseudo-channel's own north and south pins,
+       placed over its inner column, made up most of them.
+     - high
+     - Each tile half has one read register after a 2:1 select of its two
+       macros, so at most 256 read bits leave a column. The pins of each
+       pseudo-channel stand over its logic slab. Global routing runs 30
+       congestion rounds. A review of the change found that the read
+       registers alone do not clear the inner column, and that no bench run
+       read sequencer write data from tile half B lines 64 to 127.
+     - Equivalence proof of the old and new tile (SBY, k-induction). Run R2:
+       global-route overflow at placement and after the tree. Bench case for
+       half B lines 64 to 127 (listed as open until it lands).
    * - SR-1
      - A sequencer WR follows a normal or sequencer RD by tCCD. Read data
        from the DRAM and the sequencer's write data meet on the data bus,

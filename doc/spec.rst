@@ -209,17 +209,22 @@ Tile path
 Each pseudo-channel has four tile macros in two ping-pong halves (``u_tile_a0``
 and ``u_tile_a1`` hold lines 0 to 63 and 64 to 127 of half A, ``u_tile_b0`` and
 ``u_tile_b1`` half B) and one result macro (``u_result``, half 0 in lines 0 to
-31, half 1 in lines 32 to 63). Each macro output is registered beside the
-macro, and the tile read data passes one more register in the column channel
-before it reaches the merge.
+31, half 1 in lines 32 to 63). The two macros of a half stand in one
+column, and only one of them is read in a cycle, so their outputs are
+selected and registered once in that column's pin channel (``half_a_rdata_q``,
+``half_b_rdata_q``). The tile read data then passes one more register
+(``column_data_q``) before it reaches the merge. The result macro's output is
+registered beside it. Each column so sends 256 bits toward the merge, half
+of what a register for each macro would send, because east-west wires cross
+a column only on M6 (LC-1).
 
 Fill writes reach only the half that the running descriptor does not own,
 because the ownership stage has already refused the others.
 
 Sequencer write data is read from the tile late (CH-1). The read request of a
 WR waits in an 11-stage delay line, and the macro read starts tWL minus 4
-cycles after the WR is issued. The macro, the register beside it and the
-column register then bring the data into the DFI write-data register exactly
+cycles after the WR is issued. The macro, the half register in its column
+and the column register then bring the data into the DFI write-data register exactly
 tWL cycles after the WR.
 
 The owner queue records each RD as it enters the DFI output register, normal
@@ -378,8 +383,8 @@ FIFO from the issue decision until its write latency had passed. Instead, the
 tile read request waits in a delay line and is launched so that the data
 reaches the DFI write-data register exactly tWL cycles after its WR
 command. From the cycle in which the WR enters the DFI output register, the
-request register, the macro read, the register beside the macro and the
-register in the column channel take four cycles, so tWL must be 4 or more,
+request register, the macro read, the half register in the column's pin
+channel and the column register take four cycles, so tWL must be 4 or more,
 and a write of a smaller value is refused. The delay line holds each request
 for tWL minus 4 cycles, with the half, the line and a valid bit in each of
 its 11 stages. A data FIFO for back-to-back writes would need about eight
@@ -424,6 +429,15 @@ buffer, and the fence handshake inputs only select between precomputed next
 states, as described under Timing budgets. The fence module was proved equal
 to its earlier form, and the read path was compared with it cycle by cycle in
 a side-by-side bench.
+
+Two changes came from global routing (LC-1). In run R1 the routes over the
+pseudo-channel 0 columns overflowed on M6. Each tile half now has one read
+register after a 2:1 select of its two macros, with the same cycle timing
+and the same ports, so at most 256 read bits leave each column. This took
+about 260 nets off the column of tile half A and was proved equal to the
+earlier form. Over the inner column most of the crossing nets are fill data,
+read responses and the pseudo-channel's own pins, so those pins were moved
+over the logic slab (see Pins by edge).
 
 Memories
 --------
@@ -724,14 +738,20 @@ Pin counts follow from the port tables in *Interface*.
 =====  ========================================================  =====  ==========
 edge   ports                                                     pins   mean pitch
 =====  ========================================================  =====  ==========
-south  ``dfi_`` (pseudo-channel 0 on the west half), clk_dfi     1,173  0.40 um
-north  ``sch_``, ``fence_`` (pseudo-channel 0 on the west half)  664    0.71 um
+south  ``dfi_`` (pseudo-channel 0 on the west half), clk_dfi     1,173  0.13 um
+north  ``sch_``, ``fence_`` (pseudo-channel 0 on the west half)  664    0.21 um
 west   ``axi_``, ``apb_``, clk_noc, pclk, resets, test and scan  794    0.13 um
 east   none                                                      0
 =====  ========================================================  =====  ==========
 
 The west edge is the densest, at under three M4 tracks per pin on average.
-The pin order is written by our own script from a committed pin list.
+The pin order is written by our own script from a committed pin list. Each
+pseudo-channel's south and north pins stand over its logic slab, between the
+inner memory column and the middle of the edge (x from 175 to 250 um for
+pseudo-channel 0 and from 250 to 325 um for pseudo-channel 1), at about
+0.13 um on the south edge and 0.21 um on the north edge. Over a memory column
+only M6 runs east-west, and in run R1 the pins of pseudo-channel 0 reached
+over its inner column, so their wires added to the column's overflow.
 
 Fill path
 ~~~~~~~~~
@@ -835,7 +855,8 @@ Inside the block the long paths are cut in RTL before placement:
   its 13-flop decoded copy, the five permit registers and the candidate
   takes, and its target is about 14 gate levels.
 * The fill path has the registers listed under Floorplan.
-* Each macro output is registered beside the macro. At the slow corner with
+* Each macro output is registered in its column's pin channel (the two tile
+  macros of a half after a 2:1 select). At the slow corner with
   derate a macro's clock-to-output is about 240 ps and its setup about 55 ps.
 * The gate enables are registered and have the 800 ps derived under
   Clocking.

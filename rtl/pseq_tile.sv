@@ -125,7 +125,8 @@ module pseq_tile (
   logic         column_valid_q;
   logic [255:0] column_data_q;
   logic [255:0] tile_rdata [4];
-  logic [255:0] tile_rdata_q [4];
+  logic [255:0] half_a_rdata_q;
+  logic [255:0] half_b_rdata_q;
   logic [1:0]   request_select;
 
   assign request_select = request[7:6];
@@ -153,19 +154,22 @@ module pseq_tile (
     stage_select_q <= macro_select_q;
   end
 
-  // Each macro output is registered beside its macro, and the selected line
-  // is registered again in the column channel on its way to the merge.
+  // The two macros of a half share one column, and only one of them is read
+  // in a cycle. Their outputs are selected and registered in that column's pin
+  // channel, so 256 bits leave each column instead of 512, which the east-west
+  // routing over the pseudo-channel 0 columns cannot carry (run R1).
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (macro_valid_q && macro_select_q == 2'(m)) begin
-        tile_rdata_q[m] <= tile_rdata[m];
-      end
+    if (macro_valid_q && !macro_select_q[1]) begin
+      half_a_rdata_q <= macro_select_q[0] ? tile_rdata[1] : tile_rdata[0];
+    end
+    if (macro_valid_q && macro_select_q[1]) begin
+      half_b_rdata_q <= macro_select_q[0] ? tile_rdata[3] : tile_rdata[2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage_valid_q) begin
-      column_data_q <= tile_rdata_q[stage_select_q];
+      column_data_q <= stage_select_q[1] ? half_b_rdata_q : half_a_rdata_q;
     end
   end
 
