@@ -94,10 +94,11 @@ export SETUP_SLACK_MARGIN = 5
 export FASTROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
 
-# With the pins over the logic slabs, the placed design of run R2 routed
-# globally with one overflow unit after 30 congestion rounds, against 545
-# after five. Detailed routing gets any overflow that is left, so the layout
-# reaches sign-off with every routing miss counted.
+# With the pins over the logic slabs, the placed design of run R2a routed
+# globally with one overflow unit after 30 congestion rounds (M6 derated by
+# 2%), against 545 after five. A round takes about a minute here. Detailed
+# routing gets any overflow that is left, so the layout reaches sign-off with
+# every routing miss counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

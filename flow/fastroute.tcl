@@ -3,11 +3,12 @@
 # column east-west runs on M6. The intake's fill and read-return buses cross
 # the three pseudo-channel 0 columns there, on top of that pseudo-channel's own
 # tile traffic. M6 runs straight over the macros with no pins to reach, so it
-# is derated by 5%, and M4, the horizontal layer of the middle channel, by 15%.
-# At 10% on M6 alone, 3,574 overflow units stayed over those columns.
+# is derated by 2%, and M4, the horizontal layer of the middle channel, by 15%.
+# At 10% on M6 alone, 3,574 overflow units stayed over those columns in run
+# R1. On the placed design of run R2a, 2% and 30 congestion rounds left one.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M6 0.02
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
