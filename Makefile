@@ -63,10 +63,15 @@ OWN_BAD_CHECKS := clock-report-bad power-idle-bad cell-report-bad scan-shift-bad
 signoff: flow-final flow-views
 	$(MAKE) --no-print-directory signoff-run
 
+# The sign-off command and the project's reports run side by side. The
+# command's figures go to runs/signoff.csv.
+SIGNOFF_CORES := 8
+
 signoff-run:
 	mkdir -p $(SIGNOFF_OUT)/own
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 & \
+	full=$$!; \
 	for check in $(OWN_CHECKS) $(OWN_BAD_CHECKS); do \
 	  if timeout 7200 $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
@@ -76,6 +81,8 @@ signoff-run:
 	    echo "FAIL  $$check, see $(SIGNOFF_OUT)/own/$$check.log"; status=1; \
 	  fi; \
 	done; \
+	wait $$full || status=1; \
+	tail -3 $(SIGNOFF_OUT)/full.log; \
 	exit $$status
 
 floorplan-final:
