@@ -13,8 +13,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 is the only east-west layer over the memory columns, so its straps are
-# kept narrow: at 0.288 um they took 12% of its tracks there (run R2a).
-add_pdn_stripe -grid core -layer M6 -width 0.144 -spacing 0.096 -pitch 5.4 -offset 0.513
+# 0.160 um wide, the allowed width below 0.288 um. At 0.288 um they took
+# 12% of its tracks there (run R2a).
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
