@@ -1048,7 +1048,8 @@ The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
    * - fetch
      - first descriptor after reset, store line rewritten between
        descriptors, push without waiting, SETL, LOOP and NEXTROW, idle until
-       the gates close and then a push
+       the gates close and then a push, sequencer writes that read each of
+       the four tile macros of both pseudo-channels
    * - results
      - three result descriptors with a slow host, halves used alternately,
        SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads,

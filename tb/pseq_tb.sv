@@ -368,7 +368,7 @@ module pseq_tb;
         #(watchdog_us * 1us);
         fail($sformatf("watchdog: the run did not end within %0d us of simulated time (AXI idle %0d, APB queue %0d, fences %0d%0d)",
                        watchdog_us, axi_idle(), apb_queue.size(), fence_p0_req, fence_p1_req));
-        $finish;
+        stop_run();
       end
     join_none
     tests.run(test);

@@ -321,12 +321,18 @@ package pseq_tb_pkg;
   logic [18:0] mrs_enter_reset[2] = '{19'd0, 19'd0};
   logic [18:0] mrs_exit_reset[2] = '{19'd0, 19'd0};
 
+  // A run with errors ends in $fatal, because $finish leaves the exit code at 0.
+  function automatic void stop_run();
+    if (error_count == 0) $finish;
+    else $fatal(1, "bench stopped after %0d errors", error_count);
+  endfunction
+
   function automatic void fail(string message);
     $display("BENCH FAIL [%s] %s (at %0t ps)", case_name, message, $time);
     error_count++;
     if (error_count >= 40) begin
       $display("BENCH FAIL too many errors, stopping");
-      $finish;
+      stop_run();
     end
   endfunction
 

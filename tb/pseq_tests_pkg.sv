@@ -448,7 +448,7 @@ package pseq_tests_pkg;
       if (trace_on) $display("T END");
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors", error_count);
-      $finish;
+      stop_run();
     endtask
 
     // SHARED PIECES
@@ -1128,6 +1128,20 @@ package pseq_tests_pkg;
         fill_tile(pc, 0, 0, 16, 0);
         load_kernel(pc, 20, '{mi_act(), mi_wr(16, 0, 0), mi_pre(), mi_end()}, 0);
         push_desc(pc, descriptor(20, 5, 1, 0, 0, 16'h380 + pc), 0);
+      end
+      wait_idle(3);
+
+      // Each WR crosses between the two macros of its half, the first from line 63 to 64 and the second from 127 to 0.
+      // Every tile macro then sends write data, and the macro changes between two columns in a row.
+      case_name = "sequencer writes from every tile macro";
+      for (int pc = 0; pc < 2; pc++) begin
+        for (int half = 0; half < 2; half++) begin
+          fill_tile(pc, half, 56, 16);
+          fill_tile(pc, half, 120, 8);
+        end
+        load_kernel(pc, 32, '{mi_act(), mi_wr(16, 0, 56), mi_wr(8, 16, 124), mi_pre(), mi_end()});
+        push_desc(pc, descriptor(32, 6, 1, 0, 0, 16'h390 + pc));
+        push_desc(pc, descriptor(32, 7, 1, 1, 0, 16'h398 + pc));
       end
       wait_idle(3);
     endtask
