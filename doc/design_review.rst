@@ -193,9 +193,10 @@ that is not written or a run that has not been made, the row says so.
        congestion rounds. A review of the change found that the read
        registers alone do not clear the inner column, and that no bench run
        read sequencer write data from tile half B lines 64 to 127.
-     - Equivalence proof of the old and new tile (SBY, k-induction). Run R2:
-       global-route overflow at placement and after the tree. Bench case for
-       half B lines 64 to 127 (listed as open until it lands).
+     - Equivalence proof of the old and new tile (SBY, k-induction). Runs
+       R2a and R2: global-route overflow at placement and after the tree.
+       fetch, case "sequencer writes from every tile macro", which fails on a
+       tile whose half B takes macro a1's data.
    * - SR-1
      - A sequencer WR follows a normal or sequencer RD by tCCD. Read data
        from the DRAM and the sequencer's write data meet on the data bus,
