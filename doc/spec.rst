@@ -765,16 +765,32 @@ segment is longer than about 200 um. Verdicts return through the same stages.
 Clocking
 --------
 
-The clk_dfi port drives a single entry buffer at the pin, in the middle of
-the south edge. The entry buffer drives the trunk net, whose loads all stand
-on the middle channel: the seven regional gates and six tap buffers for the
-ungated registers. Each gate stands at the x of its loads' centroid, which is
-the head of its region on the trunk, with its enable flop beside it. The
-ungated registers are cut by x into six groups of equal count, and each
-group's tap stands at its centroid, so taps are closer together under the DFI
-registers in the middle of the strip. The tree builder then buffers the trunk
-net along the strip and builds and balances the branches below each gate and
-tap (``flow/cts_prepare.tcl``, ``flow/clock_trunk.tcl``). The flow estimates
+The clk_dfi tree is built by our own script, and the tree builder only
+builds clk_noc and pclk (``flow/cts_prepare.tcl``, ``flow/clock_trunk.tcl``).
+Every flop and memory clock pin on clk_dfi sees the same chain of cells:
+
+#. the entry buffer at the pin, in the middle of the south edge,
+#. the root on the middle channel at the centre of the strip,
+#. a repeater halfway to the centre of each half,
+#. a head at the centre of each half (x about 126 and 374 um),
+#. a node at the centre of each quarter,
+#. a tap at the centre of each of 16 windows, 31 um wide,
+#. a branch of at most six leaves,
+#. a leaf of at most 48 flops, or one leaf for each memory clock pin.
+
+Each region has its own copy of this trunk below its gate, so every tap lies
+at the same wire length from the root. A gate stands at the lowest place
+(head, node or tap) whose span holds its whole region, and feed buffers take
+the places above it. The tile gates and the intake gate are heads, the fetch
+gates nodes and the tracker gates taps. The ungated registers have a free
+trunk of the same shape. The enable flops stay where placement put them,
+beside the logic that forms their enables.
+
+The windows hold very different numbers of registers, so after the tree a
+trim resizes its buffers level by level (BUFx4 to BUFx24) toward the latest
+sink, and pads a subtree that stays early (``flow/clock_trim.tcl``). The trim
+balances for a clock wire halfway between the platform's estimate and M5,
+so that the skew holds under both. Repair at both corners then estimates
 clock wires on M5.
 
 Trunk buffers, tree buffers and the gates are SLVT, and flops stay RVT. The
@@ -793,17 +809,18 @@ skew over flops and macro clock pins                    80 ps
 
 RVT clock buffers are about one and a half times slower than SLVT at the
 slow corner, so the same tree in RVT would take about 395 ps and would not
-fit. The trial trees of *runs* T1 and the trunk variants came out at 295 to
-405 ps over all flops and macro clock pins at the slow corner, because the
-tree builder pads every branch to its slowest one. The figures of the
-current layout are in the README.
+fit. The trees that the tree builder made below our trunk (runs T1 to R2)
+came out at 445 to 530 ps and 175 to 259 ps of skew at the slow corner,
+because it buffered the trunk again and padded every branch to its slowest
+one. The figures of the current layout are in the README.
 
-The memory clock pins are taken off the clock nets before the tree is built.
-Afterwards each gets a leaf buffer of its own beside the pin, driven from the
-net above the nearest leaf of its own branch (``flow/cts_finish.tcl``). Each
-macro is then clocked at the leaf level of the registers beside it. Hold
-repair after the tree added 507 buffers this way, against 6,988 when the
-macros hung on existing leaves.
+The memory clock pins on clk_noc are taken off the clock nets before the
+tree is built. Afterwards each gets a leaf buffer of its own beside the pin,
+driven from the net above the nearest leaf of its branch
+(``flow/cts_finish.tcl``). The clk_dfi memory pins have leaves of their own
+in the clk_dfi tree. Hold repair after the tree added 507 buffers in run R1
+with memory leaves, against 6,988 in run T1, where the memories hung on
+existing leaves.
 
 The gate's clock pin sits at the head of its branch, ahead of the leaves. The
 enable path from a leaf flop to the ICG latch therefore keeps most of a

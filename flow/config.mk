@@ -73,9 +73,10 @@ export POST_RESIZE_TCL = $(PSEQ_ROOT)/flow/place_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(PSEQ_ROOT)/flow/layer_rc.tcl
 
 # CLOCK TREE
-# SLVT buffers keep clk_dfi insertion under the specification's 350 ps. The
-# repair after the tree runs in POST_CTS_TCL, once the SDC has been read again
-# with propagated clocks.
+# The clk_dfi tree is placed by flow/clock_trunk.tcl and trimmed by
+# flow/clock_trim.tcl, and the tree builder skips it. The tree builder's list
+# serves clk_noc and pclk. The repair after the tree runs in POST_CTS_TCL,
+# once the SDC has been read again with propagated clocks.
 export PRE_CTS_TCL = $(PSEQ_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PSEQ_ROOT)/flow/cts_finish.tcl
 export PSEQ_FLOW_SDC = $(PSEQ_ROOT)/constraints/pseq_flow.sdc

@@ -1,8 +1,8 @@
 # MACRO CLOCK PINS BACK
-# Each memory clock pin gets a leaf buffer of its own beside the pin, driven
-# from the net above the nearest leaf of its branch, so the memory is clocked
-# with the registers of that leaf level. A branch without buffers gives its
-# root net.
+# Each clk_noc memory clock pin gets a leaf buffer of its own beside the pin,
+# driven from the net above the nearest leaf of its branch, so the memory is
+# clocked with the registers of that leaf level. A branch without buffers
+# gives its root net.
 set block [ord::get_db_block]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
@@ -69,16 +69,27 @@ detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # The flow SDC is read again with the tree built, so the port budgets count
-# the clock latency, and the repair below sees propagated clocks.
+# the clock latency, and the trim below sees propagated clocks.
 # The timer is cleared first, so no constraint of the placement SDC survives.
 set ::clock_tree_built 1
 sta::clear_sta
 read_sdc $::env(PSEQ_FLOW_SDC)
+
+# CLK_DFI TRIM
+# The clock report after the tree estimates clock wires with the platform's
+# figure, and the tree is routed on M4 to M7, nearer M5. The trim balances
+# for a wire halfway between the platform's figure and M5, so that the skew
+# holds under both.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance 3.53488E-02 -capacitance 1.58071E-01
 estimate_parasitics -placement
+source $::env(PSEQ_ROOT)/flow/clock_trim.tcl
+detailed_placement
 
 # REPAIR AT BOTH CORNERS
+# Repair times clock wires on M5, as the flow's own estimate does.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
