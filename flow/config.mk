@@ -101,6 +101,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
 # routing gets any overflow that is left, so the layout reaches sign-off with
 # every routing miss counted.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair after global routing is followed by an incremental global route,
+# which goes on working at the overflow that the first route left. It had not
+# ended after 70 minutes in run R1 and 27 minutes in run R2, so it is skipped,
+# and slew and timing are judged on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
