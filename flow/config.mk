@@ -93,7 +93,7 @@ export SETUP_SLACK_MARGIN = 5
 # The layer adjustments are read at floorplan and kept in the database. They
 # are set again before global routing, so a change reaches a run restarted there.
 export FASTROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/grt_prepare.tcl
 
 # With the pins over the logic slabs, the placed design of run R2a routed
 # globally with one overflow unit after 30 congestion rounds (M6 derated by
