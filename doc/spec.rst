@@ -688,11 +688,13 @@ over the core:
      - about 473 x 105 um
 
 The core was recomputed from the synthesized cell area of each run until RTL
-freeze. For the final RTL (commit d079742, run R1) 54% gives a core of
-495.612 x 106.920 um and a die of 499.932 x 111.240 um, 4.49:1, at 53.93%
-utilization with the scan flops counted at their own area. The RTL is ready to
-freeze at that point, and the flow now fixes the core to this size
-(``PSEQ_CORE_SIZE``). A later RTL change needs a reason from a report, a
+freeze. For the RTL of commit d079742 (run R1) 54% gave a core of
+495.612 x 106.920 um. The tile read change (LC-1) took about 1,000 flops
+out, and for the final RTL 54% gives a core of 490.914 x 105.840 um and a
+die of 495.234 x 110.160 um, 4.50:1, with the scan flops counted at their
+own area (28,032 um2 of cells, taps and macros). The RTL is ready to freeze
+at that point, and the flow fixes the core to this size
+(``PSEQ_CORE_SIZE``). Runs R1 to R3 ran on the earlier core. A later RTL change needs a reason from a report, a
 review or a failing test. Hold buffers on the 3,536 macro inputs and on the scan
 links, and the clock tree, are added after placement, and we expect the final
 utilization near 65%.

@@ -41,9 +41,11 @@ export ADDER_MAP_FILE =
 export PSEQ_CORE_UTILIZATION = 54
 export PSEQ_ASPECT_RATIO = 4.5
 
-# The core that 54% gave for the RTL of commit d079742 (run R1), fixed at RTL
-# freeze: die 499.932 x 111.240 um.
-export PSEQ_CORE_SIZE = 495.612 106.920
+# The core that 54% gives for the RTL after the tile read change (LC-1), fixed
+# at RTL freeze: die 495.234 x 110.160 um. Runs R1 to R3 used the core of
+# commit d079742, 495.612 x 106.920 um, which the smaller netlist filled to
+# 52.5% only.
+export PSEQ_CORE_SIZE = 490.914 105.840
 export PRE_FLOORPLAN_TCL = $(PSEQ_ROOT)/flow/core_size.tcl
 export FOOTPRINT_TCL = $(PSEQ_ROOT)/flow/place_pins.tcl
 export POST_FLOORPLAN_TCL = $(PSEQ_ROOT)/flow/scan_flops.tcl

@@ -7,8 +7,8 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros, and about 60,000 standard cells as placed
-and 78,000 after the clock tree and hold repair (run R1).
+scripts. It holds 16 SRAM macros, and about 56,000 standard cells as placed
+and 68,000 after the clock tree and hold repair (run R3).
 
 ![layout](runs/layout.png)
 
@@ -19,35 +19,35 @@ strips are the placement blockages of the middle channel in each column.
 
 ## Status
 
-The block is **not signed off**. This is the first full pass, and it is not
-complete: the RTL is ready to freeze, and run R1 took it from the committed
-files through scan stitching, the clock trunk and repair into global routing,
-where congestion over the memory columns stopped it. The sign-off checks that
-need no routed layout and our own reports have run on the database after the
-clock tree. Every miss stands in `signoff/pending` and in the table below.
+The block is **not signed off**, and `make signoff` has not yet run to its
+end. Runs P4, R2a and R2 cleared most of the routing congestion of run R1
+(one read register per tile half, the pseudo-channel pins over the logic
+slabs, narrower M6 straps, more global-route rounds), and run R3 adds our own
+clk_dfi tree. R3 is in detailed routing at this commit; its routed figures
+and the sign-off run are the next work. Every miss stands in
+`signoff/pending` and in the table below.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, `column_rate_pct` | 100 | 100 | bench run `test=workload`, commit 5b38da2 |
-| bench, coverage, mutants | all pass, 90% lines and branches, 26/30 and 14/20 | 12 of 12 runs; 100% and 100% with five reasoned exclusions (99.7% and 99.1% without); 28/30 and 18/20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 5b38da2 |
-| gate-level bench, random starts | all pass | 24 of 24 | `signoff run --only gatesim`, netlists of run R1, bench of 5b38da2 |
+| throughput, `column_rate_pct` | 100 | 100 | bench run `test=workload`, commit 264191e |
+| bench, coverage, mutants | all pass, 90% lines and branches, 26/30 and 14/20 | 12 of 12 runs; 100% and 100% with five reasoned exclusions; 28/30 and 18/20 | `signoff run --only bench,coverage,mutants`, commit 264191e |
+| gate-level bench, random starts | all pass | 24 of 24 | `signoff run --only gatesim`, netlists of run R1 |
 | size, structure, crossings, equivalence, RTL match | pass | pass | `signoff run --only size,structure,crossings,equiv,rtl` on run R1 after the tree |
-| cells at synthesis | about 50,000 | 57,235 | run R1 |
-| logic cells after the tree | about 50,000 placed | 78,233 (12,627 flops, 2,857 clock buffers, 507 hold buffers) | run R1, `make cell-report` |
-| starting utilization | 54% | 53.93% | run R1 floorplan |
-| outline | 4.5:1 | die 499.932 x 111.240 um, core 495.612 x 106.920 um (4.49:1), fixed at RTL freeze | run R1 |
-| utilization after the tree | about 65% expected | 57.2% | run R1, `make cell-report` |
-| SLVT share | 32% or less | 3.18% | run R1 after the tree |
-| setup and hold, flow estimate | met | setup +9.7 ps, hold -17.5 ps at SS and FF | run R1 after the tree, placement parasitics |
-| clk_dfi insertion | 350 ps | **444.7 ps** SS, 322.9 ps FF | run R1 after the tree, `make clock-report` |
-| clk_dfi skew over flops and macro clock pins | 80 ps | **175.2 ps** SS, 142.8 ps FF | run R1 after the tree, `make clock-report` |
-| regional gate enables, setup | met, no exception | 6 of 7; **u_cg_pc1_tile -38.1 ps** | run R1 after the tree, `make clock-report` |
-| idle against full-load standard-cell power | 18% | **39.2%** (10.94 against 27.90 mW) | run R1 netlist after the tree, `make power-idle` |
+| cells at synthesis | about 50,000 | 54,055 | run R3 (synthesis of commit 2065537) |
+| logic cells after the tree | about 50,000 placed | 67,822 (11,601 flops, 396 clk_dfi clock buffers, 498 hold buffers) | run R3, `make cell-report` |
+| outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze; runs R1 to R3 used the earlier core 495.612 x 106.920 um (52.5% for this netlist) | `flow/config.mk`, commit of this README |
+| utilization after the tree | about 65% expected | 54.9% (earlier core) | run R3, `make cell-report` |
+| SLVT share | 32% or less | 1.33% | run R3 after the tree |
+| setup and hold, flow estimate | met | setup +6.9 ps, hold +12.1 ps at SS and FF | run R3 after the tree, placement parasitics |
+| clk_dfi insertion | 350 ps | **367.3 ps** SS, 269.1 ps FF | run R3 after the tree, `make clock-report` (platform clock wire estimate) |
+| clk_dfi skew over flops and macro clock pins | 80 ps | 74.3 ps SS, 63.5 ps FF | run R3 after the tree, `make clock-report` |
+| regional gate enables, setup | met, no exception | 6 of 7; **u_cg_pc0_tile -2.8 ps** | run R3 after the tree, `make clock-report` |
+| idle against full-load standard-cell power | 18% | **39.2%** (10.94 against 27.90 mW) | run R1 netlist after the tree, `make power-idle` (not yet run on R3) |
 | scan shift through every chain | pass | 20 of 20 chains | run R1 netlist after the tree, `make scan-shift` |
 | four-state reset simulation | no unknown output | 0 unknown values, 4 cases | `make xreset`, commit 5b38da2 |
-| global route overflow | none | **3,639** units, over the pseudo-channel 0 columns | run R1 |
+| global route overflow | none | **21** units after 15 rounds | run R3 |
 | signals on M1 to M7 | yes | M2 to M7 | `flow/config.mk`, floorplan check |
-| static IR drop, routing, DRC, LVS, setup and hold signed off in both modes | met | not run | run R1 has not reached a routed database |
+| static IR drop, routing, DRC, LVS, setup and hold signed off in both modes | met | not run | no run has finished detailed routing |
 
 Figures marked in bold are misses, and each stands in `signoff/pending`.
 Figures after the tree use placement parasitics, and the memory figures rest
@@ -58,27 +58,26 @@ Closed: the specification (`doc/`), the Murphi models (`make model`), the
 Python reference model and its trace check, the RTL at full size (ready to
 freeze, outline fixed), the bench (twelve runs, all passing on the RTL),
 coverage and mutants in CI, the constraints for both modes, scan stitching
-and the shift simulation, the four-state reset simulation, the clock trunk
+and the shift simulation, the four-state reset simulation, the clk_dfi tree
 and the flow through global routing. The routing, GDS and hand-off view
 stages and `make signoff` are written but have not run to their end.
 
 Open:
 
-* `make signoff` has not run to its end. Run R1 stopped in global routing
-  with 3,639 overflow units on M6 and M4 over the memory columns of
-  pseudo-channel 0 (`runs/r1.rst`). Detailed routing, GDS, the hand-off
-  views and the sign-off checks that need a routed layout (timing in both
-  modes at both corners, routing, antennas, the grid, power, IR, DRC and LVS)
-  have not run on this design.
-* The clock tree misses the insertion and skew limits, and one regional gate
-  enable misses setup (`signoff/pending`).
-* Idle power is 39% of full load against 18% (`signoff/pending`). The
-  ungated registers that the specification requires draw most of it.
-* The congestion needs a floorplan change: a wider M6 strap pitch over the
-  columns, or the intake buses of pseudo-channel 1 moved into the middle
-  channel.
-* Runs and their records are in `runs/`. The layout picture and every R1
-  figure come from the run on commits d079742 to 55506ca.
+* `make signoff` has not run to its end. Run R3 (the flow of commit 24511db on
+  the placement of run R2) is in detailed routing.
+  Timing in both modes at both corners with extracted parasitics, routing,
+  antennas, the grid, power, IR, DRC and LVS have not run on this design.
+* clk_dfi insertion is 17 ps over the limit by the clock report's wire
+  estimate (324.5 ps on the M5 estimate that the flow uses), and the
+  u_cg_pc0_tile enable misses by 2.8 ps by the same estimate.
+* Idle power is 39% of full load against 18% in run R1. The ungated
+  registers that the specification requires and the clock tree to them draw
+  most of it. The new tree has a sixth of the buffers, and its figure is not
+  yet measured.
+* The ECO stage on the routed database is not written.
+* Runs and their records are in `runs/` (`r2.rst` for P4, R2a and R2). The
+  layout picture is run R1 after the clock tree.
 
 ## Using it
 
