@@ -108,6 +108,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # ended after 70 minutes in run R1 and 27 minutes in run R2, so it is skipped,
 # and slew and timing are judged on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The antenna repair after global routing found no violation in run R3 and
+# dropped the routes that the stage's parasitic estimate needs (EST-0005).
+# Antennas are repaired after detailed routing.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
