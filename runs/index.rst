@@ -5,8 +5,9 @@ Every run of the flow that decided something, failed ones included. WNS and
 TNS are the functional mode at the slow corner (SS, 0.63 V, 100 C, 5% OCV,
 uncertainty in) as the flow's own report reads them: on the placed database
 with ideal clocks for P1 to P3, and after the clock tree and repair at both
-corners, with placement parasitics, for R1. Overflow is the global router's
-final count. No run has reached detailed routing, so there is no DRC count.
+corners, with placement parasitics, for R1 to R3. Overflow is the global
+router's final count (for P4, a trial route of the placed database with five
+rounds). No run has finished detailed routing, so there is no DRC count.
 
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 run  variant    stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area
@@ -17,6 +18,10 @@ P3   ``nofa``   placement     -57.5     -1,459.5  n/a        n/a       n/a  28,1
 T1   ``trial``  global route  n/a       n/a       n/a        14,543    n/a  stopped, not converging
 T2   ``trial``  global route  n/a       n/a       n/a        2,944     n/a  stopped, not converging
 R1   ``base``   global route  +9.7      0         -17.5      3,639     n/a  29,165 um2 design, 57%
+P4   ``base``   placement     0.0       0         n/a        1,719     n/a  28,189 um2 design, 53%
+R2a  ``base``   global route  +5.2      n/a       -57.2      1,052     n/a  28,171 um2 at placement, 53%
+R2   ``base``   global route  +7.9      n/a       +5.2       337       n/a  stopped by GRT-0116
+R3   ``base``   global route  +6.9      n/a       +12.1      21        n/a  29,094 um2 design, 54.9%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -28,3 +33,10 @@ hierarchical trial (RTL of 741cf96) into the clock tree and global routing
 (``trial_t1_t2.rst``). R1 is the first full pass of the final RTL, commit
 d079742 with the flow of commits b91b407 to 55506ca (``r1.rst``); the picture
 ``layout.png`` is R1 after the clock tree.
+
+P4, R2a and R2 ran the RTL of commit 2065537 with one floorplan change each
+(``r2.rst``): one read register per tile half, then the pins over the logic
+slabs, then 0.160 um M6 straps with 15 global-route rounds. R3 runs our own
+clk_dfi tree (commit 45d7c5c) on the placement of R2 (``r3.rst``). R2a to R3
+used the core of commit d079742; the core for the final RTL is fixed in
+commit 5630153.
