@@ -148,7 +148,7 @@ def window_power(arguments, name, vcd, out):
     environment = dict(os.environ, PSEQ_LIBS=" ".join(arguments.liberty), PSEQ_NETLIST=arguments.netlist,
                        PSEQ_SDC=arguments.sdc, PSEQ_SPEF=arguments.spef, PSEQ_VCD=vcd, PSEQ_OUT=out)
     log_path = os.path.join(out, "power.log")
-    for path in ("power.json", "macros.json"):
+    for path in ("power.json", "macros.json", "instances.json"):
         if os.path.exists(os.path.join(out, path)):
             os.remove(os.path.join(out, path))
     status, _ = timed(["sta", "-threads", "2", "-no_init", "-no_splash", "-exit", os.path.join(TOOLS, "power_window.tcl")],
@@ -188,8 +188,44 @@ def window_power(arguments, name, vcd, out):
     macro_power = sum(entry["total"] for entry in macro_report) if isinstance(macro_report, list) else None
     if macro_power is None or len(macro_report) != MACRO_COUNT:
         raise Failure(f"{name}: the macro power report does not list {MACRO_COUNT} instances")
+    units = unit_power(os.path.join(out, "instances.json"), {entry["name"] for entry in macro_report}, total - macro_power)
     return {"total_mw": total * 1e3, "macro_mw": macro_power * 1e3, "cells_mw": (total - macro_power) * 1e3,
-            "annotated_pct": annotated, "origins": origins}
+            "annotated_pct": annotated, "origins": origins, "units_mw": units}
+
+
+# POWER BY UNIT
+# Cells are grouped by the unit instance in their name (u_pc0.u_merge), and
+# cells that the flow added by the prefix of their name (clkbuf, hold, input).
+# OpenSTA writes the escapes of bus indices as single backslashes, which JSON
+# does not allow, so those are doubled before parsing.
+def unit_of(name):
+    parts = re.split(r"[./]", name)
+    if parts[0] in ("u_pc0", "u_pc1", "u_intake") and len(parts) > 2 and parts[1].startswith("u_"):
+        return f"{parts[0]}.{parts[1]}"
+    if parts[0].startswith("u_"):
+        return parts[0]
+    if name.startswith(("clk", "pad_clk")):
+        return "clock tree"
+    prefix = re.match(r"[A-Za-z]+", name)
+    return f"{prefix.group(0) if prefix else 'other'} cells"
+
+
+def unit_power(path, macros, cells_total):
+    try:
+        with open(path) as handle:
+            entries = json.loads(re.sub(r'\\(?![/"\\bfnrtu])', r'\\\\', handle.read()))
+    except (OSError, ValueError) as error:
+        raise Failure(f"the instance power report {path} could not be read ({error})")
+    units = {}
+    for entry in entries:
+        if entry["name"] in macros:
+            continue
+        unit = unit_of(entry["name"])
+        units[unit] = units.get(unit, 0.0) + entry["total"] * 1e3
+    if abs(sum(units.values()) - cells_total * 1e3) > 0.01 * cells_total * 1e3:
+        raise Failure(f"the instance power report sums to {sum(units.values()):.3f} mW, "
+                      f"not the {cells_total * 1e3:.3f} mW of the total")
+    return units
 
 
 def main():
@@ -270,6 +306,10 @@ def main():
         if results["load"]["cells_mw"] <= 0:
             raise Failure("the full-load standard-cell power is not positive")
         ratio = 100.0 * results["idle"]["cells_mw"] / results["load"]["cells_mw"]
+        print("standard-cell power by unit, idle and load (mW), largest idle first:")
+        idle_units, load_units = results["idle"]["units_mw"], results["load"]["units_mw"]
+        for unit in sorted(idle_units, key=lambda unit: -idle_units[unit])[:20]:
+            print(f"  {unit:28s} {idle_units[unit]:8.3f} {load_units.get(unit, 0.0):8.3f}")
         figures.append(("power_idle_ratio_pct", f"{ratio:.1f}"))
         if ratio > RATIO_LIMIT_PCT:
             failures.append(f"idle standard-cell power is {ratio:.1f}% of full load, over the limit of {RATIO_LIMIT_PCT:.0f}%")

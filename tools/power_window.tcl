@@ -21,5 +21,6 @@ set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
 puts "macros [llength $macros]"
 report_power -digits 6 -format json > $::env(PSEQ_OUT)/power.json
 report_power -instances $macros -digits 6 -format json > $::env(PSEQ_OUT)/macros.json
+report_power -instances [get_cells *] -digits 7 -format json > $::env(PSEQ_OUT)/instances.json
 report_power
 puts "done"
