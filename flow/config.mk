@@ -117,8 +117,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # In run R4 the detailed router held 11 violations from its 17th pass to its
-# 31st, at about two minutes a pass, beside the microkernel store and tile
-# half B of pseudo-channel 0. It stops after 20 passes, and every antenna
+# 31st, at about two minutes a pass, in the pin channel between tile macro
+# a1 and the microkernel store of pseudo-channel 0 (x 130 to 141 um). It stops after 20 passes, and every antenna
 # round after it reruns those passes, so there are two rounds. What is left
 # goes to sign-off's DRC and antenna checks.
 export DETAILED_ROUTE_END_ITERATION = 20
