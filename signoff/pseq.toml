@@ -114,7 +114,7 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after placement; the RTL ties scan_out low"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
