@@ -889,6 +889,19 @@ Inside the block the long paths are cut in RTL before placement:
   Intake, so RREADY, which arrives 450 ps into the clk_noc cycle, loads four
   flops.
 
+The flow repairs timing after the tree on placement parasitics and does no
+repair after global routing, because the incremental global route that
+follows that repair did not end on this design. In run R4 setup fell from
++6.6 ps after the tree to -145.3 ps on the routed database. The last misses
+are therefore repaired by an ECO on the routed database (``flow/eco.tcl``,
+``make flow-eco``), in a variant of its own named ``eco``. It extracts
+parasitics, repairs setup and then hold
+at both corners with the flow's margins, places the new and resized cells
+with every other cell locked, and routes again only the nets whose pins or
+cells changed. The stage joins ``make signoff`` once it has finished a run. In run R4 its
+setup repair took the worst slack from -145.3 ps to -45.8 ps and then
+stopped with RSZ-0074 on a net of the clk_noc response FIFO.
+
 Power
 -----
 

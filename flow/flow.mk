@@ -18,9 +18,16 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# The ECO on the routed database writes a variant of its own.
+FINAL_VARIANT := eco
+FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pseq/$(FINAL_VARIANT)
+ORFS_FINAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FINAL_VARIANT) \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
-.PHONY: flow-synth flow-floorplan flow-place flow-final flow-ci flow-report flow-check-floorplan \
+.PHONY: flow-synth flow-floorplan flow-place flow-final flow-eco flow-ci flow-report flow-check-floorplan \
   flow-check-floorplan-bad flow-image flow-views power-sources flow-clean
 
 flow-synth:
@@ -36,6 +43,18 @@ flow-place: flow-synth
 # Clock tree, routing, fill, final report and GDS.
 flow-final: flow-synth
 	$(ORFS) finish
+
+# Timing repair on the routed database: extraction, repair at both corners,
+# placement of the new and resized cells, and routing of the nets they touch.
+# The final report and the GDS merge then run on the ECO's database.
+flow-eco: flow-final
+	rm -rf $(FINAL_RESULTS) $(FLOW_WORK)/logs/asap7/pseq/$(FINAL_VARIANT) $(FLOW_WORK)/reports/asap7/pseq/$(FINAL_VARIANT)
+	mkdir -p $(FINAL_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FINAL_RESULTS)/6_0_routed.odb
+	for file in 6_1_fill.sdc 6_final.sdc 1_2_yosys.v; do cp $(FLOW_RESULTS)/$$file $(FINAL_RESULTS)/; done
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_0_routed.sdc
+	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_FINAL) do-6_report do-gds
 
 # CI stops after global placement and holds the database to the constraints,
 # the macros and the supply, one OpenROAD session per mode.

@@ -1,0 +1,137 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# The flow SDC is read again on a clear timer, as after the tree, so the
+# shift paths keep a free scan_en and get hold repair.
+set ::clock_tree_built 1
+sta::clear_sta
+read_sdc $::env(PSEQ_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+proc pseq_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 950 "$name: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps."
+}
+pseq_extract eco_before
+
+# SNAPSHOT
+# Master and place of every cell, and the pins of every signal net, so that
+# the nets that the repair touches can be found afterwards.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc pseq_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set nets_before [$net getName] [pseq_net_pins $net]
+}
+
+# REPAIR
+# The resizer buffers along global routes, so the incremental route starts
+# first. In run R4 the setup repair stopped after 154 passes with RSZ-0074 on
+# a 60-pin net of the response FIFO whose route reached 2 pins, also after a
+# fresh global route. That stop is not solved yet.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Cells that kept their master are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# A net whose pins changed, or that reaches a cell that was added, resized or
+# moved, loses its wires and is routed again.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pseq_net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne $now} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend touched $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+utl::info FLW 951 "[llength $touched] nets routed again."
+
+# ROUTING
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "The ECO left unrouted nets."
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+pseq_extract eco_after
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
