@@ -5,9 +5,10 @@ Every run of the flow that decided something, failed ones included. WNS and
 TNS are the functional mode at the slow corner (SS, 0.63 V, 100 C, 5% OCV,
 uncertainty in) as the flow's own report reads them: on the placed database
 with ideal clocks for P1 to P3, and after the clock tree and repair at both
-corners, with placement parasitics, for R1 to R3. Overflow is the global
-router's final count (for P4, a trial route of the placed database with five
-rounds). No run has finished detailed routing, so there is no DRC count.
+corners, with placement parasitics, for R1 to R3, and the flow's final
+report with the extracted SPEF for R4. Hold is the worst of both corners.
+Overflow is the global router's final count (for P4, a trial route of the
+placed database with five rounds), and DRC the detailed router's last count.
 
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 run  variant    stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area
@@ -22,6 +23,8 @@ P4   ``base``   placement     0.0       0         n/a        1,719     n/a  28,1
 R2a  ``base``   global route  +5.2      n/a       -57.2      1,052     n/a  28,171 um2 at placement, 53%
 R2   ``base``   global route  +7.9      n/a       +5.2       337       n/a  stopped by GRT-0116
 R3   ``base``   global route  +6.9      n/a       +12.1      21        n/a  29,094 um2 design, 54.9%
+R4a  ``base``   detail route  -137.4    -4,385.7  n/a        115       11   stopped at pass 31
+R4   ``base``   GDS, signoff  -145.3    -6,288.3  -47.4      115       11   29,162 um2 design, 56.1%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -40,3 +43,9 @@ slabs, then 0.160 um M6 straps with 15 global-route rounds. R3 runs our own
 clk_dfi tree (commit 45d7c5c) on the placement of R2 (``r3.rst``). R2a to R3
 used the core of commit d079742; the core for the final RTL is fixed in
 commit 5630153.
+
+R4 is the first ``make signoff`` that ran to its end, on the RTL of commit
+2065537 and the flow of commit 22e92b0, on the core fixed at RTL freeze
+(``r4.rst``). R4a is its first detailed route, with the stock 64 passes,
+which was stopped; its WNS and TNS are the global-route figures of the same
+placement. ``layout.png`` is R4 after detailed routing.

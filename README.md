@@ -8,76 +8,90 @@ scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
 scripts. It holds 16 SRAM macros, and about 56,000 standard cells as placed
-and 68,000 after the clock tree and hold repair (run R3).
+and 68,800 after the clock tree, hold repair and routing (run R4).
 
 ![layout](runs/layout.png)
 
-The picture is run R1 after the clock tree: tile columns at both ends, the
-microkernel store and result buffer in the inner columns, the two logic slabs
-in the middle under their pins, and the intake at the west end. The hatched
-strips are the placement blockages of the middle channel in each column.
+The picture is run R4 after detailed routing, with the standard cells in
+blue: tile columns at both ends, the microkernel store and result buffer in
+the inner columns, the two logic slabs in the middle under their pins, and
+the intake at the west end. The memories are drawn as outlines with their
+pins, and the hatched strips are the placement blockages of the middle
+channel in each column.
 
 ## Status
 
-The block is **not signed off**, and `make signoff` has not yet run to its
-end. Runs P4, R2a and R2 cleared most of the routing congestion of run R1
-(one read register per tile half, the pseudo-channel pins over the logic
-slabs, narrower M6 straps, more global-route rounds), and run R3 adds our own
-clk_dfi tree. R3 is in detailed routing at this commit; its routed figures
-and the sign-off run are the next work. Every miss stands in
-`signoff/pending` and in the table below.
+The block is **not signed off**. Run R4 is the first `make signoff` that
+ran to its end, on a clean checkout of commit 22e92b0 (flow) with the
+power report of the commit after it. Its verdict is a fail: setup, hold,
+slew, seven routing shorts, the clock tree's insertion and skew after
+routing, and idle power miss, and the power and IR checks did not run
+because of a configuration error that is now corrected. Every miss stands
+in `signoff/pending` and in the table below, and `runs/r4.rst` has the
+command's own lines.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, `column_rate_pct` | 100 | 100 | bench run `test=workload`, commit 264191e |
-| bench, coverage, mutants | all pass, 90% lines and branches, 26/30 and 14/20 | 12 of 12 runs; 100% and 100% with five reasoned exclusions; 28/30 and 18/20 | `signoff run --only bench,coverage,mutants`, commit 264191e |
-| gate-level bench, random starts | all pass | 24 of 24 | `signoff run --only gatesim`, netlists of run R1 |
-| size, structure, crossings, equivalence, RTL match | pass | pass | `signoff run --only size,structure,crossings,equiv,rtl` on run R1 after the tree |
-| cells at synthesis | about 50,000 | 54,055 | run R3 (synthesis of commit 2065537) |
-| logic cells after the tree | about 50,000 placed | 67,822 (11,601 flops, 396 clk_dfi clock buffers, 498 hold buffers) | run R3, `make cell-report` |
-| outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze; runs R1 to R3 used the earlier core 495.612 x 106.920 um (52.5% for this netlist) | `flow/config.mk`, commit of this README |
-| utilization after the tree | about 65% expected | 54.9% (earlier core) | run R3, `make cell-report` |
-| SLVT share | 32% or less | 1.33% | run R3 after the tree |
-| setup and hold, flow estimate | met | setup +6.9 ps, hold +12.1 ps at SS and FF | run R3 after the tree, placement parasitics |
-| clk_dfi insertion | 350 ps | **367.3 ps** SS, 269.1 ps FF | run R3 after the tree, `make clock-report` (platform clock wire estimate) |
-| clk_dfi skew over flops and macro clock pins | 80 ps | 74.3 ps SS, 63.5 ps FF | run R3 after the tree, `make clock-report` |
-| regional gate enables, setup | met, no exception | 6 of 7; **u_cg_pc0_tile -2.8 ps** | run R3 after the tree, `make clock-report` |
-| idle against full-load standard-cell power | 18% | **39.2%** (10.94 against 27.90 mW) | run R1 netlist after the tree, `make power-idle` (not yet run on R3) |
-| scan shift through every chain | pass | 20 of 20 chains | run R1 netlist after the tree, `make scan-shift` |
-| four-state reset simulation | no unknown output | 0 unknown values, 4 cases | `make xreset`, commit 5b38da2 |
-| global route overflow | none | **21** units after 15 rounds | run R3 |
-| signals on M1 to M7 | yes | M2 to M7 | `flow/config.mk`, floorplan check |
-| static IR drop, routing, DRC, LVS, setup and hold signed off in both modes | met | not run | no run has finished detailed routing |
+| bench, coverage, mutants | all pass, 90% lines and branches, 26/30 and 14/20 | 17 of 17 bench items; coverage 8 of 8 items; mutants pass (survivors 13, 23, 97 and 100) | `make signoff`, run R4 |
+| gate-level bench, random starts | all pass | 24 of 24 | `make signoff`, run R4 |
+| placement, size, structure, design, equivalence, crossings, grid, corners, parasitics | pass | pass | `make signoff`, run R4 |
+| cells at synthesis | about 50,000 | 54,055 | run R4 (synthesis of commit 2065537) |
+| logic cells after routing | about 50,000 placed | 68,774 (11,601 flops, 391 clk_dfi clock buffers) | run R4, `make cell-report` |
+| outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze; 54% at placement | `flow/config.mk`, run R4 |
+| utilization after routing | about 65% expected | 56.1% | run R4, `make cell-report` |
+| SLVT share | 32% or less | 1.29% | run R4, `make cell-report` |
+| setup, func, SS | met | **-145.3 ps**, 178 endpoints | `make signoff`, run R4 |
+| hold, both modes, SS and FF | met | **-47.4 ps** at FF, 382 endpoints | `make signoff`, run R4 |
+| removal, shift mode | met | **-149.8 ps** at SS, `rst_apb_n` to the pclk reset synchronizer | `make signoff`, run R4 |
+| slew and port buffers | met | **334 pins** over at SS; four `scan_out` ports without a buffer | `make signoff`, run R4 |
+| clk_dfi insertion | 350 ps | **402.4 ps** SS, 281.4 ps FF | run R4, `make clock-report` (extracted parasitics) |
+| clk_dfi skew over flops and macro clock pins | 80 ps | **163.3 ps** SS, **122.9 ps** FF | run R4, `make clock-report` |
+| regional gate enables, setup | met, no exception | 4 of 7; **pc0 tile -76.5 ps, pc1 fetch -72.9 ps, pc1 tile -29.1 ps** | run R4, `make clock-report` |
+| idle against full-load standard-cell power | 18% | **40.7%** (7.817 against 19.223 mW) | run R4, `make power-idle` |
+| scan shift through every chain | pass | 20 of 20 chains | run R4, `make scan-shift` |
+| four-state reset simulation | no unknown output | 0 unknown values, 4 cases | run R4, `make xreset` |
+| global route overflow | none | **115** units after 15 rounds | run R4 |
+| detailed routing, LVS | clean | **11** violations after 20 passes; **7 shorts** in `lvs` | run R4 |
+| antennas | none | 0 (the flow's check); the command has no antenna rules for the kit | run R4 |
+| signals on M1 to M7 | yes | M2 to M7 | `flow/config.mk`, `make floorplan-final` |
+| static IR drop | 3% | **6.67%** VSS, **3.12%** VDD at 43.9 mW | run R4, `signoff run --only power,ir` with the corrected workload name |
+| DRC | no class beyond a stock block's | **2** M6.S.1 markers at the routing errors | `make signoff`, run R4 |
+| clock port skew and clock slew | met | **59.6 ps** against 58.8 ps on 5 port registers; **71.4 ps** against 60 ps at TT on 84 clock pins | `make signoff`, run R4 |
 
 Figures marked in bold are misses, and each stands in `signoff/pending`.
-Figures after the tree use placement parasitics, and the memory figures rest
-on the kit's typical-only views, so power and timing near the memories are
-estimates.
+The memory figures rest on the kit's typical-only views, so power and
+timing near the memories are estimates.
 
 Closed: the specification (`doc/`), the Murphi models (`make model`), the
 Python reference model and its trace check, the RTL at full size (ready to
-freeze, outline fixed), the bench (twelve runs, all passing on the RTL),
-coverage and mutants in CI, the constraints for both modes, scan stitching
-and the shift simulation, the four-state reset simulation, the clk_dfi tree
-and the flow through global routing. The routing, GDS and hand-off view
-stages and `make signoff` are written but have not run to their end.
+freeze, outline fixed), the bench (twelve runs, all passing on the RTL and
+the netlist), coverage and mutants in CI, the constraints for both modes,
+scan stitching and the shift simulation, the four-state reset simulation,
+and `make signoff` from a clean checkout to GDS, views and the sign-off
+command.
 
 Open:
 
-* `make signoff` has not run to its end. Run R3 (the flow of commit 24511db on
-  the placement of run R2) is in detailed routing.
-  Timing in both modes at both corners with extracted parasitics, routing,
-  antennas, the grid, power, IR, DRC and LVS have not run on this design.
-* clk_dfi insertion is 17 ps over the limit by the clock report's wire
-  estimate (324.5 ps on the M5 estimate that the flow uses), and the
-  u_cg_pc0_tile enable misses by 2.8 ps by the same estimate.
-* Idle power is 39% of full load against 18% in run R1. The ungated
-  registers that the specification requires and the clock tree to them draw
-  most of it. The new tree has a sixth of the buffers, and its figure is not
-  yet measured.
-* The ECO stage on the routed database is not written.
-* Runs and their records are in `runs/` (`r2.rst` for P4, R2a and R2). The
-  layout picture is run R1 after the clock tree.
+* Setup and hold on the routed database. The repair after the tree works
+  on placement parasitics, and setup fell from +6.6 ps there to -145.3 ps
+  routed. The ECO stage on the routed database (`flow/eco.tcl`, `make
+  flow-eco`) is written but has not finished a run: its setup repair takes
+  the worst slack from -145.3 ps to -45.8 ps and then stops with RSZ-0074
+  on a net of the clk_noc response FIFO (`runs/r4.rst`). It is not part of
+  `make signoff` yet.
+* The clk_dfi tree was trimmed on a wire estimate and reads 402 ps and
+  163 ps of skew after routing. It needs a trim on the routed clock nets.
+* Eleven routing violations stay in the pin channel between tile macro a1
+  and the microkernel store of pseudo-channel 0, where global routing also
+  left most of its 115 overflow units.
+* Idle power is 41% of full load. The registers that the specification
+  keeps ungated and the clock tree draw 31% of full load by themselves, so
+  the limit needs a change of the clock plan, which the design review must
+  see first.
+* Static IR drop at the west end (6.7% on VSS), removal of `rst_apb_n` in
+  the shift mode, slew on intake gates, and the four unbuffered `scan_out`
+  ports.
 
 ## Using it
 
@@ -93,6 +107,7 @@ Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian package) for
 | `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/pseq.toml` on every check, and the project's own reports with their bad-input cases (hours) |
 | `make model` | both Murphi models, and the plan's pipeline shown failing |
 | `make flow-final` | synthesis to GDS, in `build/flow` |
+| `make flow-eco` | timing repair on the routed database, its final report and GDS, in the variant `eco` (not yet part of `make signoff`) |
 | `make flow-views` | GDS, netlist, LEF, Liberty and SPEF for each corner, and both SDC files, in `build/views` |
 | `make clock-report`, `power-idle`, `cell-report`, `scan-shift`, `xreset`, `floorplan-final` | the project's own reports on the final database |
 
