@@ -60,7 +60,7 @@ OWN_CHECKS := clock-report power-idle cell-report scan-shift xreset floorplan-fi
 OWN_BAD_CHECKS := clock-report-bad power-idle-bad cell-report-bad scan-shift-bad scan-check-bad \
   xreset-bad flow-check-floorplan-bad
 
-signoff: flow-final flow-views
+signoff: flow-final flow-eco flow-views
 	$(MAKE) --no-print-directory signoff-run
 
 # The sign-off command and the project's reports run side by side. The
@@ -86,7 +86,7 @@ signoff-run:
 	exit $$status
 
 floorplan-final:
-	$(MAKE) --no-print-directory flow-check-floorplan FLOW_STAGE_DB=$(FLOW_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory flow-check-floorplan FLOW_STAGE_DB=$(FINAL_RESULTS)/6_final.odb
 
 clean:
 	rm -rf build/*

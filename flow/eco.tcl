@@ -53,15 +53,69 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [pseq_net_pins $net]
 }
 
+# SCAN OUTPUT BUFFERS
+# The stitch hands a scan_out port the last flop's QN net, which may also feed
+# logic. Such a port gets a buffer of its own beside the flop.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set driver {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 952 "Port [$port getName] has no driver."
+  }
+  if {$loads == 0 && [[$driver getMTerm] getName] eq "Y"
+      && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $buffer_master "eco_${name}_buffer"]
+  set port_net [odb::dbNet_create $block "eco_${name}"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 "Buffer [$buffer getName] drives port [$port getName]."
+}
+
 # REPAIR
 # The resizer buffers along global routes, so the incremental route starts
-# first. In run R4 the setup repair stopped after 154 passes with RSZ-0074 on
-# a 60-pin net of the response FIFO whose route reached 2 pins, also after a
-# fresh global route. That stop is not solved yet.
+# first. Slew, capacitance and fanout go before setup and hold.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing_helper -setup
+estimate_parasitics -global_routing
+repair_design_helper
+
+# In run R4 the setup repair stopped with RSZ-0074 on a 60-pin net of the
+# response FIFO whose global route reached only 2 of its pins, also after a
+# fresh global route. A net that stops the resizer this way is kept as it is,
+# and the repair starts again.
+set kept {}
+while {[catch {repair_timing_helper -setup} message]} {
+  if {![string match *RSZ-0074* $message] || ![regexp {[Nn]et ([^ ]+)} $message -> net_name]
+      || [lsearch -exact $kept $net_name] >= 0 || [llength $kept] >= 10} {
+    error $message
+  }
+  utl::warn FLW 954 "Setup repair stopped on net $net_name, which is kept as it is."
+  set_dont_touch [get_nets $net_name]
+  lappend kept $net_name
+}
 repair_timing_helper -hold
 
 # PLACEMENT OF NEW AND RESIZED CELLS
