@@ -1144,6 +1144,9 @@ Test plan
    * - each reset alone in mid-traffic, and an access in the first cycle after
        it ends
      - reset_each, reset_sweep
+   * - an APB transfer set up on the first pclk edge after rst_apb_n ends is
+       taken one edge later than the same transfer after the reset
+     - reset_each, reset_sweep
    * - resets at their minimum length, alone and together, from a random
        start with the gates closed
      - reset_each, reset_random, ``make xreset``

@@ -51,6 +51,7 @@ module apb_host (
           end
           if (pready) begin
             apb_last_end = $realtime;
+            apb_last_edges = waited + 2;
             request.read_data = prdata;
             request.result = pslverr ? APB_ERROR : APB_OKAY;
             break;

@@ -414,6 +414,7 @@ package pseq_tb_pkg;
   int apb_transfers = 0;
   realtime apb_last_setup = 0;
   realtime apb_last_end = 0;
+  int apb_last_edges = 0;  // pclk edges from setup to the one that sampled PREADY
 
   class axi_job;
     bit write;

@@ -771,6 +771,22 @@ package pseq_tests_pkg;
         fail($sformatf("APB: first access after the reset ended %s (setup %0.1f ns after rst_dfi_n was released)",
                        apb_result_name(result), setup - release_time[0]));
       else if (data != 32'h50534551) fail($sformatf("APB: first read of ID after the reset gave %h", data));
+
+      // The APB side stays in rst_apb_n for two pclk edges after the release, so a transfer set up on the first edge
+      // is taken one edge later than the same transfer after the reset. rst_dfi_n must be long over, because a
+      // transfer that meets the pclk view of that reset is held and judged again.
+      if (result == APB_OKAY && setup - release_time[2] < apb_period + 1ns && release_time[2] - release_time[0] > 100ns) begin
+        int edges = apb_last_edges;
+        apb_access(0, REG_ID, 32'd0, data, result);
+        if (result != APB_OKAY)
+          fail($sformatf("APB: second access after rst_apb_n ended %s", apb_result_name(result)));
+        else if (edges <= apb_last_edges)
+          fail($sformatf("APB: the transfer set up %0.1f ns after rst_apb_n was released took %0d pclk edges, and the next one %0d",
+                         setup - release_time[2], edges, apb_last_edges));
+        else
+          note($sformatf("after rst_apb_n the first transfer took %0d pclk edges and the next one %0d", edges, apb_last_edges));
+      end
+
       axi_wait(write_job);
       axi_wait(read_job);
       board[0].tile_known[1][120] = 0;
