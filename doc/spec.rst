@@ -894,13 +894,16 @@ repair after global routing, because the incremental global route that
 follows that repair did not end on this design. In run R4 setup fell from
 +6.6 ps after the tree to -145.3 ps on the routed database. The last misses
 are therefore repaired by an ECO on the routed database (``flow/eco.tcl``,
-``make flow-eco``), in a variant of its own named ``eco``. It extracts
-parasitics, repairs setup and then hold
-at both corners with the flow's margins, places the new and resized cells
-with every other cell locked, and routes again only the nets whose pins or
-cells changed. The stage joins ``make signoff`` once it has finished a run. In run R4 its
-setup repair took the worst slack from -145.3 ps to -45.8 ps and then
-stopped with RSZ-0074 on a net of the clk_noc response FIFO.
+``make flow-eco``), in a variant of its own named ``eco``, and ``make
+signoff`` judges the ECO's database. The ECO extracts parasitics and trims
+the clk_dfi tree again on the extracted clock nets. It gives each
+``scan_out`` port whose net also feeds logic a buffer of its own, repairs
+slew, capacitance and fanout, then setup and hold at both corners with the
+flow's margins. It places the new and resized cells with every other cell
+locked, and routes again only the nets whose pins or cells changed. A net
+on which the resizer stops with RSZ-0074 (a global route that reaches only
+some of its pins, seen in run R4) is kept as it is, and the repair starts
+again.
 
 Power
 -----

@@ -12,6 +12,12 @@ set trim_pad 20.0
 set trim_pad_master BUFx4_ASAP7_75t_SL
 set trim_derate 1.05
 
+# After the tree the trim works on placement estimates. On the routed database
+# the ECO reads its extracted parasitics instead.
+if {![info exists ::pseq_trim_refresh]} {
+  set ::pseq_trim_refresh {estimate_parasitics -placement}
+}
+
 # size {input_cap delay_at_0 delay_per_fF slew_at_0 slew_per_fF}
 set ::pseq_trim_fits [dict create \
   BUFx4 {0.54 27.9 1.094 8.9 2.456} BUFx5 {0.63 24.7 0.879 8.3 1.972} \
@@ -131,7 +137,7 @@ foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth
   }
 
   # A new master drops the parasitics of its nets, so they are estimated again.
-  estimate_parasitics -placement
+  {*}$::pseq_trim_refresh
   set arrivals [pseq_trim_arrivals]
 
   # A light subtree stays early at any size. It gets a pad buffer in front.
@@ -143,9 +149,14 @@ foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth
     }
     set input [$inst findITerm A]
     set net [$input getNet]
-    set pad_net [odb::dbNet_create [ord::get_db_block] [$inst getName]_pad]
+    # A second trim on the routed tree can pad a buffer again.
+    set suffix ""
+    while {[[ord::get_db_block] findInst pad${suffix}_[$inst getName]] ne "NULL"} {
+      set suffix [expr {$suffix eq "" ? 2 : $suffix + 1}]
+    }
+    set pad_net [odb::dbNet_create [ord::get_db_block] [$inst getName]_pad$suffix]
     $pad_net setSigType CLOCK
-    set pad [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $trim_pad_master] pad_[$inst getName]]
+    set pad [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $trim_pad_master] pad${suffix}_[$inst getName]]
     lassign [$inst getLocation] x y
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
@@ -156,7 +167,7 @@ foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth
     incr padded
   }
   if {$padded} {
-    estimate_parasitics -placement
+    {*}$::pseq_trim_refresh
     set arrivals [pseq_trim_arrivals]
   }
   set values [dict values $arrivals]

@@ -123,6 +123,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # goes to sign-off's DRC and antenna checks.
 export DETAILED_ROUTE_END_ITERATION = 20
 
+# ECO
+# The ECO on the routed database trims clk_dfi again on the extracted clock
+# nets before its timing repair.
+export PSEQ_ECO_TRIM ?= 1
+
 # FINISHING
 # The memories have no layout in the platform, so the merge leaves them empty.
 export GDS_ALLOW_EMPTY = fake.*

@@ -15,13 +15,16 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules, so both corners read the same SPEF.
+proc pseq_read_spef {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
 proc pseq_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+  pseq_read_spef $name
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
@@ -51,6 +54,17 @@ foreach net [$block getNets] {
     continue
   }
   dict set nets_before [$net getName] [pseq_net_pins $net]
+}
+
+# CLK_DFI TRIM
+# The tree was trimmed on placement estimates of its wires, and routing moved
+# its sinks apart (run R4: 163 ps of skew at SS). It is trimmed again on the
+# extracted clock nets, before the repair sees its arrivals. A new master
+# drops the parasitics of its nets, so the trim reads the SPEF again after
+# each step.
+if {$::env(PSEQ_ECO_TRIM)} {
+  set ::pseq_trim_refresh {pseq_read_spef eco_before}
+  source $::env(PSEQ_ROOT)/flow/clock_trim.tcl
 }
 
 # SCAN OUTPUT BUFFERS

@@ -44,10 +44,17 @@ flow-place: flow-synth
 flow-final: flow-synth
 	$(ORFS) finish
 
-# Timing repair on the routed database: extraction, repair at both corners,
-# placement of the new and resized cells, and routing of the nets they touch.
-# The final report and the GDS merge then run on the ECO's database.
+# The ECO on the routed database: clk_dfi trim, port buffers, slew and timing
+# repair at both corners, placement of the new and resized cells, and routing
+# of the nets they touch. The final report and the GDS merge then run on the
+# ECO's database. It runs again when the routed database or its scripts change.
+FINAL_INPUTS := flow/eco.tcl flow/clock_trim.tcl flow/fastroute.tcl flow/config.mk \
+  constraints/pseq_flow.sdc constraints/pseq_func.sdc
+
 flow-eco: flow-final
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FINAL_RESULTS)/6_final.odb
+
+$(FINAL_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 	rm -rf $(FINAL_RESULTS) $(FLOW_WORK)/logs/asap7/pseq/$(FINAL_VARIANT) $(FLOW_WORK)/reports/asap7/pseq/$(FINAL_VARIANT)
 	mkdir -p $(FINAL_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.odb $(FINAL_RESULTS)/6_0_routed.odb

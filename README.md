@@ -104,10 +104,10 @@ Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian package) for
 | command | what it does |
 |---|---|
 | `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the crossing FIFO unit test, the four-state reset simulation and its bad case, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan and scan check |
-| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/pseq.toml` on every check, and the project's own reports with their bad-input cases (hours) |
+| `make signoff` | the flow from a clean checkout to GDS, the ECO, the hand-off views of the ECO's database, `signoff run signoff/pseq.toml` on every check, and the project's own reports with their bad-input cases (hours) |
 | `make model` | both Murphi models, and the plan's pipeline shown failing |
 | `make flow-final` | synthesis to GDS, in `build/flow` |
-| `make flow-eco` | timing repair on the routed database, its final report and GDS, in the variant `eco` (not yet part of `make signoff`) |
+| `make flow-eco` | the ECO on the routed database (clk_dfi trim, port buffers, slew and timing repair, routing of the touched nets), its final report and GDS, in the variant `eco` |
 | `make flow-views` | GDS, netlist, LEF, Liberty and SPEF for each corner, and both SDC files, in `build/views` |
 | `make clock-report`, `power-idle`, `cell-report`, `scan-shift`, `xreset`, `floorplan-final` | the project's own reports on the final database |
 
