@@ -894,8 +894,7 @@ repair after global routing, because the incremental global route that
 follows that repair did not end on this design. In run R4 setup fell from
 +6.6 ps after the tree to -145.3 ps on the routed database. The last misses
 are therefore repaired by an ECO on the routed database (``flow/eco.tcl``,
-``make flow-eco``), in a variant of its own named ``eco``, and ``make
-signoff`` judges the ECO's database. The ECO extracts parasitics and trims
+``make flow-eco``), in a variant of its own named ``eco``. The ECO extracts parasitics and trims
 the clk_dfi tree again on the extracted clock nets. It gives each
 ``scan_out`` port whose net also feeds logic a buffer of its own, repairs
 slew, capacitance and fanout, then setup and hold at both corners with the
@@ -903,7 +902,10 @@ flow's margins. It places the new and resized cells with every other cell
 locked, and routes again only the nets whose pins or cells changed. A net
 on which the resizer stops with RSZ-0074 (a global route that reaches only
 some of its pins, seen in run R4) is kept as it is, and the repair starts
-again.
+again. The stage joins ``make signoff`` once it has ended a run. In run R5
+the trim, the repair and the placement ended, but the incremental global
+route of the 4,749 touched nets was still in its maze rounds after 25
+minutes and was stopped (``runs/r5.rst``).
 
 Power
 -----

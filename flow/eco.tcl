@@ -109,11 +109,12 @@ foreach port [$block getBTerms] {
 
 # REPAIR
 # The resizer buffers along global routes, so the incremental route starts
-# first. Slew, capacitance and fanout go before setup and hold.
+# first. The database holds no global routes, so estimate_parasitics
+# -global_routing stops with EST-0005, and the repair keeps the extracted
+# parasitics. Slew, capacitance and fanout go before setup and hold.
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-estimate_parasitics -global_routing
 repair_design_helper
 
 # In run R4 the setup repair stopped with RSZ-0074 on a 60-pin net of the
@@ -181,7 +182,10 @@ foreach net [$block getNets] {
 utl::info FLW 951 "[llength $touched] nets routed again."
 
 # ROUTING
-global_route -end_incremental
+# The incremental route goes on ripping up at the overflow that the flow's
+# route left, as after the flow's own repair. It is held to the flow's rounds
+# and allowed the same congestion.
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args

@@ -104,7 +104,7 @@ flow-image:
 	timeout 600 $(PYTHON_EXE) flow/save_image.py --db $(FLOW_STAGE_DB) --image $(FLOW_REPORTS)/pseq_place.png \
 	  $(foreach lef,$(FLOW_LEFS),--lef $(lef))
 
-# Hand-off views of the ECO's database: GDS, netlist, LEF, Liberty and SPEF for
+# Hand-off views of the final database: GDS, netlist, LEF, Liberty and SPEF for
 # each corner, and the constraints of both modes.
 FLOW_VIEWS := build/views
 
@@ -112,9 +112,9 @@ flow-views:
 	mkdir -p $(FLOW_VIEWS)
 	for corner in slow fast typical; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    PSEQ_CORNER=$$corner PSEQ_VIEWS=$(abspath $(FLOW_VIEWS)) PSEQ_RESULTS=$(FINAL_RESULTS) || exit 1; \
+	    PSEQ_CORNER=$$corner PSEQ_VIEWS=$(abspath $(FLOW_VIEWS)) PSEQ_RESULTS=$(FLOW_RESULTS) || exit 1; \
 	done
-	cp $(FINAL_RESULTS)/6_final.gds $(FLOW_VIEWS)/pseq.gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/pseq.gds
 	cp constraints/pseq_func.sdc constraints/pseq_shift.sdc $(FLOW_VIEWS)/
 	cp flow/pins.txt $(FLOW_VIEWS)/pseq_pins.txt
 

@@ -25,6 +25,10 @@ R2   ``base``   global route  +7.9      n/a       +5.2       337       n/a  stop
 R3   ``base``   global route  +6.9      n/a       +12.1      21        n/a  29,094 um2 design, 54.9%
 R4a  ``base``   detail route  -137.4    -4,385.7  n/a        115       11   stopped at pass 31
 R4   ``base``   GDS, signoff  -145.3    -6,288.3  -47.4      115       11   29,162 um2 design, 56.1%
+R5   ``base``   GDS, signoff  -145.3    -6,288.3  -47.4      115       11   29,162 um2 design, 56.1%
+R5b  ``base``   global route  -199.2    -6,964.6  -24.3      175       n/a  stopped before detail route
+E1   ``eco``    ECO trim      -145.3    n/a       -47.4      n/a       n/a  stopped by EST-0005
+E2   ``eco``    ECO repair    +5.3      n/a       n/a        n/a       n/a  stopped in incremental GRT
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -48,4 +52,14 @@ R4 is the first ``make signoff`` that ran to its end, on the RTL of commit
 2065537 and the flow of commit 22e92b0, on the core fixed at RTL freeze
 (``r4.rst``). R4a is its first detailed route, with the stock 64 passes,
 which was stopped; its WNS and TNS are the global-route figures of the same
-placement. ``layout.png`` is R4 after detailed routing.
+placement.
+
+R5 is ``make signoff`` on a clean checkout of commit 7cf8625 on a new
+machine, the first with every check of the sign-off command, and repeats
+R4's layout exactly (``r5.rst``). ``layout.png`` is R4 and R5 after detailed
+routing. R5b ran a denser supply grid and timed reset releases in the flow
+SDC, neither of which landed, and was stopped after global routing
+(``r5b.rst``); its hold figure is the tree stage's. E1 and E2 are ECO trials
+on R5's routed database (``r5.rst``): E1's figures are the extracted ones
+before its stop, and E2's WNS is the resizer's own estimate after its setup
+repair, not a routed figure.

@@ -13,6 +13,7 @@ pseq,exceptions,26
 pseq,hold_slack_ns,-0.149799
 pseq,max_delays_ns,12.176
 pseq,period_ns,1.176
+pseq,power_mw,43.8917
 pseq,setup_slack_ns,-0.14534
 pseq,synth_cells,54039
 pseq,timed_endpoints,55149

@@ -1,15 +1,15 @@
 # INPUTS
-# The ECO's final database is read with its final SPEF. Any other database given
+# The final database is read with the final SPEF. Any other database given
 # as DB is read with parasitics estimated from placement unless SPEF_SLOW and
 # SPEF_FAST are given too.
 REPORTS_OUT := $(CURDIR)/build/reports/$(FLOW_VARIANT)
 ifeq ($(origin DB),undefined)
-SPEF_SLOW ?= $(FINAL_RESULTS)/6_final.spef
-SPEF_FAST ?= $(FINAL_RESULTS)/6_final.spef
+SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
+SPEF_FAST ?= $(FLOW_RESULTS)/6_final.spef
 endif
-DB ?= $(FINAL_RESULTS)/6_final.odb
-NETLIST ?= $(FINAL_RESULTS)/6_final.v
-SPEF ?= $(FINAL_RESULTS)/6_final.spef
+DB ?= $(FLOW_RESULTS)/6_final.odb
+NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SPEF ?= $(FLOW_RESULTS)/6_final.spef
 SDC ?= $(CURDIR)/constraints/pseq_func.sdc
 PLACED_DB ?= $(FLOW_RESULTS)/3_place.odb
 POWER_SIM ?= $(REPORTS_OUT)/power_sim

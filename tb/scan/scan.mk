@@ -1,5 +1,5 @@
 SCAN_BUILD         ?= build/scan
-SCAN_NETLIST       ?= build/flow/results/asap7/pseq/eco/6_final.v
+SCAN_NETLIST       ?= build/flow/results/asap7/pseq/base/6_final.v
 SCAN_CHAINS_REPORT ?= build/flow/reports/asap7/pseq/base/scan_chains.txt
 SCAN_FLOORPLAN_DB  ?= build/flow/results/asap7/pseq/base/2_floorplan.odb
 SCAN_PLACED_DB     ?= build/flow/results/asap7/pseq/base/3_3_place_gp.odb

@@ -8,11 +8,12 @@ scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
 scripts. It holds 16 SRAM macros, and about 56,000 standard cells as placed
-and 68,800 after the clock tree, hold repair and routing (run R4).
+and 68,800 after the clock tree, hold repair and routing (runs R4 and R5).
 
 ![layout](runs/layout.png)
 
-The picture is run R4 after detailed routing, with the standard cells in
+The picture is run R4 after detailed routing (R5 repeats that layout
+exactly), with the standard cells in
 blue: tile columns at both ends, the microkernel store and result buffer in
 the inner columns, the two logic slabs in the middle under their pins, and
 the intake at the west end. The memories are drawn as outlines with their
@@ -21,43 +22,44 @@ channel in each column.
 
 ## Status
 
-The block is **not signed off**. Run R4 is the first `make signoff` that
-ran to its end, on a clean checkout of commit 22e92b0 (flow) with the
-power report of the commit after it. Its verdict is a fail: setup, hold,
-slew, seven routing shorts, the clock tree's insertion and skew after
-routing, and idle power miss, and the power and IR checks did not run
-because of a configuration error that is now corrected. Every miss stands
-in `signoff/pending` and in the table below, and `runs/r4.rst` has the
-command's own lines.
+The block is **not signed off**. Run R5 is `make signoff` on a clean
+checkout of commit 7cf8625, the first with every check of the sign-off
+command, power and static IR included. Its verdict is SIGNOFF OPEN: 21
+checks pass, and routing, IR, DRC, LVS, slack, clocks and electrical miss,
+each with its figure in `signoff/pending` and in the table below. The
+project's own clock and idle-power reports miss as well. `runs/r5.rst` has
+the command's own lines. R5 repeats R4's layout exactly, so the figures
+below are R5's unless the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, `column_rate_pct` | 100 | 100 | bench run `test=workload`, commit 264191e |
-| bench, coverage, mutants | all pass, 90% lines and branches, 26/30 and 14/20 | 17 of 17 bench items; coverage 8 of 8 items; mutants pass (survivors 13, 23, 97 and 100) | `make signoff`, run R4 |
-| gate-level bench, random starts | all pass | 24 of 24 | `make signoff`, run R4 |
-| placement, size, structure, design, equivalence, crossings, grid, corners, parasitics | pass | pass | `make signoff`, run R4 |
-| cells at synthesis | about 50,000 | 54,055 | run R4 (synthesis of commit 2065537) |
-| logic cells after routing | about 50,000 placed | 68,774 (11,601 flops, 391 clk_dfi clock buffers) | run R4, `make cell-report` |
-| outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze; 54% at placement | `flow/config.mk`, run R4 |
-| utilization after routing | about 65% expected | 56.1% | run R4, `make cell-report` |
-| SLVT share | 32% or less | 1.29% | run R4, `make cell-report` |
-| setup, func, SS | met | **-145.3 ps**, 178 endpoints | `make signoff`, run R4 |
-| hold, both modes, SS and FF | met | **-47.4 ps** at FF, 382 endpoints | `make signoff`, run R4 |
-| removal, shift mode | met | **-149.8 ps** at SS, `rst_apb_n` to the pclk reset synchronizer | `make signoff`, run R4 |
-| slew and port buffers | met | **334 pins** over at SS; four `scan_out` ports without a buffer | `make signoff`, run R4 |
-| clk_dfi insertion | 350 ps | **402.4 ps** SS, 281.4 ps FF | run R4, `make clock-report` (extracted parasitics) |
-| clk_dfi skew over flops and macro clock pins | 80 ps | **163.3 ps** SS, **122.9 ps** FF | run R4, `make clock-report` |
-| regional gate enables, setup | met, no exception | 4 of 7; **pc0 tile -76.5 ps, pc1 fetch -72.9 ps, pc1 tile -29.1 ps** | run R4, `make clock-report` |
-| idle against full-load standard-cell power | 18% | **40.7%** (7.817 against 19.223 mW) | run R4, `make power-idle` |
-| scan shift through every chain | pass | 20 of 20 chains | run R4, `make scan-shift` |
-| four-state reset simulation | no unknown output | 0 unknown values, 4 cases | run R4, `make xreset` |
-| global route overflow | none | **115** units after 15 rounds | run R4 |
-| detailed routing, LVS | clean | **11** violations after 20 passes; **7 shorts** in `lvs` | run R4 |
-| antennas | none | 0 (the flow's check); the command has no antenna rules for the kit | run R4 |
+| throughput, `column_rate_pct` | 100 | 100 | `make signoff`, run R5 (bench run `test=workload,seed=1`) |
+| bench, coverage, mutants | all pass, 90% lines and branches, 26/30 and 14/20 | 17 of 17 bench items; coverage 8 of 8 items (100% lines and branches); mutants 28/30 and 18/20 (survivors 13, 23, 97 and 100), then 29/30 and 18/20 with the bench of commit 0f01c50 (survivors 23, 97 and 100, which change no port) | `make signoff`, run R5; `signoff run --only mutants` on commit 0f01c50 |
+| gate-level bench, random starts | all pass | 24 of 24 | `make signoff`, run R5 |
+| placement, size, structure, design, equivalence, crossings, grid, corners, parasitics | pass | pass | `make signoff`, run R5 |
+| cells at synthesis | about 50,000 | 54,039 | `make signoff`, run R5 |
+| logic cells after routing | about 50,000 placed | 68,774 (11,601 flops, 391 clk_dfi clock buffers) | run R5, `make cell-report` |
+| outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze; 54% at placement | `flow/config.mk`, run R5 |
+| utilization after routing | about 65% expected | 56.1% | run R5, `make cell-report` |
+| SLVT share | 32% or less | 1.29% | run R5, `make cell-report` |
+| setup, func, SS | met | **-145.3 ps**, 178 endpoints | `make signoff`, run R5 |
+| hold, both modes, SS and FF | met | **-47.4 ps** at FF, 382 endpoints | `make signoff`, run R5 |
+| removal, shift mode | met | **-149.8 ps** at SS, `rst_apb_n` to the pclk reset synchronizer | `make signoff`, run R5 |
+| slew and port buffers | met | **334 pins** over at SS; four `scan_out` ports without a buffer | `make signoff`, run R5 |
+| clk_dfi insertion | 350 ps | **402.4 ps** SS, 281.4 ps FF | run R5, `make clock-report` (extracted parasitics) |
+| clk_dfi skew over flops and macro clock pins | 80 ps | **163.3 ps** SS, **122.9 ps** FF | run R5, `make clock-report` |
+| regional gate enables, setup | met, no exception | 4 of 7; **pc0 tile -76.5 ps, pc1 fetch -72.9 ps, pc1 tile -29.1 ps** | run R5, `make clock-report` |
+| idle against full-load standard-cell power | 18% | **40.7%** (7.817 against 19.223 mW) | run R5, `make power-idle` |
+| scan shift through every chain | pass | 20 of 20 chains | run R5, `make scan-shift` |
+| four-state reset simulation | no unknown output | 0 unknown values, 4 cases | run R5, `make xreset` |
+| global route overflow | none | **115** units after 15 rounds | run R5 |
+| detailed routing, LVS | clean | **11** violations after 20 passes; **7 shorts** in `lvs` | run R5 |
+| antennas | none | 0 (the flow's check); the command has no antenna rules for the kit | run R5 |
 | signals on M1 to M7 | yes | M2 to M7 | `flow/config.mk`, `make floorplan-final` |
-| static IR drop | 3% | **6.67%** VSS, **3.12%** VDD at 43.9 mW | run R4, `signoff run --only power,ir` with the corrected workload name |
-| DRC | no class beyond a stock block's | **2** M6.S.1 markers at the routing errors | `make signoff`, run R4 |
-| clock port skew and clock slew | met | **59.6 ps** against 58.8 ps on 5 port registers; **71.4 ps** against 60 ps at TT on 84 clock pins | `make signoff`, run R4 |
+| power at the workload | none | 43.892 mW, 33.2 mW of it macros (an estimate) | `make signoff`, run R5 |
+| static IR drop | 3% | **6.67%** VSS, **3.12%** VDD at 43.9 mW | `make signoff`, run R5 |
+| DRC | no class beyond a stock block's | **2** M6.S.1 markers at the routing errors | `make signoff`, run R5 |
+| clock port skew and clock slew | met | **59.6 ps** against 58.8 ps on 5 port registers; **71.4 ps** against 60 ps at TT on 84 clock pins | `make signoff`, run R5 |
 
 Figures marked in bold are misses, and each stands in `signoff/pending`.
 The memory figures rest on the kit's typical-only views, so power and
@@ -75,22 +77,30 @@ Open:
 
 * Setup and hold on the routed database. The repair after the tree works
   on placement parasitics, and setup fell from +6.6 ps there to -145.3 ps
-  routed. The ECO stage on the routed database (`flow/eco.tcl`, `make
-  flow-eco`) is written but has not finished a run: its setup repair takes
-  the worst slack from -145.3 ps to -45.8 ps and then stops with RSZ-0074
-  on a net of the clk_noc response FIFO (`runs/r4.rst`). It is not part of
-  `make signoff` yet.
-* The clk_dfi tree was trimmed on a wire estimate and reads 402 ps and
-  163 ps of skew after routing. It needs a trim on the routed clock nets.
+  routed. The ECO on the routed database (`flow/eco.tcl`, `make flow-eco`)
+  now trims the clk_dfi tree on the extracted clock nets, buffers the
+  `scan_out` ports and repairs slew, setup and hold (trial E2: setup +5.3 ps
+  in the resizer's own estimate, 1,661 hold buffers), but its incremental
+  global route of the touched nets had not ended after 25 minutes, so it
+  has not finished a run and is not part of `make signoff` (`runs/r5.rst`).
+* The clk_dfi tree reads 402 ps of insertion and 163 ps of skew after
+  routing. The trim on the routed clock nets (trial E1) brings the latest
+  sinks under each buffer within 32 ps, but it only slows early branches,
+  so the insertion stays near 397 ps; the trunk itself must get faster.
 * Eleven routing violations stay in the pin channel between tile macro a1
   and the microkernel store of pseudo-channel 0, where global routing also
-  left most of its 115 overflow units.
+  left most of its 115 overflow units. The 1,024 registered tile read bits
+  of each pseudo-channel cross the store column on M6 there.
+* Static IR drop at the west end (6.67% on VSS). Denser M5 straps over the
+  two queue macros alone halve the drop at their nodes in the router's own
+  analysis (`runs/r5b.rst`); denser straps over the other memories and on
+  M7 cost M6 tracks and raised the overflow from 115 to 175.
 * Idle power is 41% of full load. The registers that the specification
   keeps ungated and the clock tree draw 31% of full load by themselves, so
   the limit needs a change of the clock plan, which the design review must
   see first.
-* Static IR drop at the west end (6.7% on VSS), removal of `rst_apb_n` in
-  the shift mode, slew on intake gates, and the four unbuffered `scan_out`
+* Removal of `rst_apb_n` in the shift mode (hold repair does not pad
+  asynchronous pins), slew on intake gates, and the unbuffered `scan_out`
   ports.
 
 ## Using it
@@ -104,10 +114,10 @@ Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian package) for
 | command | what it does |
 |---|---|
 | `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the crossing FIFO unit test, the four-state reset simulation and its bad case, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan and scan check |
-| `make signoff` | the flow from a clean checkout to GDS, the ECO, the hand-off views of the ECO's database, `signoff run signoff/pseq.toml` on every check, and the project's own reports with their bad-input cases (hours) |
+| `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/pseq.toml` on every check, and the project's own reports with their bad-input cases (hours) |
 | `make model` | both Murphi models, and the plan's pipeline shown failing |
 | `make flow-final` | synthesis to GDS, in `build/flow` |
-| `make flow-eco` | the ECO on the routed database (clk_dfi trim, port buffers, slew and timing repair, routing of the touched nets), its final report and GDS, in the variant `eco` |
+| `make flow-eco` | the ECO on the routed database (clk_dfi trim, port buffers, slew and timing repair, routing of the touched nets), its final report and GDS, in the variant `eco` (not yet part of `make signoff`) |
 | `make flow-views` | GDS, netlist, LEF, Liberty and SPEF for each corner, and both SDC files, in `build/views` |
 | `make clock-report`, `power-idle`, `cell-report`, `scan-shift`, `xreset`, `floorplan-final` | the project's own reports on the final database |
 
