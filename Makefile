@@ -11,6 +11,7 @@ include model/model.mk
 include tb/unit/unit.mk
 include tb/scan/scan.mk
 include tb/xreset/xreset.mk
+include tb/formal/formal.mk
 include tools/reports.mk
 
 # CONTINUOUS INTEGRATION
@@ -20,7 +21,7 @@ test:
 	@echo "test: all steps passed"
 
 test-logic:
-	$(MAKE) --no-print-directory -j1 test-function unit xreset xreset-bad test-model test-trace
+	$(MAKE) --no-print-directory -j1 test-function unit xreset xreset-bad reset-bypass reset-bypass-bad test-model test-trace
 
 test-layout:
 	$(MAKE) --no-print-directory -j1 flow-ci test-early

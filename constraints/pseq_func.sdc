@@ -103,6 +103,19 @@ if {$pseq_mode eq "shift"} {
   set_input_delay {*}$noc_outside -min 0 [get_ports rst_noc_n]
   set_input_delay {*}$apb_outside -max [expr {$apb_period / 2}] [get_ports rst_apb_n]
   set_input_delay {*}$apb_outside -min 0 [get_ports rst_apb_n]
+
+  set reset_stages {}
+  foreach pin [all_registers -async_pins] {
+    if {[regexp {^u_rst_(dfi|noc|apb)[./](meta|sync)_q.*/RESETN$} [get_full_name $pin]]} {
+      lappend reset_stages $pin
+    }
+  }
+  if {[llength $reset_stages] != 6} {
+    error "[llength $reset_stages] reset synchronizer pins found, not 6"
+  }
+  # With test_mode high each synchronizer's output takes its port, so its own
+  # two flops reach nothing and their release is not timed (make reset-bypass)
+  set_false_path -from [get_ports {rst_dfi_n rst_noc_n rst_apb_n}] -to $reset_stages
 } else {
   # Asynchronous release of rst_dfi_n into its synchronizer, bounded by the clk_dfi period
   set_max_delay $dfi_period -ignore_clock_latency -from [get_ports rst_dfi_n]

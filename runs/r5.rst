@@ -64,6 +64,26 @@ clears on those resets; 97 drops the reset load of one tRTP window, which
 the longer tRFC after the same reset hides; 100 keeps the tile gate open
 outside result writes, which costs only power.
 
+Removal in the shift mode
+-------------------------
+
+The six removal misses of the shift mode are the two flops of each reset
+synchronizer, reset straight from their ports::
+
+    slack	min	removal	0	-0.149799	u_rst_apb.meta_q$_DFF_PN0_/RESETN	rst_apb_n
+    slack	min	removal	0	-0.076783	u_rst_dfi.meta_q$_DFF_PN0_/RESETN	rst_dfi_n
+    slack	min	removal	0	-0.051817	u_rst_noc.meta_q$_DFF_PN0_/RESETN	rst_noc_n
+
+With ``test_mode`` high, each synchronizer's output takes its port, so
+these flops reach nothing in that mode. Run R5b had shown that hold repair
+does not pad asynchronous pins. The shift constraints now cut the release
+into exactly those six pins (the SDC stops if it finds another count), and
+``make reset-bypass`` proves with SymbiYosys that the synchronizer's output
+equals its port whenever ``test_mode`` is high; its bad case, the same
+assertion under ``test_mode`` low, fails. ``signoff run --only slack`` on
+R5's database with these constraints has no removal item left, and the
+other slack items read as in R5.
+
 The ECO on the routed database
 ------------------------------
 

@@ -44,7 +44,7 @@ below are R5's unless the source says otherwise.
 | SLVT share | 32% or less | 1.29% | run R5, `make cell-report` |
 | setup, func, SS | met | **-145.3 ps**, 178 endpoints | `make signoff`, run R5 |
 | hold, both modes, SS and FF | met | **-47.4 ps** at FF, 382 endpoints | `make signoff`, run R5 |
-| removal, shift mode | met | **-149.8 ps** at SS, `rst_apb_n` to the pclk reset synchronizer | `make signoff`, run R5 |
+| removal, shift mode | met | met: the release into each reset synchronizer's own flops is a false path in shift, proved by `make reset-bypass` (R5 had **-149.8 ps** at SS before it) | `signoff run --only slack` on R5's database with the constraints of this commit |
 | slew and port buffers | met | **334 pins** over at SS; four `scan_out` ports without a buffer | `make signoff`, run R5 |
 | clk_dfi insertion | 350 ps | **402.4 ps** SS, 281.4 ps FF | run R5, `make clock-report` (extracted parasitics) |
 | clk_dfi skew over flops and macro clock pins | 80 ps | **163.3 ps** SS, **122.9 ps** FF | run R5, `make clock-report` |
@@ -99,9 +99,8 @@ Open:
   keeps ungated and the clock tree draw 31% of full load by themselves, so
   the limit needs a change of the clock plan, which the design review must
   see first.
-* Removal of `rst_apb_n` in the shift mode (hold repair does not pad
-  asynchronous pins), slew on intake gates, and the unbuffered `scan_out`
-  ports.
+* Slew on intake gates and the unbuffered `scan_out` ports, which the ECO
+  repairs once it finishes.
 
 ## Using it
 
@@ -113,8 +112,9 @@ Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian package) for
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the crossing FIFO unit test, the four-state reset simulation and its bad case, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan and scan check |
+| `make test` | the CI set: `signoff run --only lock,design,bench,coverage,mutants`, the crossing FIFO unit test, the four-state reset simulation and its bad case, the reset bypass proof and its bad case, the model's pytest, two bench runs checked by the reference model, the flow through global placement with its checks, `signoff run --early` on that database, and the floorplan and scan check |
 | `make signoff` | the flow from a clean checkout to GDS, the hand-off views, `signoff run signoff/pseq.toml` on every check, and the project's own reports with their bad-input cases (hours) |
+| `make reset-bypass` | the proof that the reset synchronizers' own flops reach no output in test mode, which the shift-mode exception rests on, and its bad case (`reset-bypass-bad`) |
 | `make model` | both Murphi models, and the plan's pipeline shown failing |
 | `make flow-final` | synthesis to GDS, in `build/flow` |
 | `make flow-eco` | the ECO on the routed database (clk_dfi trim, port buffers, slew and timing repair, routing of the touched nets), its final report and GDS, in the variant `eco` (not yet part of `make signoff`) |
