@@ -82,7 +82,8 @@ into exactly those six pins (the SDC stops if it finds another count), and
 equals its port whenever ``test_mode`` is high; its bad case, the same
 assertion under ``test_mode`` low, fails. ``signoff run --only slack`` on
 R5's database with these constraints has no removal item left, and the
-other slack items read as in R5.
+other slack items read as in R5. ``exceptions``, ``constrained`` and ``sdc``
+pass on the same database with the new exception (27 exceptions in all).
 
 The ECO on the routed database
 ------------------------------
