@@ -91,3 +91,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_column_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+min = 54500
+max = 54600
