@@ -90,8 +90,9 @@ module dfi_monitor #(
   bit yield_late_reported = 0;
 
   // A command registered just before rst_dfi_n asserts stays on the outputs until the first edge of the reset, while the
-  // bench has already taken the reset values. That one cycle is judged against the MRS values held before, and it is
-  // not matched against the scoreboard, which the reset has emptied. Commands from that edge on still fail.
+  // bench has already taken the reset values. That one cycle (reset_cut) is judged against the MRS values held before
+  // and matched against the scoreboard, which the monitor empties only after it (dfi_reset_at_edge). From the first edge
+  // of the reset on, a sequencer command or a high fence_req or fence_grant fails (interface.rst, Resets, rst_dfi_n).
   bit reset_cut = 0;
   logic [18:0] enter_before = '0;
   logic [18:0] exit_before = '0;
@@ -169,13 +170,14 @@ module dfi_monitor #(
     hit.data = '0;
     hit.result_line = -1;
     hit.desc = -1;
-    if (board[PC].enabled && !reset_cut) begin
+    if (board[PC].enabled) begin
       string problem = board[PC].match(is_row, row, col, hit);
       if (problem != "") begin
         fail($sformatf("pc%0d scoreboard: %s", PC, problem));
         board[PC].enabled = 0;
       end else begin
         matched = 1;
+        if (reset_cut) reset_cut_matched[PC]++;
       end
     end
     if (is_row) begin
@@ -537,6 +539,9 @@ module dfi_monitor #(
         end
       end
     end
+
+    // The scoreboard forgets the descriptors on the first edge of rst_dfi_n, after this cycle has been matched.
+    if (!rst_n) board[PC].dfi_reset_at_edge();
 
     // TRACE
     if (trace_on && history >= 2) begin

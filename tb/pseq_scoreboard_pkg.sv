@@ -68,7 +68,21 @@ package pseq_scoreboard_pkg;
       loose.delete();
     endfunction
 
-    // rst_dfi_n empties the queue and frees both halves. SRAM contents are not relied on afterwards.
+    // rst_dfi_n empties the queue and frees both halves. SRAM contents are not relied on afterwards. The tests only mark
+    // the reset as due when they assert rst_dfi_n; the monitor applies it on the first clk_dfi edge of the reset, after it
+    // has matched the command that was registered before that edge (interface.rst, Resets: nothing of the sequencer goes
+    // out from that edge on, so the cycle before it still belongs to the running descriptor).
+    bit reset_due = 0;
+    bit chaos_due = 0;
+
+    function void dfi_reset_at_edge();
+      if (!reset_due) return;
+      dfi_reset();
+      if (chaos_due) chaos();
+      reset_due = 0;
+      chaos_due = 0;
+    endfunction
+
     function void dfi_reset();
       expected.delete();
       forget_memories();

@@ -317,13 +317,24 @@ module pseq_tb;
   );
 
   // PORT GUARDS DURING RESETS
+  // rst_dfi_n reaches the clk_noc side through a synchronizer whose latency interface.rst does not give, so the AXI
+  // guard for it starts after four clk_noc edges. rst_noc_n returns the AXI slave to its reset state from its own first
+  // clk_noc edge on: AWREADY and ARREADY low (they rise only after the reset ends), and BVALID and RVALID low (AXI:
+  // a slave drives them low during reset). Each edge judges the values registered on the edge before it.
+  int noc_own_reset_edges = 0;
+
   always @(posedge clk_noc) begin
     if (!rst_dfi_n || !rst_noc_n) noc_reset_edges++;
     else noc_reset_edges = 0;
+    if (!rst_noc_n) noc_own_reset_edges++;
+    else noc_own_reset_edges = 0;
     if (checks_on && noc_reset_edges > 4) begin
       if (axi_awvalid && axi_awready) fail("AXI: AWREADY accepted an address while a reset is asserted");
       if (axi_arvalid && axi_arready) fail("AXI: ARREADY accepted an address while a reset is asserted");
     end
+    if (checks_on && noc_own_reset_edges > 1 && (axi_awready || axi_arready || axi_bvalid || axi_rvalid))
+      fail($sformatf("AXI: AWREADY=%0d ARREADY=%0d BVALID=%0d RVALID=%0d on clk_noc edge %0d of rst_noc_n, after the first",
+                     axi_awready, axi_arready, axi_bvalid, axi_rvalid, noc_own_reset_edges));
   end
 
   always @(posedge pclk) begin

@@ -383,6 +383,7 @@ package pseq_tb_pkg;
   int rd_count[2] = '{0, 0};
   int act_count[2] = '{0, 0};
   int max_outstanding[2] = '{0, 0};
+  int reset_cut_matched[2] = '{0, 0};  // sequencer commands in the last cycle before a reset edge, matched
 
   // AXI JOBS
   localparam int APB_OKAY = 0;

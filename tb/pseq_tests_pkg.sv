@@ -338,8 +338,8 @@ package pseq_tests_pkg;
       for (int pc = 0; pc < 2; pc++) begin
         mrs_enter[pc] = mrs_enter_reset[pc];
         mrs_exit[pc] = mrs_exit_reset[pc];
-        board[pc].dfi_reset();
-        if (in_chaos) board[pc].chaos();
+        board[pc].reset_due = 1;
+        board[pc].chaos_due = in_chaos;
       end
       trace_cfg();
     endfunction
@@ -1850,15 +1850,22 @@ package pseq_tests_pkg;
       recover();
       small_check("rst_dfi_n in mid-APB transfer");
 
-      case_name = "rst_dfi_n while descriptors run, with normal traffic";
-      start_busy_descriptors();
-      in_chaos = 1;
-      for (int pc = 0; pc < 2; pc++) board[pc].chaos();
-      wait_cycles($urandom_range(150, 400));
-      noisy_dfi_reset(80ns);
-      first_cycle_access("rst_dfi_n while descriptors run");
-      recover();
-      small_check("rst_dfi_n while descriptors run");
+      // The scoreboard stays on through these resets. The command registered before the first clk_dfi edge of the reset
+      // must be the next one of its descriptor, and from that edge on nothing of the sequencer may go out: the monitor
+      // has emptied the scoreboard, so a later sequencer command matches no descriptor.
+      for (int point = 0; point < 4; point++) begin
+        case_name = $sformatf("rst_dfi_n while descriptors run, with normal traffic (%0d)", point);
+        start_busy_descriptors();
+        wait_cycles($urandom_range(150, 400));
+        noisy_dfi_reset(80ns);
+        first_cycle_access("rst_dfi_n while descriptors run");
+        recover();
+        small_check("rst_dfi_n while descriptors run");
+      end
+      note($sformatf("sequencer commands matched in the last cycle before the reset: %0d/%0d", reset_cut_matched[0],
+                     reset_cut_matched[1]));
+      if (reset_cut_matched[0] + reset_cut_matched[1] == 0)
+        fail("bench: no rst_dfi_n met a sequencer command in the cycle before its first edge");
 
       // The write starts at steps around the release, so some points meet the pclk view of the reset and are held.
       // A held write that completes must write its own data, and one that ends with PSLVERR leaves the reset value.
