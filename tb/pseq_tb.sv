@@ -351,6 +351,8 @@ module pseq_tb;
       seen_fence_ack[pc] = sch_fence_ack[pc];
       seen_yield_req[pc] = sch_yield_req[pc];
     end
+    seen_axi_bvalid = axi_bvalid;
+    seen_axi_rvalid = axi_rvalid;
   end
 
   // MAIN
@@ -367,6 +369,7 @@ module pseq_tb;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     trace_on = $test$plusargs("trace");
     verbose = $test$plusargs("verbose");
+    strict = $test$plusargs("strict");
     void'($urandom(seed));
     board[0] = new(0);
     board[1] = new(1);

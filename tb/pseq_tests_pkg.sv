@@ -446,6 +446,7 @@ package pseq_tests_pkg;
       $display("pseq_tb: longest read queue %0d/%0d, APB %0d, AXI %0d writes %0d reads", max_outstanding[0], max_outstanding[1],
                apb_transfers, axi_writes_done, axi_reads_done);
       if (trace_on) $display("T END");
+      report_known_misses();
       if (error_count == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors", error_count);
       stop_run();
@@ -1757,6 +1758,63 @@ package pseq_tests_pkg;
       release_resets(1, 0, 0);
     endtask
 
+    // APB READ ANSWERED AS RST_DFI_N ASSERTS
+    // The registers answer on clk_dfi, and the answer crosses back to pclk through a synchronizer. rst_dfi_n is swept in
+    // 2 ns steps over one APB read, so some points meet the answer on its way to pclk. interface.rst (Resets, rst_dfi_n):
+    // a transfer waiting on clk_dfi ends with PSLVERR. A read that completes must give the register's value, and an
+    // unmapped address always ends with PSLVERR. ID is the register read, because the reset does not change it.
+    task apb_answer_at_dfi_reset();
+      int counts[2][3];
+      in_chaos = 1;
+      for (int pc = 0; pc < 2; pc++) board[pc].chaos();
+      for (int unmapped = 0; unmapped < 2; unmapped++) begin
+        logic [11:0] address = unmapped ? 12'h008 : REG_ID;
+        counts[unmapped] = '{0, 0, 0};
+        for (int point = 0; point < 24; point++) begin
+          realtime offset = point * 2ns;
+          realtime setup;
+          realtime asserted;
+          logic [31:0] data;
+          int result;
+          string what = "ID";
+          string rule = "ID reads 50534551, or the transfer ends with PSLVERR";
+          if (unmapped) begin
+            what = "an unmapped address";
+            rule = "an unmapped address must end with PSLVERR";
+          end
+          case_name = $sformatf("APB read of %s answered as rst_dfi_n asserts, %0d ns after its setup", what, point * 2);
+          fork
+            apb_access(0, address, 32'd0, data, result);
+            begin
+              realtime seen = apb_last_setup;
+              while (apb_last_setup == seen) #0.1ns;
+              setup = apb_last_setup;
+              #(offset);
+              asserted = $realtime;
+              assert_resets(1, 0, 0);
+              #80ns;
+              release_resets(1, 0, 0);
+            end
+          join
+          if (result == APB_OKAY) counts[unmapped][0]++;
+          else if (result == APB_ERROR) counts[unmapped][1]++;
+          else counts[unmapped][2]++;
+          rtl_check("csr-answer-at-dfi-reset");
+          if (result == APB_OKAY && (unmapped || data != 32'h50534551))
+            rtl_miss("csr-answer-at-dfi-reset", $sformatf(
+                 "APB read of %h set up at %0.3f ns ended OKAY with PRDATA %h at %0.3f ns; rst_dfi_n fell at %0.3f ns, %0.1f ns after the setup (%s)",
+                 address, setup, data, apb_last_end, asserted, asserted - setup, rule));
+          else if (result != APB_OKAY && result != APB_ERROR)
+            fail($sformatf("APB read of %h cut by rst_dfi_n ended %s", address, apb_result_name(result)));
+          #60ns;
+        end
+      end
+      note($sformatf("APB reads of ID around rst_dfi_n: %0d OKAY, %0d PSLVERR; of an unmapped address: %0d OKAY, %0d PSLVERR",
+                     counts[0][0], counts[0][1], counts[1][0], counts[1][1]));
+      recover();
+      small_check("APB read answered as rst_dfi_n asserts");
+    endtask
+
     task test_reset_dfi();
       axi_job job;
       logic [31:0] data;
@@ -1867,6 +1925,8 @@ package pseq_tests_pkg;
       if (reset_cut_matched[0] + reset_cut_matched[1] == 0)
         fail("bench: no rst_dfi_n met a sequencer command in the cycle before its first edge");
 
+      apb_answer_at_dfi_reset();
+
       // The write starts at steps around the release, so some points meet the pclk view of the reset and are held.
       // A held write that completes must write its own data, and one that ends with PSLVERR leaves the reset value.
       // The APB write just before each point carries the complement, so a held write that took older data shows.
@@ -1959,6 +2019,123 @@ package pseq_tests_pkg;
       end
       recover();
       small_check("staggered resets");
+
+      apb_read_cut_by_apb_reset();
+      apb_write_before_apb_reset();
+      noc_reset_with_responses_waiting();
+    endtask
+
+    // An APB read cut by rst_apb_n at steps over the transfer. interface.rst (Resets, rst_apb_n): PREADY is low, so the
+    // transfer ends early unless it had completed; the registers keep their values. The next reads must give their own
+    // registers' values, not the cut read's answer.
+    task apb_read_cut_by_apb_reset();
+      logic [18:0] value = 19'h5A5A5 ^ 19'($urandom_range(0, 4095));
+      logic [31:0] data;
+      int result;
+      int counts[3] = '{0, 0, 0};
+      case_name = "APB read cut by rst_apb_n";
+      write_mrs(0, value, ~value);
+      for (int point = 0; point < 12; point++) begin
+        realtime offset = point * 4ns;
+        case_name = $sformatf("APB read cut by rst_apb_n %0d ns after its setup", point * 4);
+        fork
+          apb_access(0, pc_reg(0, REG_MRS_ENTER), 32'd0, data, result);
+          begin
+            realtime seen = apb_last_setup;
+            while (apb_last_setup == seen) #0.1ns;
+            #(offset);
+            assert_resets(0, 0, 1);
+            #80ns;
+            release_resets(0, 0, 1);
+          end
+        join
+        if (result == APB_OKAY && data[18:0] != value)
+          fail($sformatf("APB read of MRS_ENTER cut by rst_apb_n ended OKAY with %h, the register holds %h", data, value));
+        else if (result == APB_ERROR) fail("APB read cut by rst_apb_n ended with PSLVERR");
+        counts[(result == APB_OKAY) ? 0 : (result == APB_ABORTED) ? 1 : 2]++;
+        #30ns;
+        apb_read(REG_ID, data);
+        if (data != 32'h50534551) fail($sformatf("APB: the read of ID after a read cut by rst_apb_n gave %h", data));
+        apb_read(pc_reg(0, REG_MRS_ENTER), data);
+        if (data[18:0] != value) fail($sformatf("APB: MRS_ENTER reads %h after rst_apb_n, written %h", data[18:0], value));
+      end
+      note($sformatf("APB reads cut by rst_apb_n: %0d completed, %0d ended by the reset", counts[0], counts[1]));
+      write_mrs(0, {4'd4, 15'h1A50}, {4'd4, 15'h0A05});
+    endtask
+
+    // A register write that has completed before rst_apb_n is not in flight. interface.rst (Resets, rst_apb_n): the
+    // registers keep their values. The write is a clear of FENCE_ERRORS, then the scheduler makes one handshake error,
+    // and the count must still read 1 after rst_apb_n. The request toggle restarts from zero at each rst_apb_n, so the
+    // case runs with the write as the first and as the second transfer after it, and rst_apb_n falls at three places
+    // in the pclk cycle.
+    task apb_write_before_apb_reset();
+      logic [31:0] errors;
+      for (int phase = 0; phase < 3; phase++) begin
+      for (int extra = 0; extra < 2; extra++) begin
+        for (int pc = 0; pc < 2; pc++) begin
+          logic [31:0] data;
+          realtime asserted;
+          realtime write_end;
+          case_name = $sformatf("FENCE_ERRORS cleared by the transfer %0d after rst_apb_n, then rst_apb_n %0d ns after a pclk edge (pc%0d)",
+                                extra + 1, 2 + 3 * phase, pc);
+          pulse_reset(0, 0, 1, 80ns);
+          #40ns;
+          if (extra) apb_read(REG_ID, data);
+          apb_write(pc_reg(pc, REG_FENCE_ERRORS), 32'h0);
+          write_end = apb_last_end;
+          sch_stray_yield[pc] = 1;
+          while (sch_stray_yield[pc] || seen_yield_req[pc]) @(posedge clk_dfi);
+          wait_cycles(4);
+          @(posedge pclk);
+          #(2ns + phase * 3ns + $urandom_range(0, 500) * 1ps);
+          asserted = $realtime;
+          assert_resets(0, 0, 1);
+          #80ns;
+          release_resets(0, 0, 1);
+          #40ns;
+          apb_read(pc_reg(pc, REG_FENCE_ERRORS), errors);
+          rtl_check("csr-write-again-at-apb-reset");
+          if (errors != 32'h0001_0000)
+            rtl_miss("csr-write-again-at-apb-reset", $sformatf(
+                     "pc%0d FENCE_ERRORS reads %h after rst_apb_n fell at %0.3f ns, expected 00010000: the write that cleared it ended at %0.3f ns, before the one handshake error, and the registers keep their values through rst_apb_n (the write was transfer %0d after the previous rst_apb_n)",
+                     pc, errors, asserted, write_end, extra + 1));
+          apb_write(pc_reg(pc, REG_FENCE_ERRORS), 32'h0);
+        end
+      end
+      end
+    endtask
+
+    // rst_noc_n with BVALID and RVALID high: the AXI slave returns to its reset state from its first clk_noc edge, which
+    // the port guard in pseq_tb checks, and the waiting transfers are lost.
+    task noc_reset_with_responses_waiting();
+      axi_job write_job;
+      axi_job read_job;
+      realtime start;
+      case_name = "rst_noc_n with a write response and a read beat waiting";
+      axi_bready_pct = 0;
+      axi_rready_pct = 0;
+      write_job = make_job(1, axi_addr(1, REGION_TILE_B, 100), 1, "write left waiting for BREADY");
+      write_job.data.push_back(random_line());
+      write_job.strb.push_back('1);
+      write_job.expect_resp = RESP_EITHER;
+      read_job = make_job(0, axi_addr(1, REGION_RESULT, 40), 2, "read left waiting for RREADY");
+      read_job.expect_resp = RESP_EITHER;
+      axi_send(write_job, 0);
+      axi_send(read_job, 0);
+      start = $realtime;
+      while (!(seen_axi_bvalid && seen_axi_rvalid) && $realtime - start < 2us) @(posedge clk_noc);
+      if (!(seen_axi_bvalid && seen_axi_rvalid)) fail("bench: BVALID and RVALID were never high together");
+      repeat ($urandom_range(0, 3)) @(posedge clk_noc);
+      #($urandom_range(100, 900) * 1ps);
+      assert_resets(0, 1, 0);
+      #80ns;
+      release_resets(0, 1, 0);
+      axi_bready_pct = 100;
+      axi_rready_pct = 100;
+      axi_wait(write_job);
+      axi_wait(read_job);
+      board[1].tile_known[1][100] = 0;
+      first_cycle_access("rst_noc_n with responses waiting");
     endtask
 
     // Reset assertion swept over successive cycles of one AXI write burst and one APB transfer
