@@ -205,11 +205,19 @@ module dfi_monitor #(
     string what = is_row ? row_text(row) : col_text(col);
     int state = mode;
     if (mode == M_STOPPED) begin
-      if (at_cycle <= stop_cycle + 3) state = mode_before_stop;
-      else begin
+      // A command decided before the sequencer saw sch_fence_ack fall still goes out. It is judged in the state the
+      // sequencer had reached, which moves on, while the monitor stays stopped until sch_fence_ack rises again.
+      if (at_cycle <= stop_cycle + 3) begin
+        mode = mode_before_stop;
+        classify(is_row, row, col, at_cycle);
+        if (mode != M_STOPPED) begin
+          mode_before_stop = mode;
+          mode = M_STOPPED;
+        end
+      end else begin
         fail($sformatf("pc%0d fence: %s at cycle %0d after sch_fence_ack fell at cycle %0d", PC, what, at_cycle, stop_cycle));
-        return;
       end
+      return;
     end
     case (state)
       M_PREA: begin

@@ -403,6 +403,7 @@ package pseq_tb_pkg;
   int sch_ack_drop[2] = '{0, 0};
   bit sch_stray_yield[2] = '{0, 0};
   int sch_stray_hold[2] = '{1, 1};
+  bit sch_yield_at_ack[2] = '{0, 0};  // raise sch_yield_req in the cycle in which sch_fence_ack rises
   int sch_flood[2] = '{0, 0};
   int sch_injected[2] = '{0, 0};
   int sch_yields_done[2] = '{0, 0};

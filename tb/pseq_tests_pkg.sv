@@ -1368,6 +1368,63 @@ package pseq_tests_pkg;
       note($sformatf("yields refused by leaving: %0d/%0d, granted %0d/%0d", sch_yields_refused[0], sch_yields_refused[1],
                      grant_count[0], grant_count[1]));
       sch_traffic_pct = '{0, 0};
+
+      yield_at_acknowledge();
+    endtask
+
+    // sch_yield_req raised in the cycle in which sch_fence_ack rises, and held until the grant. Both are sampled high on
+    // the same edge, so the request is a yield while sch_fence_ack is high (interface.rst, Fence and yield), not one
+    // while it is low: the sequencer answers with PREA and MRS_EXIT and raises fence_grant within T_yield of that edge
+    // (the monitor checks the order and the bound), counts no handshake error, and after the scheduler gives the DRAM
+    // back it runs the descriptor whole (the scoreboard). The second case raises the request as sch_fence_ack returns
+    // after a drop, which itself counts one handshake error.
+    task yield_at_acknowledge();
+      int grants[2];
+      for (int round = 0; round < 3; round++) begin
+        case_name = (round < 2) ? $sformatf("yield raised in the cycle of the fence acknowledge (%0d)", round)
+                                : "yield raised in the cycle in which sch_fence_ack returns after a drop";
+        for (int pc = 0; pc < 2; pc++) begin
+          apb_write(pc_reg(pc, REG_FENCE_ERRORS), 32'h0);
+          grants[pc] = grant_count[pc];
+          load_kernel(pc, 64, '{mi_act(), mi_setl(0, 12), mi_wr(8, 0, 0), mi_loop(0, 66), mi_rd(4, 0), mi_pre(), mi_end()});
+          sch_yield_hold[pc] = $urandom_range(4, 20);
+          sch_yield_refresh[pc] = round != 1;
+          sch_ack_delay[pc] = round;
+          if (round < 2) sch_yield_at_ack[pc] = 1;
+          push_desc(pc, descriptor(64, round, 1, 0, 0, 16'h5C0 + 16'h10 * round + pc));
+        end
+        if (round == 2) begin
+          fork
+            begin
+              realtime start = $realtime;
+              while (!(seen_fence_ack[0] && seen_fence_req[0] && !seen_fence_grant[0]) && $realtime - start < 10us) @(posedge clk_dfi);
+              wait_cycles($urandom_range(10, 40));
+              sch_yield_at_ack[0] = 1;
+              sch_ack_drop[0] = $urandom_range(3, 8);
+            end
+            begin
+              realtime start = $realtime;
+              while (!(seen_fence_ack[1] && seen_fence_req[1] && !seen_fence_grant[1]) && $realtime - start < 10us) @(posedge clk_dfi);
+              wait_cycles($urandom_range(10, 40));
+              sch_yield_at_ack[1] = 1;
+              sch_ack_drop[1] = $urandom_range(3, 8);
+            end
+          join
+        end
+        wait_idle(3);
+        for (int pc = 0; pc < 2; pc++) begin
+          sch_ack_delay[pc] = -1;
+          if (sch_yield_at_ack[pc]) begin
+            fail($sformatf("bench: pc%0d never raised the yield with sch_fence_ack", pc));
+            sch_yield_at_ack[pc] = 0;
+          end else if (grant_count[pc] != grants[pc] + 1) begin
+            fail($sformatf("pc%0d: a yield raised with sch_fence_ack got %0d grants, expected 1", pc, grant_count[pc] - grants[pc]));
+          end else begin
+            note($sformatf("pc%0d: fence_grant %0d cycles after the yield (T_yield %0d)", pc, last_yield_cycles[pc], yield_bound(cfg)));
+          end
+          expect_fence_errors(pc, 0, 0, (round == 2) ? 1 : 0);
+        end
+      end
     endtask
 
     // ERROR RESPONSES

@@ -172,6 +172,11 @@ module sch_model #(
           else begin
             ack_next = 1;
             state = S_HELD;
+            if (sch_yield_at_ack[PC]) begin
+              sch_yield_at_ack[PC] = 0;
+              yield_next = 1;
+              state = S_YIELD_WAIT;
+            end
           end
         end
       end
@@ -196,6 +201,11 @@ module sch_model #(
         else if (next >= release_cycle) begin
           ack_next = 1;
           state = S_HELD;
+          if (sch_yield_at_ack[PC]) begin
+            sch_yield_at_ack[PC] = 0;
+            yield_next = 1;
+            state = S_YIELD_WAIT;
+          end
         end
       end
       S_YIELD_WAIT: begin
