@@ -316,6 +316,9 @@ package pseq_tb_pkg;
   bit verbose = 0;
   bit checks_on = 0;
   bit dfi_powered_up = 0;
+  // Raised in the quiet window of the workload run, where no gate-table condition holds. The design's bench does not
+  // read it; the gate rules of tb/gates (an extra bench) do.
+  bit gates_closed_expected = 0;
   int read_latency = 10;
   timing_t cfg = timing_reset();
   logic [18:0] mrs_enter[2] = '{19'd0, 19'd0};

@@ -807,7 +807,10 @@ package pseq_tests_pkg;
       set_run(2'b00);
       #20ns;
       $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
-      wait_cycles(220);
+      wait_cycles(60);
+      gates_closed_expected = 1;
+      wait_cycles(160);
+      gates_closed_expected = 0;
       $display("FIGURE idle_end_ns %0d", $rtoi($realtime) + 1);
 
       case_name = "workload";
