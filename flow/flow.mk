@@ -104,19 +104,25 @@ flow-image:
 	timeout 600 $(PYTHON_EXE) flow/save_image.py --db $(FLOW_STAGE_DB) --image $(FLOW_REPORTS)/pseq_place.png \
 	  $(foreach lef,$(FLOW_LEFS),--lef $(lef))
 
-# Hand-off views of the final database: GDS, netlist, LEF, Liberty and SPEF for
-# each corner, and the constraints of both modes.
+# Hand-off views of the final database: GDS, netlist, LEF, pin placement,
+# Liberty and SPEF at SS, TT and FF, and the constraints of both modes. The
+# views need a finished database and never start the flow.
 FLOW_VIEWS := build/views
+VIEWS_CORNERS := ss tt ff
+ORFS_VIEWS = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=2 \
+  PSEQ_VIEWS=$(abspath $(FLOW_VIEWS)) PSEQ_RESULTS=$(FLOW_RESULTS)
 
 flow-views:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow-views: no final database in $(FLOW_RESULTS)"; exit 1; }
+	rm -rf $(FLOW_VIEWS)
 	mkdir -p $(FLOW_VIEWS)
-	for corner in slow fast typical; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    PSEQ_CORNER=$$corner PSEQ_VIEWS=$(abspath $(FLOW_VIEWS)) PSEQ_RESULTS=$(FLOW_RESULTS) || exit 1; \
+	for corner in $(VIEWS_CORNERS); do \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    PSEQ_CORNER=$$corner || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/pseq.gds
 	cp constraints/pseq_func.sdc constraints/pseq_shift.sdc $(FLOW_VIEWS)/
-	cp flow/pins.txt $(FLOW_VIEWS)/pseq_pins.txt
 
 # Static IR feed points for sign-off, from the final database's M9 straps. The
 # generated file is committed, so run this after a change of outline or grid.

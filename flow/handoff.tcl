@@ -1,35 +1,53 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+set_thread_count 2
 
 # HAND-OFF VIEWS
 # One session for each corner, because with several corners loaded the fast
-# view takes the slow clock-to-output delays. The views carry the clock tree's
-# latency, since the clocks are propagated when they are written.
+# view takes the slow clock-to-output delays.
 set corner $::env(PSEQ_CORNER)
 set views $::env(PSEQ_VIEWS)
 set results $::env(PSEQ_RESULTS)
 
 switch $corner {
-  slow {set libraries $::env(WC_NLDM_LIB_FILES)}
-  fast {set libraries $::env(BC_NLDM_LIB_FILES)}
-  typical {set libraries $::env(TC_NLDM_LIB_FILES)}
+  ss {set libraries $::env(WC_NLDM_LIB_FILES)}
+  tt {set libraries $::env(TC_NLDM_LIB_FILES)}
+  ff {set libraries $::env(BC_NLDM_LIB_FILES)}
+  default {utl::error FLW 960 "PSEQ_CORNER is $corner, not ss, tt or ff."}
 }
+source $::env(PLATFORM_TCL)
 foreach library [concat $libraries $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $results/6_final.odb
 
+# PARASITICS
+# The extraction is not seen by the timer until its SPEF is read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $views/pseq_$corner.spef
+read_spef $views/pseq_$corner.spef
 
+# CONSTRAINTS
 # The port budgets count from the mean clock arrival, which needs the
-# parasitics in place before the constraints are read.
+# parasitics in place before the constraints are read. With pseq_views set
+# the SDC leaves out the input drivers, since write_timing_model would count
+# the clock port's driver into every arc.
 set ::clock_tree_built 1
 set pseq_views 1
 read_sdc $::env(PSEQ_ROOT)/constraints/pseq_func.sdc
+
+# TIMING MODEL
+# The model adds the port driver's delay at each load of its table to the
+# output's arrival as timed, so a load left on the ports is counted twice
+# (11 ps at SS on a BUFx2). The ports are unloaded, and the parasitics are
+# read again because a load set after them is not timed.
+set_load 0 [all_outputs]
+read_spef $views/pseq_$corner.spef
 write_timing_model -library_name pseq_$corner $views/pseq_$corner.lib
 
-if {$corner eq "typical"} {
+# PHYSICAL VIEWS
+if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $views/pseq.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/pseq.v
+  write_pin_placement $views/pseq_pins.tcl
 }
