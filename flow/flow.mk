@@ -28,7 +28,8 @@ ORFS_FINAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
 .PHONY: flow-synth flow-floorplan flow-place flow-final flow-eco flow-ci flow-report flow-check-floorplan \
-  flow-check-floorplan-bad flow-image flow-views power-sources flow-clean
+  flow-check-floorplan-bad flow-image flow-views views-readback views-readback-bad \
+  power-sources flow-clean
 
 flow-synth:
 	$(ORFS_SYNTH) synth
@@ -105,24 +106,51 @@ flow-image:
 	  $(foreach lef,$(FLOW_LEFS),--lef $(lef))
 
 # Hand-off views of the final database: GDS, netlist, LEF, pin placement,
-# Liberty and SPEF at SS, TT and FF, and the constraints of both modes. The
-# views need a finished database and never start the flow.
+# Liberty and SPEF at SS, TT and FF, and the constraints of both modes. Each
+# SDC copy is read back on the final database. The views need a finished
+# database and never start the flow.
 FLOW_VIEWS := build/views
+VIEWS_REPORTS := $(FLOW_REPORTS)/views
 VIEWS_CORNERS := ss tt ff
+VIEWS_MODES := func shift
 ORFS_VIEWS = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=2 \
   PSEQ_VIEWS=$(abspath $(FLOW_VIEWS)) PSEQ_RESULTS=$(FLOW_RESULTS)
 
 flow-views:
 	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "flow-views: no final database in $(FLOW_RESULTS)"; exit 1; }
-	rm -rf $(FLOW_VIEWS)
-	mkdir -p $(FLOW_VIEWS)
+	rm -rf $(FLOW_VIEWS) $(VIEWS_REPORTS)
+	mkdir -p $(FLOW_VIEWS) $(VIEWS_REPORTS)
 	for corner in $(VIEWS_CORNERS); do \
 	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    PSEQ_CORNER=$$corner || exit 1; \
 	done
+	for mode in $(VIEWS_MODES); do \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    PSEQ_MODE=$$mode || exit 1; \
+	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/pseq.gds
-	cp constraints/pseq_func.sdc constraints/pseq_shift.sdc $(FLOW_VIEWS)/
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-readback views-readback-bad
+
+views-readback:
+	for mode in $(VIEWS_MODES); do \
+	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_readback.tcl RUN_LOG_NAME_STEM=views_readback_$$mode \
+	    PSEQ_SDC=$(abspath $(FLOW_VIEWS))/pseq_$$mode.sdc || exit 1; \
+	done
+
+# The functional copy with one port renamed (tests/cases/views_sdc_bad_port.sed)
+# must fail the read-back, and must name that port.
+views-readback-bad:
+	mkdir -p $(VIEWS_REPORTS)/bad
+	sed -f tests/cases/views_sdc_bad_port.sed $(FLOW_VIEWS)/pseq_func.sdc > $(VIEWS_REPORTS)/bad/pseq_func.sdc
+	@if cmp -s $(FLOW_VIEWS)/pseq_func.sdc $(VIEWS_REPORTS)/bad/pseq_func.sdc; then \
+	  echo "views-readback-bad: the sed script changed nothing in pseq_func.sdc"; exit 1; \
+	fi
+	@if $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_readback.tcl RUN_LOG_NAME_STEM=views_readback_bad \
+	  PSEQ_SDC=$(VIEWS_REPORTS)/bad/pseq_func.sdc > /dev/null 2>&1; then \
+	  echo "views-readback passed $(VIEWS_REPORTS)/bad/pseq_func.sdc"; exit 1; \
+	fi
+	grep "^FAIL pseq_func.sdc: .*port 'sch_p0_fence_akc' not found" $(FLOW_WORK)/logs/asap7/pseq/$(FLOW_VARIANT)/views_readback_bad.log
 
 # Static IR feed points for sign-off, from the final database's M9 straps. The
 # generated file is committed, so run this after a change of outline or grid.
