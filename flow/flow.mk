@@ -28,7 +28,7 @@ ORFS_FINAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
 .PHONY: flow-synth flow-floorplan flow-place flow-final flow-eco flow-ci flow-report flow-check-floorplan \
-  flow-check-floorplan-bad flow-image flow-views views-readback views-readback-bad \
+  flow-check-floorplan-bad flow-image flow-views views-readback views-readback-bad views-arcs views-arcs-bad \
   power-sources flow-clean
 
 flow-synth:
@@ -107,12 +107,14 @@ flow-image:
 
 # Hand-off views of the final database: GDS, netlist, LEF, pin placement,
 # Liberty and SPEF at SS, TT and FF, and the constraints of both modes. Each
-# SDC copy is read back on the final database. The views need a finished
+# SDC copy is read back on the final database, and the abstracts' arcs are
+# held to the block's own timing at each corner. The views need a finished
 # database and never start the flow.
 FLOW_VIEWS := build/views
 VIEWS_REPORTS := $(FLOW_REPORTS)/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_MODES := func shift
+VIEWS_TOLERANCE := 3
 ORFS_VIEWS = timeout 3600 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=2 \
   PSEQ_VIEWS=$(abspath $(FLOW_VIEWS)) PSEQ_RESULTS=$(FLOW_RESULTS)
@@ -123,14 +125,14 @@ flow-views:
 	mkdir -p $(FLOW_VIEWS) $(VIEWS_REPORTS)
 	for corner in $(VIEWS_CORNERS); do \
 	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    PSEQ_CORNER=$$corner || exit 1; \
+	    PSEQ_CORNER=$$corner PSEQ_PROBES=$(VIEWS_REPORTS)/probes_$$corner.txt || exit 1; \
 	done
 	for mode in $(VIEWS_MODES); do \
 	  $(ORFS_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
 	    PSEQ_MODE=$$mode || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/pseq.gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-readback views-readback-bad
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-readback views-readback-bad views-arcs views-arcs-bad
 
 views-readback:
 	for mode in $(VIEWS_MODES); do \
@@ -151,6 +153,23 @@ views-readback-bad:
 	  echo "views-readback passed $(VIEWS_REPORTS)/bad/pseq_func.sdc"; exit 1; \
 	fi
 	grep "^FAIL pseq_func.sdc: .*port 'sch_p0_fence_akc' not found" $(FLOW_WORK)/logs/asap7/pseq/$(FLOW_VARIANT)/views_readback_bad.log
+
+views-arcs:
+	for corner in $(VIEWS_CORNERS); do \
+	  PSEQ_CORNER=$$corner PSEQ_PROBES=$(VIEWS_REPORTS)/probes_$$corner.txt PSEQ_VIEWS=$(FLOW_VIEWS) \
+	    PSEQ_TOLERANCE=$(VIEWS_TOLERANCE) timeout 600 sta -no_init -no_splash -threads 2 -exit flow/views_arcs.tcl \
+	    > $(VIEWS_REPORTS)/arcs_$$corner.log 2>&1; status=$$?; \
+	  grep -v "^\[" $(VIEWS_REPORTS)/arcs_$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The FF abstract against the SS block must fail, as a view written with the
+# wrong corner loaded would.
+views-arcs-bad:
+	@if PSEQ_CORNER=ff PSEQ_PROBES=$(VIEWS_REPORTS)/probes_ss.txt PSEQ_VIEWS=$(FLOW_VIEWS) PSEQ_TOLERANCE=$(VIEWS_TOLERANCE) \
+	  timeout 600 sta -no_init -no_splash -threads 2 -exit flow/views_arcs.tcl > $(VIEWS_REPORTS)/arcs_bad.log 2>&1; then \
+	  echo "views-arcs passed pseq_ff.lib against the SS block"; exit 1; \
+	fi
+	grep "^FAIL pseq_ff.lib against the block of ss" $(VIEWS_REPORTS)/arcs_bad.log
 
 # Static IR feed points for sign-off, from the final database's M9 straps. The
 # generated file is committed, so run this after a change of outline or grid.

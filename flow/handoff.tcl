@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PSEQ_ROOT)/flow/views_probe.tcl
 set_thread_count 2
 
 # HAND-OFF VIEWS
@@ -7,6 +8,7 @@ set_thread_count 2
 set corner $::env(PSEQ_CORNER)
 set views $::env(PSEQ_VIEWS)
 set results $::env(PSEQ_RESULTS)
+set probes $::env(PSEQ_PROBES)
 
 switch $corner {
   ss {set libraries $::env(WC_NLDM_LIB_FILES)}
@@ -35,6 +37,30 @@ read_spef $views/pseq_$corner.spef
 set ::clock_tree_built 1
 set pseq_views 1
 read_sdc $::env(PSEQ_ROOT)/constraints/pseq_func.sdc
+
+# ARC PROBES
+# write_timing_model times without the SDC's derates, so the probes that the
+# abstract is held to are taken with the derates removed. The derated figures
+# are kept beside them.
+set output [get_ports [get_full_name [[pseq_path -to [get_ports -filter "direction == output" dfi_*] \
+  -path_delay max] pin]]]
+set input [get_ports [get_full_name [[[[pseq_path -from [get_ports -filter "direction == input" sch_*] \
+  -path_delay max] path] start_path] pin]]]
+set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $output max]]
+set derated [pseq_probe $output $input]
+unset_timing_derate
+set arcs [pseq_probe $output $input]
+
+file mkdir [file dirname $probes]
+set stream [open $probes w]
+puts $stream "corner $corner"
+puts $stream "output [get_full_name $output]"
+puts $stream "input [get_full_name $input]"
+puts $stream "load [format %.2f $load]"
+dict for {arc value} $arcs {
+  puts $stream "$arc $value [dict get $derated $arc]"
+}
+close $stream
 
 # TIMING MODEL
 # The model adds the port driver's delay at each load of its table to the
