@@ -144,6 +144,7 @@ views-readback:
 # must fail the read-back, and must name that port.
 views-readback-bad:
 	mkdir -p $(VIEWS_REPORTS)/bad
+	rm -f $(FLOW_WORK)/logs/asap7/pseq/$(FLOW_VARIANT)/views_readback_bad.log
 	sed -f tests/cases/views_sdc_bad_port.sed $(FLOW_VIEWS)/pseq_func.sdc > $(VIEWS_REPORTS)/bad/pseq_func.sdc
 	@if cmp -s $(FLOW_VIEWS)/pseq_func.sdc $(VIEWS_REPORTS)/bad/pseq_func.sdc; then \
 	  echo "views-readback-bad: the sed script changed nothing in pseq_func.sdc"; exit 1; \
