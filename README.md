@@ -121,6 +121,20 @@ Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian package) for
 | `make flow-views` | GDS, netlist, LEF, Liberty and SPEF for each corner, and both SDC files, in `build/views` |
 | `make clock-report`, `power-idle`, `cell-report`, `scan-shift`, `xreset`, `floorplan-final` | the project's own reports on the final database |
 
+## Hand-off views
+
+`make flow-views` writes the hand-off views of a finished database to
+`build/views`, and `make signoff` runs it after the flow: the layout
+`pseq.gds`, the netlist `pseq.v`, the LEF abstract `pseq.lef`, the pin
+placement `pseq_pins.tcl`, the Liberty abstracts `pseq_ss.lib`,
+`pseq_tt.lib` and `pseq_ff.lib` with the parasitics `pseq_ss.spef`,
+`pseq_tt.spef` and `pseq_ff.spef`, and the constraints `pseq_func.sdc` and
+`pseq_shift.sdc`. The abstracts are timed with clk_dfi propagated, so every
+arc holds the insertion delay and a top must propagate clk_dfi too. They
+carry no derate, and only the late clock-to-output arrival. Each SDC copy
+stands alone and is read back on the final database, and `runs/views.rst`
+compares the arcs with the block's own timing (run V1).
+
 ## Layout
 
 | path | contents |
