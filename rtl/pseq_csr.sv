@@ -165,7 +165,9 @@ module pseq_csr (
     .q   (req_sync)
   );
 
-  assign access = (req_sync != ack_q);
+  // A pclk reset clears the acknowledge while the request toggle is still on
+  // its way through the synchronizer, so no access starts during it.
+  assign access = (req_sync != ack_q) && !peer_rst;
   assign write  = access && hold_write_q;
 
   always_ff @(posedge clk) begin
@@ -331,11 +333,10 @@ module pseq_csr (
     endcase
   end
 
+  // The answer has no reset. A clk_dfi reset that comes after the
+  // acknowledge has left must not change the data that pclk is about to take.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      resp_data_q  <= '0;
-      resp_error_q <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       resp_data_q  <= hold_write_q ? '0 : read_value;
       resp_error_q <= error;
     end

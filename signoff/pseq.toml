@@ -136,3 +136,15 @@ reason = "the tile answers a host read two cycles after taking it, when this sta
 module = "pseq_reset_sync"
 text = ["test_mode ? rst_n_in : sync_q"]
 reason = "test_mode is 0 in functional operation, and the bypass is exercised by the scan shift simulation on the netlist"
+
+# GATE-ENABLE RULES
+# The rules of the seven regional gate enables look inside the design, which
+# the design's own bench may not do, so they run as a second bench of the same
+# top. It counts for coverage and mutants and not at a release.
+[[extra_bench]]
+top = "pseq_tb"
+files = ["tb/pseq_tb_pkg.sv", "tb/pseq_scoreboard_pkg.sv", "tb/dfi_monitor.sv", "tb/sch_model.sv",
+         "tb/phy_model.sv", "tb/axi_host.sv", "tb/apb_host.sv", "tb/pseq_tests_pkg.sv", "tb/pseq_tb.sv",
+         "tb/gates/pseq_gate_rules.sv"]
+plusargs = ["+test=workload +seed=1", "+test=reset_each +seed=9"]
+timescale = "1ns/1ps"

@@ -348,7 +348,7 @@ package pseq_tb_pkg;
   // is open. Any other name fails like every check, and +strict makes the listed ones fail too. A listed name whose
   // check ran in a run without missing fails that run, so the list shrinks when the RTL is fixed. runs/bench_checks.rst
   // gives each listed miss with its failing case.
-  string known_misses[$] = '{"csr-answer-at-dfi-reset", "csr-write-again-at-apb-reset"};
+  string known_misses[$] = '{};
   int known_miss_seen[string];
   int known_miss_checked[string];
   bit strict = 0;

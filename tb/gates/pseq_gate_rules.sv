@@ -11,7 +11,7 @@
 // simulates. It acts only in the seven clk_dfi gates, which it knows by their fixed instance names, and reads the reset
 // levels and the quiet-window mark from the bench's package.
 //
-// Rule 1: "Each enable is forced on while its domain's reset or any synchronized peer reset is asserted." Checked while
+// Rule 1: "Each enable flop is set while its domain's reset or any synchronized peer reset is asserted." Checked while
 // the port reset has been low for the last few clk_dfi edges, which leaves room for the synchronizers and the enable
 // flop: 2 edges for rst_dfi_n, whose synchronizer asserts at once, and 5 for rst_noc_n and rst_apb_n, which reach clk_dfi
 // through a two-stage pseq_sync. The synchronized resets end later than the ports, so the check is a subset of the rule.
