@@ -18,6 +18,7 @@
     "rtl/pseq_merge.sv",
     "rtl/pseq_owner_queue.sv",
     "rtl/pseq_ownership.sv",
+    "rtl/pseq_reset_stage.sv",
     "rtl/pseq_reset_sync.sv",
     "rtl/pseq_rf_64x64.sv",
     "rtl/pseq_sram_256x32.sv",

@@ -2,7 +2,8 @@
 module pseq_cdc_fifo #(
   parameter int WIDTH   = 8,
   parameter int ENTRIES = 4,
-  parameter bit GATED   = 1'b0
+  parameter bit GATED   = 1'b0,
+  parameter bit READ_REGISTER = 1'b0
 ) (
   input  logic                         wclk,
   input  logic                         wclk_free,
@@ -161,10 +162,50 @@ module pseq_cdc_fifo #(
   end
 
   // READ SIDE
+  logic head_valid;
 
-  assign r_valid = rrst_n && (wgray_sync != rgray_q);
-  assign read    = r_valid && r_ready;
-  assign r_data  = entries[raddr_q];
+  assign head_valid = rrst_n && (wgray_sync != rgray_q);
+
+  if (READ_REGISTER) begin : g_read_register
+    // The head moves into an output register whenever that register is empty
+    // or being read, so the read select and the wide mux end in a register
+    // beside the storage and the reader sees a plain register. The register
+    // is gated on the read clock, which must be clk_noc. r_level does not
+    // count it.
+    logic             out_valid_q;
+    logic             out_clk;
+    logic [WIDTH-1:0] out_data_q;
+
+    assign read = head_valid && (!out_valid_q || r_ready);
+
+    always_ff @(posedge rclk) begin
+      if (!rrst_n) begin
+        out_valid_q <= 1'b0;
+      end else if (read) begin
+        out_valid_q <= 1'b1;
+      end else if (r_ready) begin
+        out_valid_q <= 1'b0;
+      end
+    end
+
+    pseq_clock_gate u_cg_out (
+      .clk     (rclk),
+      .enable  (read),
+      .scan_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data_q <= entries[raddr_q];
+    end
+
+    assign r_valid = rrst_n && out_valid_q;
+    assign r_data  = out_data_q;
+  end else begin : g_read_direct
+    assign r_valid = head_valid;
+    assign read    = r_valid && r_ready;
+    assign r_data  = entries[raddr_q];
+  end
 
   always_comb begin
     raddr_next = raddr_q;

@@ -93,6 +93,27 @@ module pseq_channel #(
   output logic         gate_en_tile
 );
 
+  // RESET STAGE
+  // The units take their reset from a register of their own, placed with
+  // them, so that the synchronizer at the west end drives one flop per
+  // pseudo-channel. The units therefore enter and leave reset one cycle after
+  // the intake. The issue decision, the fence outputs and the PIM write data
+  // still stop on the synchronizer's own output, so the ports see the reset
+  // from its first edge.
+  logic unit_rst_n;
+  logic unit_peer_rst;
+  logic issue_enable;
+
+  pseq_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .peer_rst_in (peer_rst),
+    .rst_n       (unit_rst_n),
+    .peer_rst    (unit_peer_rst)
+  );
+
+  assign issue_enable = rst_n && unit_rst_n;
+
   // DESCRIPTOR START
   logic         unit_start;
   logic [7:0]   start_pc;
@@ -168,6 +189,7 @@ module pseq_channel #(
   // TILE
   logic         pim_wrdata_valid;
   logic [255:0] pim_wrdata;
+  logic         pim_data_valid;
   logic [1:0]   rdcap_valid;
   logic [255:0] rdcap_data;
   logic         reads_full;
@@ -184,7 +206,9 @@ module pseq_channel #(
   logic [5:0]   store_wr_line;
   logic         rl_wr_valid;
   logic [4:0]   rl_wr_beat;
-  logic [255:0] fill_wr_data;
+  logic [255:0] tile_a_fill_data;
+  logic [255:0] tile_b_fill_data;
+  logic [255:0] program_fill_data;
   logic         tile_rd_req_valid;
   logic [5:0]   tile_rd_req_line;
   logic         tile_rd_req_ready;
@@ -193,14 +217,14 @@ module pseq_channel #(
 
   pseq_fetch u_fetch (
     .clk            (clk_fetch),
-    .rst_n,
+    .rst_n          (unit_rst_n),
     .start          (unit_start),
     .start_pc,
     .start_row,
     .row_count_m1,
     .store_wr_valid,
     .store_wr_line,
-    .store_wr_data  (fill_wr_data),
+    .store_wr_data  (program_fill_data),
     .instr_valid,
     .instr,
     .instr_row,
@@ -210,7 +234,7 @@ module pseq_channel #(
 
   pseq_expand u_expand (
     .clk            (clk_fetch),
-    .rst_n,
+    .rst_n          (unit_rst_n),
     .start          (unit_start),
     .instr_valid,
     .instr,
@@ -218,7 +242,7 @@ module pseq_channel #(
     .instr_ready,
     .rl_wr_valid,
     .rl_wr_beat,
-    .rl_wr_data     (fill_wr_data),
+    .rl_wr_data     (program_fill_data),
     .cand_row_valid,
     .cand_row,
     .row_take,
@@ -234,7 +258,8 @@ module pseq_channel #(
 
   pseq_tracker u_tracker (
     .clk            (clk_tracker),
-    .rst_n,
+    .rst_n          (unit_rst_n),
+    .issue_enable,
     .cfg_trcd,
     .cfg_trp,
     .cfg_tras,
@@ -293,7 +318,7 @@ module pseq_channel #(
   pseq_tile u_tile (
     .clk                (clk_tile),
     .clk_free           (clk),
-    .rst_n,
+    .rst_n              (unit_rst_n),
     .start              (unit_start),
     .start_half,
     .start_results,
@@ -301,7 +326,8 @@ module pseq_channel #(
     .fill_valid         (tile_fill_valid),
     .fill_half          (tile_fill_half),
     .fill_line          (tile_fill_line),
-    .fill_data          (fill_wr_data),
+    .fill_a_data        (tile_a_fill_data),
+    .fill_b_data        (tile_b_fill_data),
     .wr_issue           (issue_wr),
     .wr_issue_line      (col_issue_line),
     .cfg_twl,
@@ -325,8 +351,9 @@ module pseq_channel #(
 
   pseq_fence u_fence (
     .clk,
-    .rst_n,
-    .peer_rst,
+    .rst_n              (unit_rst_n),
+    .peer_rst           (unit_peer_rst),
+    .port_rst_n         (issue_enable),
     .cfg_run,
     .cfg_twl,
     .cfg_mrs_enter,
@@ -392,7 +419,9 @@ module pseq_channel #(
     .store_wr_line,
     .rl_wr_valid,
     .rl_wr_beat,
-    .fill_wr_data,
+    .tile_a_fill_data,
+    .tile_b_fill_data,
+    .program_fill_data,
     .rd_req_valid,
     .rd_req_line,
     .rd_req_ready,
@@ -408,6 +437,8 @@ module pseq_channel #(
     .gate_en_tracker,
     .gate_en_tile
   );
+
+  assign pim_data_valid = pim_wrdata_valid && issue_enable;
 
   pseq_merge u_merge (
     .clk,
@@ -426,7 +457,7 @@ module pseq_channel #(
     .issue_mrs,
     .issue_rd,
     .issue_wr,
-    .pim_wrdata_valid,
+    .pim_wrdata_valid (pim_data_valid),
     .pim_wrdata,
     .dfi_row_ph0,
     .dfi_row_ph1,

@@ -3,6 +3,7 @@ module pseq_fence (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         peer_rst,
+  input  logic         port_rst_n,       // low from the first edge of a reset
 
   // CONFIGURATION
   input  logic         cfg_run,
@@ -90,7 +91,9 @@ module pseq_fence (
   output logic [5:0]   store_wr_line,
   output logic         rl_wr_valid,
   output logic [4:0]   rl_wr_beat,
-  output logic [255:0] fill_wr_data,
+  output logic [255:0] tile_a_fill_data,
+  output logic [255:0] tile_b_fill_data,
+  output logic [255:0] program_fill_data,
 
   // RESULT READ
   input  logic         rd_req_valid,
@@ -403,11 +406,21 @@ module pseq_fence (
   );
 
   // FENCE STATE
+  // The handshake outputs clear from the first edge of a reset, one cycle
+  // ahead of the state behind them.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      req_q   <= 1'b0;
+      grant_q <= 1'b0;
+    end else begin
+      req_q   <= next.req;
+      grant_q <= next.grant;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q           <= Released;
-      req_q             <= 1'b0;
-      grant_q           <= 1'b0;
       yield_q           <= 1'b0;
       pim_mode_q        <= 1'b0;
       expand_enable_q   <= 1'b0;
@@ -415,8 +428,6 @@ module pseq_fence (
       fence_row_q       <= '0;
     end else begin
       state_q           <= next.state;
-      req_q             <= next.req;
-      grant_q           <= next.grant;
       yield_q           <= next.yield;
       expand_enable_q   <= next.expand_enable;
       fence_row_valid_q <= next.row_valid;
@@ -592,7 +603,9 @@ module pseq_fence (
     .store_wr_line,
     .rl_wr_valid,
     .rl_wr_beat,
-    .fill_wr_data,
+    .tile_a_fill_data,
+    .tile_b_fill_data,
+    .program_fill_data,
     .rd_req_valid,
     .rd_req_line,
     .rd_req_ready,
@@ -659,9 +672,12 @@ module pseq_fence (
     end
   end
 
-  assign gate_en_fetch   = fetch_on_q || !rst_n || peer_rst;
-  assign gate_en_tracker = tracker_on_q || !rst_n || peer_rst;
-  assign gate_en_tile    = tile_on_q || !rst_n || peer_rst;
+  // The enables are the flops themselves, placed beside their gates. A reset
+  // opens the gates from its second edge on, which the minimum reset length
+  // allows for.
+  assign gate_en_fetch   = fetch_on_q;
+  assign gate_en_tracker = tracker_on_q;
+  assign gate_en_tile    = tile_on_q;
 
   // HANDSHAKE RULES
   always_ff @(posedge clk) begin

@@ -260,8 +260,9 @@ module pseq_intake #(
 
   pseq_cdc_fifo #(
     .WIDTH   (257),
-    .ENTRIES (FIFO_ENTRIES),
-    .GATED   (1'b0)
+    .ENTRIES       (FIFO_ENTRIES),
+    .GATED         (1'b0),
+    .READ_REGISTER (1'b1)
   ) u_response_fifo (
     .wclk      (clk_intake),
     .wclk_free (clk_dfi),

@@ -25,7 +25,9 @@ module pseq_ownership (
   output logic [5:0]   store_wr_line,
   output logic         rl_wr_valid,
   output logic [4:0]   rl_wr_beat,
-  output logic [255:0] fill_wr_data,
+  output logic [255:0] tile_a_fill_data,
+  output logic [255:0] tile_b_fill_data,
+  output logic [255:0] program_fill_data,
 
   // RESULT READ FROM THE INTAKE
   input  logic         rd_req_valid,
@@ -59,7 +61,9 @@ module pseq_ownership (
   logic         fill_valid_q;
   logic [1:0]   fill_region_q;
   logic [6:0]   fill_line_q;
-  logic [255:0] fill_data_q;
+  logic [255:0] tile_a_data_q;
+  logic [255:0] tile_b_data_q;
+  logic [255:0] program_data_q;
   logic         refused;
   logic         accepted;
 
@@ -74,7 +78,21 @@ module pseq_ownership (
   always_ff @(posedge clk) begin
     fill_region_q <= fill_region;
     fill_line_q   <= fill_line;
-    fill_data_q   <= fill_data;
+  end
+
+  // Each destination has its own copy of the beat, loaded only for it and
+  // placed beside its memories, so that one 256-bit bus passes the columns
+  // instead of one more from this stage back to the farther tile half.
+  always_ff @(posedge clk) begin
+    if (fill_valid && (fill_region == RegionTileA)) begin
+      tile_a_data_q <= fill_data;
+    end
+    if (fill_valid && (fill_region == RegionTileB)) begin
+      tile_b_data_q <= fill_data;
+    end
+    if (fill_valid && fill_region[1]) begin
+      program_data_q <= fill_data;
+    end
   end
 
   always_comb begin
@@ -93,7 +111,9 @@ module pseq_ownership (
   assign store_wr_line   = fill_line_q[5:0];
   assign rl_wr_valid     = accepted && (fill_region_q == RegionRowList);
   assign rl_wr_beat      = fill_line_q[4:0];
-  assign fill_wr_data    = fill_data_q;
+  assign tile_a_fill_data  = tile_a_data_q;
+  assign tile_b_fill_data  = tile_b_data_q;
+  assign program_fill_data = program_data_q;
 
   // VERDICT
   logic verdict_valid_q;

@@ -12,7 +12,8 @@ module pseq_tile (
   input  logic         fill_valid,
   input  logic         fill_half,
   input  logic [6:0]   fill_line,
-  input  logic [255:0] fill_data,
+  input  logic [255:0] fill_a_data,
+  input  logic [255:0] fill_b_data,
 
   input  logic         wr_issue,
   input  logic [6:0]   wr_issue_line,
@@ -157,13 +158,36 @@ module pseq_tile (
   // The two macros of a half share one column, and only one of them is read
   // in a cycle. Their outputs are selected and registered in that column's pin
   // channel, so 256 bits leave each column instead of 512, which the east-west
-  // routing over the pseudo-channel 0 columns cannot carry (run R1).
+  // routing over the pseudo-channel 0 columns cannot carry (run R1). Each half
+  // has its own load and pick flops, placed with its read register, because
+  // the placer put the selects beside a shared driver in the slab and the
+  // macro outputs crossed the store column again (trials A and B).
+  logic half_a_load_q;
+  logic half_a_pick_q;
+  logic half_b_load_q;
+  logic half_b_pick_q;
+
   always_ff @(posedge clk) begin
-    if (macro_valid_q && !macro_select_q[1]) begin
-      half_a_rdata_q <= macro_select_q[0] ? tile_rdata[1] : tile_rdata[0];
+    if (!rst_n) begin
+      half_a_load_q <= 1'b0;
+      half_b_load_q <= 1'b0;
+    end else begin
+      half_a_load_q <= read_valid_q && !read_select_q[1];
+      half_b_load_q <= read_valid_q && read_select_q[1];
     end
-    if (macro_valid_q && macro_select_q[1]) begin
-      half_b_rdata_q <= macro_select_q[0] ? tile_rdata[3] : tile_rdata[2];
+  end
+
+  always_ff @(posedge clk) begin
+    half_a_pick_q <= read_select_q[0] && !read_select_q[1];
+    half_b_pick_q <= read_select_q[0] && read_select_q[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (half_a_load_q) begin
+      half_a_rdata_q <= half_a_pick_q ? tile_rdata[1] : tile_rdata[0];
+    end
+    if (half_b_load_q) begin
+      half_b_rdata_q <= half_b_pick_q ? tile_rdata[3] : tile_rdata[2];
     end
   end
 
@@ -193,7 +217,7 @@ module pseq_tile (
     .ce    (tile_ce[0]),
     .we    (fill_we[0]),
     .addr  (tile_addr[0]),
-    .wdata (fill_data),
+    .wdata (fill_a_data),
     .rdata (tile_rdata[0])
   );
 
@@ -202,7 +226,7 @@ module pseq_tile (
     .ce    (tile_ce[1]),
     .we    (fill_we[1]),
     .addr  (tile_addr[1]),
-    .wdata (fill_data),
+    .wdata (fill_a_data),
     .rdata (tile_rdata[1])
   );
 
@@ -211,7 +235,7 @@ module pseq_tile (
     .ce    (tile_ce[2]),
     .we    (fill_we[2]),
     .addr  (tile_addr[2]),
-    .wdata (fill_data),
+    .wdata (fill_b_data),
     .rdata (tile_rdata[2])
   );
 
@@ -220,7 +244,7 @@ module pseq_tile (
     .ce    (tile_ce[3]),
     .we    (fill_we[3]),
     .addr  (tile_addr[3]),
-    .wdata (fill_data),
+    .wdata (fill_b_data),
     .rdata (tile_rdata[3])
   );
 

@@ -2,6 +2,7 @@
 module pseq_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        issue_enable,     // low from the first edge of a reset
 
   // TIMING REGISTERS
   input  logic [5:0]  cfg_trcd,
@@ -161,9 +162,9 @@ module pseq_tracker (
   assign row_permit = (row_is_act && permit_act_q) || (row_is_pre && permit_pre_q) || (row_is_mrs && permit_mrs_q);
   assign col_permit = (col_is_rd && permit_rd_q && !reads_full) || (col_is_wr && permit_wr_q);
 
-  assign row_issue = rst_n && row_valid && row_permit && !north_row0_busy &&
+  assign row_issue = issue_enable && row_valid && row_permit && !north_row0_busy &&
                      !(row_is_pre && north_blocks_pre);
-  assign col_issue = rst_n && expand_col && !fence_row_valid && col_permit &&
+  assign col_issue = issue_enable && expand_col && !fence_row_valid && col_permit &&
                      !north_col_busy && !last_col1_busy && !north_blocks_col;
 
   assign row_issue_cmd  = row_cmd;

@@ -3,6 +3,7 @@
 module pseq_cdc_fifo_check #(
   parameter int  ENTRIES      = 4,
   parameter bit  GATED        = 1'b0,
+  parameter bit  REGISTERED   = 1'b0,
   parameter real WRITE_PERIOD = 1.0,
   parameter real READ_PERIOD  = 1.176,
   parameter real READ_PHASE   = 0.3,
@@ -43,8 +44,9 @@ module pseq_cdc_fifo_check #(
 
   pseq_cdc_fifo #(
     .WIDTH   (WIDTH),
-    .ENTRIES (ENTRIES),
-    .GATED   (GATED)
+    .ENTRIES       (ENTRIES),
+    .GATED         (GATED),
+    .READ_REGISTER (REGISTERED)
   ) dut (
     .wclk      (wclk),
     .wclk_free (wclk),
@@ -167,7 +169,7 @@ module pseq_cdc_fifo_check #(
     end
     rgray_seen = dut.rgray_q;
     rlap_seen  = dut.rlap_q;
-    read_seen  = rrst_n && r_valid && r_ready;
+    read_seen  = rrst_n && dut.read;
   end
 
   // SEQUENCE
@@ -234,8 +236,8 @@ module pseq_cdc_fifo_check #(
              stream_reads);
       errors = errors + 1;
     end
-    $display("depth %0d gated %0d write %.3f ns read %.3f ns: stream rate %0d/%0d, wraps %0d/%0d, errors %0d",
-             ENTRIES, GATED, WRITE_PERIOD, READ_PERIOD, stream_reads - bubbles, stream_reads,
+    $display("depth %0d gated %0d registered %0d write %.3f ns read %.3f ns: stream rate %0d/%0d, wraps %0d/%0d, errors %0d",
+             ENTRIES, GATED, REGISTERED, WRITE_PERIOD, READ_PERIOD, stream_reads - bubbles, stream_reads,
              wrap_writes, wrap_reads, errors);
     done = 1'b1;
   end
@@ -244,7 +246,7 @@ endmodule
 
 module pseq_cdc_fifo_tb;
 
-  localparam int CASES = 10;
+  localparam int CASES = 15;
 
   logic [CASES-1:0] done;
   int               errors [CASES];
@@ -278,6 +280,23 @@ module pseq_cdc_fifo_tb;
     ) u_check (
       .done   (done[depth+3]),
       .errors (errors[depth+3])
+    );
+  end
+
+  // DFI TO NOC DIRECTION, REGISTERED READ
+  for (genvar depth = 2; depth <= 6; depth++) begin : g_registered_read
+    pseq_cdc_fifo_check #(
+      .ENTRIES      (depth),
+      .GATED        (1'b0),
+      .REGISTERED   (1'b1),
+      .WRITE_PERIOD (1.176),
+      .READ_PERIOD  (1.0),
+      .READ_PHASE   (0.09 * depth),
+      .CHECK_RATE   (1'b0),
+      .SEED         (depth + 80)
+    ) u_check (
+      .done   (done[depth+8]),
+      .errors (errors[depth+8])
     );
   end
 
