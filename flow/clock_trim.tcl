@@ -52,7 +52,7 @@ proc pseq_trim_size {inst} {
 
 # TREE WALK
 # Each buffer gets its depth below the port and the register clock pins
-# below it. The heads stand three buffers below the port.
+# below it. The heads stand two buffers below the port.
 set ::pseq_register_pins [dict create]
 foreach pin [all_registers -clock clk_dfi -clock_pins] {
   dict set ::pseq_register_pins [sta::sta_to_db_pin $pin] $pin
@@ -94,15 +94,17 @@ proc pseq_trim_arrivals {} {
   return $arrivals
 }
 
-# The latest sink before the trim sets the aim for every subtree. A subtree
-# outside the band around the aim gets the size whose fitted delay moves it
-# onto the aim.
+# The sink at the 95th percentile before the trim sets the aim for every
+# subtree, so that the few latest subtrees are sped up rather than every
+# other one slowed down to them. A subtree outside the band around the aim
+# gets the size whose fitted delay moves it onto the aim.
 set depths [lsort -integer [dict keys $::pseq_trim_levels]]
 set arrivals [pseq_trim_arrivals]
-set aim [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $trim_band / 2}]
+set sorted [lsort -real [dict values $arrivals]]
+set aim [expr {[lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]] - $trim_band / 2}]
 set leaf_depth [lindex $depths end]
 foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth 0 $leaf_depth 0] {
-  if {$depth < 3} {
+  if {$depth < 2} {
     continue
   }
   set changed 0

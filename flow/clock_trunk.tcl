@@ -1,10 +1,12 @@
 # CLK_DFI TREE
 # Every sink of clk_dfi sees the same chain: the entry buffer at the pin, the
-# root on the middle channel, a repeater halfway to its half of the strip, a
-# head at the middle of that half, a node at the middle of its quarter, a tap
-# in its window, a branch and a leaf. Each region has its own trunk below its
-# gate, so every tap lies at the same wire length from the root and the tree
-# stays balanced at both corners.
+# root on the middle channel, a head at the middle of its half of the strip, a
+# node at the middle of its quarter, a tap in its window, a branch and a leaf.
+# Each region has its own trunk below its gate, so every tap lies at the same
+# wire length from the root and the tree stays balanced at both corners. The
+# trunk nets, from the entry down to the taps, are routed on M6 and M7 at
+# twice the width and spacing, where a head is close enough to the root that
+# the repeater between them in runs R1 to R5 is not needed.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,14 +17,17 @@ set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set center_x [expr {$core_x + $core_width / 2}]
 
 set ::pseq_masters [dict create \
-  entry BUFx16f_ASAP7_75t_SL root BUFx16f_ASAP7_75t_SL repeater BUFx16f_ASAP7_75t_SL \
-  head BUFx16f_ASAP7_75t_SL feed BUFx8_ASAP7_75t_SL gate ICGx5_ASAP7_75t_SL node BUFx16f_ASAP7_75t_SL \
+  entry BUFx16f_ASAP7_75t_SL root BUFx16f_ASAP7_75t_SL head BUFx16f_ASAP7_75t_SL feed BUFx8_ASAP7_75t_SL gate ICGx5_ASAP7_75t_SL node BUFx16f_ASAP7_75t_SL \
   tap BUFx16f_ASAP7_75t_SL branch BUFx16f_ASAP7_75t_SL leaf BUFx24_ASAP7_75t_SL macro_leaf BUFx12f_ASAP7_75t_SL]
 set ::pseq_tree_nets {}
+create_ndr -name pseq_trunk -spacing {M6:M7 2*} -width {M6:M7 2*}
 
-proc pseq_net {name} {
+proc pseq_net {name {trunk 0}} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
+  if {$trunk} {
+    assign_ndr -ndr pseq_trunk -net $name
+  }
   lappend ::pseq_tree_nets $name
   return $net
 }
@@ -92,20 +97,14 @@ foreach iterm [$port_net getITerms] {
 # ENTRY, ROOT AND HALVES
 set pin_box [[$block findBTerm clk_dfi] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set entry_net [pseq_net clk_dfi_trunk]
-set span_net [pseq_net clk_dfi_span]
+set entry_net [pseq_net clk_dfi_trunk 1]
+set span_net [pseq_net clk_dfi_span 1]
 pseq_buffer clk_dfi_entry entry $pin_x [expr {max([$pin_box yMin], [$core yMin]) + 2 * $dbu}] $port_net $entry_net
 pseq_buffer clk_dfi_root root $center_x $middle_y $entry_net $span_net
 
 set quarter_width [expr {double($core_width) / 4}]
 set window_width [expr {double($core_width) / 16}]
-set half_nets {}
-foreach half {0 1} side {west east} {
-  set head_x [expr {$core_x + (2 * $half + 1) * $quarter_width}]
-  set net [pseq_net clk_dfi_$side]
-  pseq_buffer clkbuf_dfi_$side repeater [expr {($head_x + $center_x) / 2}] $middle_y $span_net $net
-  lappend half_nets $net
-}
+set half_nets [list $span_net $span_net]
 
 # HEADS
 # A gate stands at the lowest of the head, node and tap places whose span
@@ -127,7 +126,7 @@ foreach half {0 1} side {west east} {
     }
   }
   set head_x [expr {$core_x + (2 * $half + 1) * $quarter_width}]
-  set net [pseq_net clk_dfi_free_$side]
+  set net [pseq_net clk_dfi_free_$side 1]
   pseq_buffer clkbuf_dfi_free_$side head $head_x $middle_y [lindex $half_nets $half] $net
   lappend trees [list free_$side head $half $net $members]
 }
@@ -176,7 +175,7 @@ foreach gate $gates {
   set places [expr {$level eq "head" ? {} : $level eq "node" ? {head} : {head node}}]
   foreach place $places {
     set x [expr {$place eq "head" ? $core_x + (2 * $half + 1) * $quarter_width : $core_x + ($index / 4 + 0.5) * $quarter_width}]
-    set net [pseq_net clk_dfi_${label}_feed_$place]
+    set net [pseq_net clk_dfi_${label}_feed_$place 1]
     pseq_buffer clkbuf_dfi_${label}_feed_$place feed $x $middle_y $clock_net $net
     set clock_net $net
   }
@@ -186,6 +185,41 @@ foreach gate $gates {
   $gate setLocation [expr {$gate_x - [$gate_master getWidth] / 2}] $middle_y
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $clock_net
+  assign_ndr -ndr pseq_trunk -net [$gated_net getName]
+
+  # ENABLE FLOP
+  # The enable must come from a flop through buffers and inverters alone, so
+  # that its path starts on a leaf with most of a cycle to the gate. The flop
+  # stays with the logic that feeds it. Moved beside its gate, its input
+  # paths from that logic missed setup by up to 44 ps (trial D).
+  set enable_cells {}
+  set net [[$gate findITerm ENA] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set enable_cells {}
+      break
+    }
+    set master [[$driver getMaster] getName]
+    lappend enable_cells $driver
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      set enable_cells {}
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {[llength $enable_cells] == 0 || ![[[lindex $enable_cells end] getMaster] isSequential]} {
+    utl::error FLW 926 "The enable of [$gate getName] does not come from a flop through buffers and inverters."
+  }
+  utl::info FLW 927 "Enable of [$gate getName] from flop [[lindex $enable_cells end] getName] through [expr {[llength $enable_cells] - 1}] cells."
   utl::info FLW 921 "Clock gate [$gate getName] at the $level place $index, x [expr {double($gate_x) / $dbu}] um, for [llength $members] loads."
   lappend trees [list $label $level $index $gated_net $members]
 }
@@ -219,12 +253,12 @@ foreach tree $trees {
     set quarter [expr {$window / 4}]
     if {![dict exists $node_nets $quarter]} {
       set name clk_dfi_${label}_node_$quarter
-      set net [pseq_net $name]
+      set net [pseq_net $name 1]
       pseq_buffer clkbuf_$name node [expr {$core_x + ($quarter + 0.5) * $quarter_width}] $middle_y $head_net $net
       dict set node_nets $quarter $net
     }
     set name clk_dfi_${label}_tap_$window
-    set net [pseq_net $name]
+    set net [pseq_net $name 1]
     pseq_buffer clkbuf_$name tap [expr {$core_x + ($window + 0.5) * $window_width}] $middle_y \
       [dict get $node_nets $quarter] $net
     dict set tap_nets $window $net

@@ -15,9 +15,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # CLOCK WIRES
 # The tree builder's double-spacing rule on the clock root nets makes the
 # global router give them up one at a time, each after a full set of
-# congestion rounds. They route at the default rule from the start.
+# congestion rounds. They route at the default rule from the start. The
+# clk_dfi trunk keeps its own rule, which covers M6 and M7 only.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "pseq_trunk"} {
     $net setNonDefaultRule NULL
   }
 }

@@ -394,6 +394,7 @@ proc pseq_scan::release {net} {
 set pseq_released {}
 set pseq_ties 0
 set pseq_report {}
+set pseq_port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach item $pseq_chains {
   lassign $item chain clock entries
   set scan_in [$pseq_block findBTerm [pseq_scan::bus_bit $::env(PSEQ_SCAN_IN) $chain]]
@@ -434,8 +435,22 @@ foreach item $pseq_chains {
   if {[llength [$link getBTerms]]} {
     utl::error FLW 908 "Scan stitch: the last QN net of chain $chain already drives a port."
   }
-  $link rename [$scan_out getName]
-  $scan_out connect $link
+
+  # The last QN net may also feed logic, so every scan_out port gets a
+  # buffer of its own at the port, and repair buffers the way there.
+  set buffer [odb::dbInst_create $pseq_block $pseq_port_buffer "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $pseq_block [$scan_out getName]]
+  $scan_out connect $port_net
+  [$buffer findITerm A] connect $link
+  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm VDD] connect [$pseq_block findNet VDD]
+  [$buffer findITerm VSS] connect [$pseq_block findNet VSS]
+  lassign [pseq_scan::port_centre $scan_out] x y
+  set core [$pseq_block getCoreArea]
+  set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 
   lappend pseq_report [format "%-5d %-8s %6d  %s  %s" $chain $clock [llength $entries] \
     [lindex $entries 0 0] [lindex $entries end 0]]

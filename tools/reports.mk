@@ -22,7 +22,7 @@ flow_list = $(shell $(ORFS_BASE) print-$(1) | sed -n 's/^$(1): //p')
 run_report = mkdir -p $(dir $(2)) && { $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status; }
 
 # REPORTS
-.PHONY: clock-report clock-report-bad power-idle power-idle-bad cell-report cell-report-bad
+.PHONY: clock-report clock-report-bad power-idle power-idle-bad cell-report cell-report-bad column-crossings
 
 clock-report:
 	@$(call run_report,timeout 3600 python3 tools/clock_report.py --db "$(DB)" --sdc "$(SDC)" \
@@ -64,3 +64,12 @@ cell-report-bad:
 	  echo "cell-report passed a database with 40% SLVT cells"; exit 1; \
 	fi
 	grep "^FAIL SLVT share .* over the limit of 32%" $(REPORTS_OUT)/bad/cells.log
+
+# Signal nets with pins on both sides of each memory column, by bus, against
+# the M6 tracks over its memories, on the placed database.
+column-crossings:
+	@mkdir -p $(REPORTS_OUT)
+	PSEQ_DB=$(PLACED_DB) PSEQ_OUT=$(REPORTS_OUT)/column_crossings.txt \
+	  timeout 600 openroad -no_init -no_splash -exit tools/column_crossings.tcl > $(REPORTS_OUT)/column_crossings.log 2>&1
+	@cat $(REPORTS_OUT)/column_crossings.txt
+
