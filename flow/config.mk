@@ -68,6 +68,7 @@ export MAX_ROUTING_LAYER = M7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PSEQ_ROOT)/flow/register_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PSEQ_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PSEQ_ROOT)/flow/place_repair.tcl
 
@@ -95,6 +96,8 @@ export SETUP_SLACK_MARGIN = 5
 # The layer adjustments are read at floorplan and kept in the database. They
 # are set again before global routing, so a change reaches a run restarted there.
 export FASTROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
+# Clock nets above the leaves, the clk_dfi trunk among them, run on M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/grt_prepare.tcl
 
 # With the pins over the logic slabs, the placed design of run R2a routed
