@@ -1,14 +1,13 @@
 # TILE READ REGISTERS
 # Each tile half's read register is placed in the pin channel beside its own
-# column, and the column register in the middle channel of the store column,
-# so that 256 registered bits cross each column. Left to the placer, the read
-# registers of pseudo-channel 0 sat in its slab and 1,024 macro outputs
-# crossed the store column on M6 (run R5). Bit k of a half stands between the
-# two macros' rd_out[k] pins, spread evenly over that span. With the column
-# register beside half A as well (trial A), the pin channel was too full for
-# the selects, which the placer moved to the slab, so that the macro outputs
-# crossed the store column again. The registers are FIRM so that later
-# stages keep them where they are.
+# column, with the OR of the two halves beside half A, so that 256 bits cross
+# each column. Left to the placer, the read registers of pseudo-channel 0 sat
+# in its slab and 1,024 macro outputs crossed the store column on M6 (run R5).
+# With the registers alone fixed (trials A and B), the placer put their selects
+# beside the selects' drivers in the slab, so the cells that feed only one
+# register stand beside it as well. Bit k of a half stands between the two
+# macros' rd_out[k] pins, spread evenly over that span. Everything placed here
+# is FIRM, so that later stages keep it where it is.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(1.0 * $dbu)}]
@@ -194,6 +193,57 @@ proc pseq_place_cone {register left right step} {
   return $placed
 }
 
+# The driver of a net and the cells that feed only it stand at (x, y).
+proc pseq_place_driver {net x y left right step} {
+  upvar 1 rows rows occupied occupied row_height row_height site_width site_width dbu dbu
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+    utl::error FLW 968 "Net [$net getName] has no combinational driver."
+  }
+  pseq_place_register $driver $x $y $left $right $step
+  set placed 1
+  set pending {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending input]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2 || [llength [$input getBTerms]]} {
+      continue
+    }
+    set cell ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "" || [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential] || [$cell isFixed]} {
+      continue
+    }
+    pseq_place_register $cell $x $y $left $right $step
+    incr placed
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  return $placed
+}
+
+# Nets by name without escapes
+set nets_by_name [dict create]
+foreach net [$block getNets] {
+  dict set nets_by_name [string map {"\\" ""} [$net getName]] $net
+}
+
 # PLACEMENT
 foreach pc {0 1} {
   set a0 [pseq_macro $block "u_pc$pc.u_tile/u_tile_a0/u_macro"]
@@ -224,7 +274,6 @@ foreach pc {0 1} {
   set cone_cells 0
   set half_a [pseq_bus_registers $block "u_pc$pc.u_tile/half_a_rdata_q" 256]
   set half_b [pseq_bus_registers $block "u_pc$pc.u_tile/half_b_rdata_q" 256]
-  set column [pseq_bus_registers $block "u_pc$pc.u_tile/pim_wrdata" 256]
 
   foreach {registers north south channel side} [list \
       $half_a $a0 $a1 $a_channel $a_side \
@@ -265,7 +314,7 @@ foreach pc {0 1} {
   # the two macros' wd_in[k] pins.
   foreach half {a b} north [list $a0 $b0] south [list $a1 $b1] channel [list $a_channel $b_channel] \
       side [list $a_side $b_side] {
-    set copies [pseq_bus_registers $block [list "u_pc$pc.u_fence.u_ownership/tile_${half}_fill_data" \
+    set copies [pseq_bus_registers $block [list "u_pc$pc.u_fence/u_ownership/tile_${half}_fill_data" \
       "u_pc$pc.u_fence/u_ownership.tile_${half}_fill_data"] 256]
     lassign $channel left right
     set flop_width [[[dict get $copies 0] getMaster] getWidth]
@@ -278,36 +327,23 @@ foreach pc {0 1} {
     }
   }
 
-  # The column register fills the middle channel of the store column, row by
-  # row, at an even pitch.
-  set result [pseq_macro $block "u_pc$pc.u_tile/u_result/u_macro"]
-  set result_box [$result getBBox]
-  set left [expr {max([$store_box xMin], [$result_box xMin])}]
-  set right [expr {min([$store_box xMax], [$result_box xMax])}]
-  set bottom [expr {min([$store_box yMin], [$result_box yMin]) == [$result_box yMin] ? [$result_box yMax] + $halo : [$store_box yMax] + $halo}]
-  set top [expr {min([$store_box yMin], [$result_box yMin]) == [$result_box yMin] ? [$store_box yMin] - $halo : [$result_box yMin] - $halo}]
-  set channel_rows {}
-  foreach row $rows {
-    if {[lindex $row 1] >= $bottom && [lindex $row 1] + $row_height <= $top} {
-      lappend channel_rows [lindex $row 1]
-    }
-  }
-  if {[llength $channel_rows] == 0} {
-    utl::error FLW 966 "No row in the middle channel of the store column of pseudo-channel $pc."
-  }
-  set per_row [expr {(256 + [llength $channel_rows] - 1) / [llength $channel_rows]}]
-  set pitch [expr {($right - $left) / $per_row}]
+  # The OR of the two halves stands beside half A, on the store side
+  lassign $a_channel left right
   for {set bit 0} {$bit < 256} {incr bit} {
-    set register [dict get $column $bit]
-    set y [lindex $channel_rows [expr {$bit / $per_row}]]
-    set x [expr {$left + ($bit % $per_row) * $pitch}]
-    pseq_place_register $register $x $y $left $right [[$register getMaster] getWidth]
-    incr cone_cells [pseq_place_cone $register $left $right [[$register getMaster] getWidth]]
-  }
-  set middle_row [lindex $channel_rows [expr {[llength $channel_rows] / 2}]]
-  foreach name {stage_valid_q stage_select_q[1]} {
-    set register [pseq_register $block "u_pc$pc.u_tile/$name"]
-    pseq_place_register $register [expr {($left + $right) / 2}] $middle_row $left $right [[$register getMaster] getWidth]
+    set name "u_pc$pc.pim_wrdata\[$bit\]"
+    if {![dict exists $nets_by_name $name]} {
+      utl::error FLW 969 "Net $name not found."
+    }
+    set anchor [dict get $half_a $bit]
+    set width [[$anchor getMaster] getWidth]
+    if {$a_side eq "west"} {
+      set x [expr {$right - $width}]
+      set step [expr {-$width}]
+    } else {
+      set x $left
+      set step $width
+    }
+    incr cone_cells [pseq_place_driver [dict get $nets_by_name $name] $x [lindex [$anchor getLocation] 1] $left $right $step]
   }
   utl::info FLW 965 "Tile read registers of pseudo-channel $pc placed, with $cone_cells cells of their selects."
 }

@@ -64,34 +64,31 @@ module pseq_tile (
   end
 
   // WRITE-DATA REQUESTS
-  // The macro read for a WR is launched cfg_twl - 4 cycles after wr_issue, so
-  // that the two data registers after the macro bring the data out exactly
-  // cfg_twl cycles after wr_issue. With cfg_twl = 4 the request goes straight
-  // from wr_issue into the macro input registers.
-  localparam int DELAY_STAGES = 11;
+  // The macro read for a WR is launched cfg_twl - 3 cycles after wr_issue, so
+  // that the data register after the macro brings the data out exactly
+  // cfg_twl cycles after wr_issue. cfg_twl is at least 4, so at least one
+  // delay stage is in use.
+  localparam int DELAY_STAGES = 12;
 
   logic [DELAY_STAGES-1:0] delay_valid_q;
   logic [7:0]              delay_data_q [DELAY_STAGES];   // {half, line}
   logic [DELAY_STAGES-1:0] delay_used;
   logic [DELAY_STAGES-1:0] delay_tap;
   logic [3:0]              tap;
-  logic                    tap_live;
   logic                    request_valid;
   logic [7:0]              request;
 
-  assign tap      = cfg_twl - 4'd4;
-  assign tap_live = tap == 4'd0;
+  assign tap = cfg_twl - 4'd3;
 
   for (genvar i = 0; i < DELAY_STAGES; i++) begin : g_delay_taps
     assign delay_used[i] = 32'(tap) > i;
     assign delay_tap[i]  = 32'(tap) == i + 1;
   end
 
-  // The select is static, so it is an AND-OR over the stages, with wr_issue
-  // entering at the last level.
+  // The select is static, so it is an AND-OR over the stages.
   always_comb begin
-    request_valid = tap_live && wr_issue;
-    request       = {8{tap_live}} & {half_q, wr_issue_line};
+    request_valid = 1'b0;
+    request       = '0;
     for (int i = 0; i < DELAY_STAGES; i++) begin
       request_valid = request_valid || (delay_tap[i] && delay_valid_q[i]);
       request       = request | ({8{delay_tap[i]}} & delay_data_q[i]);
@@ -120,11 +117,7 @@ module pseq_tile (
   logic         read_valid_q;
   logic [1:0]   read_select_q;
   logic         macro_valid_q;
-  logic [1:0]   macro_select_q;
   logic         stage_valid_q;
-  logic [1:0]   stage_select_q;
-  logic         column_valid_q;
-  logic [255:0] column_data_q;
   logic [255:0] tile_rdata [4];
   logic [255:0] half_a_rdata_q;
   logic [255:0] half_b_rdata_q;
@@ -134,25 +127,21 @@ module pseq_tile (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ce_q      <= 4'd0;
-      read_valid_q   <= 1'b0;
-      macro_valid_q  <= 1'b0;
-      stage_valid_q  <= 1'b0;
-      column_valid_q <= 1'b0;
+      read_ce_q     <= 4'd0;
+      read_valid_q  <= 1'b0;
+      macro_valid_q <= 1'b0;
+      stage_valid_q <= 1'b0;
     end else begin
-      read_ce_q      <= {4{request_valid}} & (4'd1 << request_select);
-      read_valid_q   <= request_valid;
-      macro_valid_q  <= read_valid_q;
-      stage_valid_q  <= macro_valid_q;
-      column_valid_q <= stage_valid_q;
+      read_ce_q     <= {4{request_valid}} & (4'd1 << request_select);
+      read_valid_q  <= request_valid;
+      macro_valid_q <= read_valid_q;
+      stage_valid_q <= macro_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_addr_q    <= request[5:0];
-    read_select_q  <= request_select;
-    macro_select_q <= read_select_q;
-    stage_select_q <= macro_select_q;
+    read_addr_q   <= request[5:0];
+    read_select_q <= request_select;
   end
 
   // The two macros of a half share one column, and only one of them is read
@@ -182,23 +171,18 @@ module pseq_tile (
     half_b_pick_q <= read_select_q[0] && read_select_q[1];
   end
 
+  // A half register holds its macro's word for the one cycle after the read
+  // and zero otherwise, so the column word is the OR of the two halves. The
+  // OR stands beside half A, and only 256 bits cross the store column.
+  // A column register after the select (trials A to G) left no good place
+  // in the pin channels of pseudo-channel 0 for its 256 flops.
   always_ff @(posedge clk) begin
-    if (half_a_load_q) begin
-      half_a_rdata_q <= half_a_pick_q ? tile_rdata[1] : tile_rdata[0];
-    end
-    if (half_b_load_q) begin
-      half_b_rdata_q <= half_b_pick_q ? tile_rdata[3] : tile_rdata[2];
-    end
+    half_a_rdata_q <= half_a_load_q ? (half_a_pick_q ? tile_rdata[1] : tile_rdata[0]) : '0;
+    half_b_rdata_q <= half_b_load_q ? (half_b_pick_q ? tile_rdata[3] : tile_rdata[2]) : '0;
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid_q) begin
-      column_data_q <= stage_select_q[1] ? half_b_rdata_q : half_a_rdata_q;
-    end
-  end
-
-  assign pim_wrdata_valid = column_valid_q;
-  assign pim_wrdata       = column_data_q;
+  assign pim_wrdata_valid = stage_valid_q;
+  assign pim_wrdata       = half_a_rdata_q | half_b_rdata_q;
 
   // TILE MACROS
   logic [3:0] fill_we;
@@ -352,8 +336,7 @@ module pseq_tile (
   assign rd_resp_data  = host_data_q;
 
   // ACTIVITY
-  assign pim_writes_pending = |delay_valid_q || read_valid_q || macro_valid_q ||
-                              stage_valid_q || column_valid_q;
+  assign pim_writes_pending = |delay_valid_q || read_valid_q || macro_valid_q || stage_valid_q;
   assign busy               = pim_writes_pending || result_we_q || host_read_q || host_resp_q;
 
   // CHECKS
