@@ -100,17 +100,10 @@ export FASTROUTE_TCL = $(PSEQ_ROOT)/flow/fastroute.tcl
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(PSEQ_ROOT)/flow/grt_prepare.tcl
 
-# With the pins over the logic slabs, the placed design of run R2a routed
-# globally with one overflow unit after 30 congestion rounds (M6 derated by
-# 2%), against 545 after five. A round takes about a minute here. Detailed
-# routing gets any overflow that is left, so the layout reaches sign-off with
-# every routing miss counted.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair after global routing is followed by an incremental global route,
-# which goes on working at the overflow that the first route left. It had not
-# ended after 70 minutes in run R1 and 27 minutes in run R2, so it is skipped,
-# and slew and timing are judged on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing runs with the flow's own rounds and no congestion allowed,
+# and the repair after it runs on global-route parasitics. Runs R1 to R5 had
+# overflow over the pseudo-channel 0 columns, which stopped the incremental
+# routes after that repair, so it was skipped there.
 
 # The antenna repair after global routing found no violation in run R3 and
 # dropped the routes that the stage's parasitic estimate needs (EST-0005).
