@@ -9,8 +9,10 @@ kept. The plan was then fixed, and the fixes are part of *Specification*.
 A second review of the fixed plan, run the same way, found SR-1 to SR-5.
 CH-1 and CH-2 are the two changes made while the specification was written,
 and RC-1 to RC-4 the four made while the RTL was written. LC-1 is a change
-called for by global routing, reviewed the same way before it was run. Each
-is listed with its reason.
+called for by global routing, reviewed the same way before it was run. CL-1
+to CL-9 are the faults that run R5 and the closure trials after it showed,
+each confirmed on the congestion report, the worst paths or the placed
+database before it was fixed. Each is listed with its reason.
 
 Runs named in the last column are the bench runs of ``design.json``
 (``bench.plusargs``), described in *Specification*, section "Bench runs".
@@ -197,6 +199,99 @@ that is not written or a run that has not been made, the row says so.
        R2a and R2: global-route overflow at placement and after the tree.
        fetch, case "sequencer writes from every tile macro", which fails on a
        tile whose half B takes macro a1's data.
+   * - CL-1
+     - Run R5 overflowed by 115 units on M6 beside the inner column of
+       pseudo-channel 0 (x 140 to 150 um). On its placed database the read
+       registers of both tile halves of pseudo-channel 0 stood in the logic
+       slab (x 175 to 204 um), so 1,024 macro outputs crossed the inner
+       column and 512 more the half-A column, against 1,462 M6 tracks over
+       each. Fixing the registers alone (trials A and B) left the selects
+       in front of them beside their shared drivers in the slab, and
+       congestion got worse.
+     - high
+     - The read registers, each half's own load and pick flops, and the
+       cells that feed only one register are placed by script in the pin
+       channels of their columns, and the column register in the middle
+       channel of the inner column. The fill stage keeps one copy of the beat
+       for each tile half, placed beside its memories, and one for the store
+       and row list. ``make column-crossings`` counts the nets over each
+       column.
+     - Trials A, B, D to G at global routing (``runs/closure_trials.rst``);
+       fetch (sequencer writes from every tile macro), workload.
+   * - CL-2
+     - The worst setup path of R5 (-145.3 ps, clk_noc) ran from the read
+       pointer of the result read data FIFO through a 4:1 select of 257 bits
+       into the AXI read slots. Placement had put the FIFO's storage beside
+       its clk_dfi writer, about 200 um from the slots.
+     - high
+     - The FIFO moves its head into an output register on clk_noc, gated by
+       its load, so the select ends in a register beside the storage and the
+       slots load from a plain register. A result beat takes one clk_noc cycle
+       longer.
+     - Unit test of the crossing FIFO, registered cases at every depth from
+       2 to 6. errors, reset_sweep (result reads). Trials E to G at the tree.
+   * - CL-3
+     - The synchronized rst_dfi_n drove some 5,000 synchronous resets across
+       the strip from the west end, and reached the fence row register and
+       the permits of pseudo-channel 1 92 ps late in R5.
+     - medium
+     - Each pseudo-channel takes its reset through a register of its own,
+       placed with its units. The issue decision, the fence outputs and the
+       PIM write data still stop on the synchronizer's output, so the ports
+       see the reset from its first edge. The minimum reset length stays at
+       80 ns.
+     - reset_dfi, reset_each, reset_random (the cycle before the first edge
+       of rst_dfi_n is matched against the scoreboard). xreset.
+   * - CL-4
+     - Three regional gate enables missed setup in R5 (pc0 tile -76.5 ps,
+       pc1 fetch -72.9 ps, pc1 tile -29.1 ps). Each enable was its flop ORed
+       with the synchronized resets, so its path started at a synchronizer
+       on the west end and ended at the gate's early clock.
+     - medium
+     - The enable pin is driven by its flop alone, which resets set, so a
+       gated region sees a reset from its second edge. Moving the flop beside
+       its gate, as first planned, made its input paths miss by up to 44 ps
+       (trial D), so it stays with its logic.
+     - ``make clock-report`` (enable slack of each gate). reset_each,
+       reset_random from a random start with all gates off.
+   * - CL-5
+     - clk_dfi insertion was 402.4 ps at SS and skew 163.3 ps in R5. The
+       repeater between root and heads drove its net with a 133 ps slew at
+       the intake gate, and the trim only slowed early branches.
+     - high
+     - The trunk nets run on M6 and M7 at twice the width and spacing, the
+       repeater level is gone, and the trim aims at the 95th percentile of
+       arrival so that late subtrees are sped up.
+     - ``make clock-report`` on the routed database (not yet run with this
+       tree).
+   * - CL-6
+     - Four scan_out ports reached logic with no buffer in R5, because the
+       stitch handed each port the last flop's QN net.
+     - low
+     - The stitch puts a buffer at each scan_out port.
+     - The command's electrical check (port buffers). scan-shift.
+   * - CL-7
+     - An APB read is answered on clk_dfi, and rst_dfi_n falls after the
+       acknowledge has left but before pclk takes the data. The reset cleared
+       the answer, so the read ended OKAY with zero data.
+     - medium
+     - The answer registers have no reset.
+     - reset_dfi (rst_dfi_n swept over register reads), case
+       ``csr-answer-at-dfi-reset``.
+   * - CL-8
+     - rst_apb_n clears the clk_dfi acknowledge while the request toggle is
+       still in its synchronizer, so the last completed register write ran
+       again with its held address and data (FENCE_ERRORS cleared twice).
+     - medium
+     - No access starts on clk_dfi while it sees the pclk reset.
+     - reset_each, case ``csr-write-again-at-apb-reset``.
+   * - CL-9
+     - A yield request raised in the cycle in which the fence acknowledge
+       rises.
+     - low
+     - None needed. The grant came 24 to 243 cycles after the request, inside
+       the limit.
+     - yield, case with sch_yield_req and sch_fence_ack rising together.
    * - SR-1
      - A sequencer WR follows a normal or sequencer RD by tCCD. Read data
        from the DRAM and the sequencer's write data meet on the data bus,

@@ -544,9 +544,11 @@ clk_dfi there are seven regional gates, all in the top level, and no other.
 The tracker region must see all normal commands, because the sequencer times
 its commands against them. Each enable is computed a cycle ahead in a flop
 clocked from a balanced leaf of the ungated tree, so that it counts in the
-skew like any other flop. Each enable is forced on while its domain's reset or
+skew like any other flop. The flop drives the gate's enable pin directly,
+through no logic. Each enable flop is set while its domain's reset or
 any synchronized peer reset is asserted, because synchronous resets and
-flushes need clock edges.
+flushes need clock edges. A gated region therefore sees a reset from its
+second edge on, which the minimum reset length allows for.
 
 The following stay on the ungated clk_dfi:
 
@@ -583,7 +585,14 @@ result read data             clk_dfi  clk_noc  ``FIFO_ENTRIES``
 ===========================  =======  =======  ================
 
 Verdicts stay counted from the fill pop until clk_noc has read them, about 13
-clk_dfi cycles, so the verdict FIFO is deeper than that. Between pclk and
+clk_dfi cycles, so the verdict FIFO is deeper than that. The result read data
+FIFO moves its head into an output register on clk_noc, gated by its load,
+whenever that register is empty or being read. The 257-bit read select then
+ends in a register beside the storage, wherever placement puts it, and the
+AXI read slots load from a plain register. In runs R4 and R5 the select
+reached the slots over about 200 um and set the worst setup path
+(-145 ps). A result beat takes one clk_noc cycle longer to reach the slots,
+and the FIFO's level does not count the output register. Between pclk and
 clk_dfi there is the register handshake. Synchronizers are ``pseq_sync``
 instances with two stages.
 
@@ -624,6 +633,18 @@ in *Interface*, section "Resets". Inside the block:
 * rst_apb_n clears the APB slave. The registers keep their values, because
   they live on clk_dfi.
 
+Each pseudo-channel takes the synchronized rst_dfi_n and the peer resets
+through a register of its own (``u_reset_stage``), placed with its units, so
+that the synchronizer at the west end drives one flop per pseudo-channel and
+not some 5,000 synchronous resets across the strip. The units of a
+pseudo-channel therefore enter and leave reset one clk_dfi cycle after the
+intake, the register file and the clock entry. The issue decision, the fence
+outputs and the PIM write data still stop on the synchronizer's own output,
+so the ports see the reset from its first edge as *Interface* states. At the
+release a pseudo-channel cannot miss a transfer, because a fill beat, a
+result read or a descriptor reaches it only after the intake has seen both
+sides out of reset, two synchronizer stages later.
+
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -660,8 +681,10 @@ clock.
        acknowledge. The pclk side samples it during its own release.
      - about 2.4
 
-The longest chain is rst_dfi_n through the APB side, about 41 ns, or 30 ns
-without a lost sample. The specification's 80 ns covers it with about 39 ns
+A pseudo-channel's reset stage and the gate-enable flop after it add two
+clk_dfi cycles (2.4 ns) before its gated regions see a reset edge, which
+lies inside every chain above. The longest chain is rst_dfi_n through the
+APB side, about 41 ns, or 30 ns without a lost sample. The specification's 80 ns covers it with about 39 ns
 to spare. This is a derivation. The bench holds every reset for 80 ns or
 longer, so no run tries a shorter one.
 
@@ -761,8 +784,17 @@ Fill path
 The fill path runs from the intake at the west edge to column C3 of
 pseudo-channel 1 at the far east end, about 430 um. It has clk_dfi pipeline
 registers at the intake exit (x about 45), at the clock entry (``u_entry``,
-x about 237) and in the fill stage of each channel's ownership unit, so no
-segment is longer than about 200 um. Verdicts return through the same stages.
+which placement puts beside the intake) and in the fill stage of each
+channel's ownership unit, so no segment is longer than about 200 um. Verdicts
+return through the same stages.
+
+The fill stage keeps three copies of the beat, one for each tile half and one
+for the microkernel store and the row list, each loaded only by a beat for
+its destination. The tile copies stand in the pin channels of their own
+columns, placed by ``flow/register_place.tcl``, so the bus from the clock
+entry passes each column once on its way east. With one copy, the beat
+crossed the half-A column a second time on its way back to half B, 256 nets
+more on M6 over that column.
 
 Clocking
 --------
@@ -773,7 +805,6 @@ Every flop and memory clock pin on clk_dfi sees the same chain of cells:
 
 #. the entry buffer at the pin, in the middle of the south edge,
 #. the root on the middle channel at the centre of the strip,
-#. a repeater halfway to the centre of each half,
 #. a head at the centre of each half (x about 126 and 374 um),
 #. a node at the centre of each quarter,
 #. a tap at the centre of each of 16 windows, 31 um wide,
@@ -785,12 +816,22 @@ at the same wire length from the root. A gate stands at the lowest place
 (head, node or tap) whose span holds its whole region, and feed buffers take
 the places above it. The tile gates and the intake gate are heads, the fetch
 gates nodes and the tracker gates taps. The ungated registers have a free
-trunk of the same shape. The enable flops stay where placement put them,
-beside the logic that forms their enables.
+trunk of the same shape. The enable flops stay with the logic that feeds
+them. A flop moved beside its gate missed setup from that logic by up to
+44 ps (trial D), while the enable path itself keeps most of a cycle, since it
+launches on a leaf and ends at the gate's latch behind its head.
+
+The trunk nets, from the entry down to the taps and the gates' outputs, are
+routed on M6 and M7 at twice the width and spacing (rule ``pseq_trunk``), and
+every clock net above the leaves is held to M6 and M7. At 12 ohm/um on M6
+against about 40 ohm/um on M2 and M3, the root reaches both heads, about
+123 um away, without the repeater that runs R1 to R5 had between them.
 
 The windows hold very different numbers of registers, so after the tree a
-trim resizes its buffers level by level (BUFx4 to BUFx24) toward the latest
-sink, and pads a subtree that stays early (``flow/clock_trim.tcl``). The trim
+trim resizes its buffers level by level (BUFx4 to BUFx24) toward the sink at
+the 95th percentile of arrival, which speeds the latest subtrees as well as
+slowing early ones, and pads a subtree that stays early
+(``flow/clock_trim.tcl``). The trim
 balances for a clock wire halfway between the platform's estimate and M5,
 so that the skew holds under both. Repair at both corners then estimates
 clock wires on M5.
@@ -927,11 +968,15 @@ DFI output register                                   328
 decoded copy of the DFI output register               13
 fence unit                                            186
 ownership stage, of which the fill stage is 266       284
-channel control units                                 1,155
 read-data capture                                     258
 owner queue and result-line bookkeeping               63
 total per pseudo-channel                              1,476
 ====================================================  =====
+
+The gated units of a pseudo-channel (fetch, expansion, tracker and tile path)
+hold another 1,155 flops, which are not in this total. Since trial G the fill
+stage holds three copies of the beat, 768 flops in place of 256 (*Floorplan*,
+"Fill path"), each loaded only by a beat for its destination.
 
 With the register file, the synchronizers, the queue levels and the intake
 gate-enable flop at the top level, about 3,240 flops run on the ungated
@@ -1202,11 +1247,10 @@ Test plan
 What the figures rest on
 ------------------------
 
-Most figures in this note are budgets or estimates made before layout. The
-flop counts come from the elaborated RTL, and the cell counts and fill rates
-were measured. Synthesis and placement have been run, and their figures are
-in the run records under ``runs/``. No clock tree, routing or sign-off run
-exists yet, so the clock insertion and skew, the hold buffers, IR drop, the
-final utilization and power are still budgets or estimates. The clock, IR and
-power figures rest on typical-only macro views and on assumed macro power,
-and stay estimates after measurement.
+The budgets in this note were made before layout. The flop counts come from
+the elaborated RTL, and the cell counts and fill rates were measured. Runs R4
+and R5 took the block through the clock tree, routing and ``make signoff``,
+and the later trials to global routing, and their measured figures are in
+the run records under ``runs/`` and in the README. The clock, IR and power
+figures rest on typical-only macro views and on assumed macro power, and
+stay estimates after measurement.
