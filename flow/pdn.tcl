@@ -17,7 +17,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # 12% of its tracks there (run R2a).
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+# M8 runs at the M6 pitch, so that a bump anywhere on an M9 strap is within
+# 3.8 um of an M8 crossing. The static drop carries the run of M9 (0.25 ohm a
+# um) from a bump to its crossing, and with M8 every 21.6 um the VSS drop went
+# from 2.9% to 6.7% when the bump rows moved 2.5 um north (trial Q2).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 
 # The deck wants the V6 and V8 cuts further apart than pdngen's default arrays.
@@ -43,3 +47,4 @@ define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CO
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
