@@ -38,7 +38,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 set memory_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] && [lsearch -exact $memory_masters $master] < 0} {
+  if {[[$inst getMaster] isBlock] && $master ne "fakeregfile_64x64" && [lsearch -exact $memory_masters $master] < 0} {
     lappend memory_masters $master
   }
 }
@@ -48,3 +48,11 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -o
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# QUEUE GRID
+# Each descriptor queue draws 3.8 mW at the workload on an 8.4 um wide macro,
+# the densest load of the block, so its M5 straps are four times as close.
+define_pdn_grid -name queues -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid queues -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.4
+add_pdn_connect -grid queues -layers {M4 M5}
+add_pdn_connect -grid queues -layers {M5 M6}
