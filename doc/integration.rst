@@ -139,13 +139,55 @@ inverts its pattern.
 Power
 -----
 
-VDD and VSS reach the block on M8 and M9, which carry power only. The block's
-static IR analysis assumes bumps at a 50 um pitch for each rail over the
-strip, and the chip must feed the block at least that densely. The
-specification's limit of 3% per rail covers the block's grid from those
-points. The drop in the chip's grid up to them comes on top and must be
-budgeted at chip level. The macro power behind the analysis is an assumption,
-given in *Specification*, section "Power grid".
+VDD and VSS reach the block on M8 and M9, which carry power only. The M9
+straps are the block's supply pins. They are 1.6 um wide and run north-south
+over the core, a VDD and a VSS strap every 21.6 um. M8 runs east-west under
+them every 5.4 um, so that no point of an M9 strap is more than 3.8 um from an
+M8 crossing.
+
+The block's static IR analysis assumes bumps at a 50 um pitch for each rail,
+with VSS offset from VDD by half a pitch in both directions. The chip must
+feed the block at least that densely. Each bump is taken as a point on the
+nearest M9 strap of its rail. ``tools/bump_sources.tcl`` writes these points
+to ``signoff/pseq_power.toml``, and they are placed as follows, from the
+south-west corner of the unmirrored strip:
+
+====  =====  ==========================  ==================  =====
+rail  pitch  columns (x)                 rows (y)            bumps
+====  =====  ==========================  ==================  =====
+VDD   50 um  25 um, then every 50 um     25 and 75 um        20
+VSS   50 um  50 um, then every 50 um     50 and 100 um       18
+====  =====  ==========================  ==================  =====
+
+Against the west end this is the worst case for VSS. No VSS bump lies
+within 50 um of the west or the south edge, so the descriptor queue in the
+south-west corner (``u_intake/u_queue0``, x 43.7 to 52.0 um, y 2.2 to 30.2
+um) draws its ground current from the bump at (48.2, 50.0) um, 20 um north of
+it. VDD has a column at x 25 um and rows at y 25 and 75 um, so a VDD bump
+lies about 20 um from the centre of each queue in x and in y.
+
+The outline (495.234 x 110.160 um) is no multiple of the bump pitch, and
+every second strip is mirrored, so the bump grid falls differently on each
+copy. The grid is therefore held to the limit for any registration, not only
+for the one above. Over 38 registrations of each rail, with the first column
+at 10 to 50 um and the first row at 0 to 50 um from the south-west corner,
+the worst static drop was 1.90% on VSS (first row at 10 um, first column at
+50 um) and 1.75% on VDD, against 1.88% and 1.20% with the bumps above (trial
+Q4 in ``runs/ir_queue.rst``, on the routed database of run R5 with this
+grid).
+
+Across the east abutment the mirrored neighbour has its M1 and M2 rails and
+its M6 and M8 straps at the same heights and on the same nets, so they line
+up. None of them reaches the die edge, however. The M8 straps stop 5.1 um
+(VDD) and 5.8 um (VSS) short of it, the M6 straps 4.5 and 4.7 um, and the
+rails 2.2 um, so no strap meets its neighbour's unless the chip bridges the
+gap. The M9 straps run parallel to the edge. The analysis assumes that
+nothing meets, so each strip is fed by its own bumps alone.
+
+The specification's limit of 3% per rail covers the block's grid from the
+bumps. The drop in the chip's grid up to them comes on top and must be
+budgeted at chip level. The macro power behind the analysis is an
+assumption, given in *Specification*, section "Power grid".
 
 Hand-off views
 --------------
