@@ -2,10 +2,17 @@ Integration notes
 =================
 
 Nunlet-PSEQ is delivered as one hardened strip per HBM channel, 32 on the
-chip. The strip is about 473 x 105 um at 4.5:1, with its long edges
-east-west, and its outline is fixed at RTL freeze. These notes give what the
-chip needs around it. The ports themselves are specified in *Interface*, and
-the budgets and derivations in *Specification*.
+chip. The die is 495.234 x 110.160 um (core 490.914 x 105.840 um), 4.5:1 with
+its long edges east-west, and the outline is fixed at RTL freeze. The strip
+sits between the channel's PHY on the south edge and its transaction
+scheduler on the north edge. The ports are specified in *Interface*, and the
+budgets and their derivations in *Specification*.
+
+The block is not signed off. Run R5 (``make signoff``) ended SIGNOFF OPEN,
+and its misses are listed in ``signoff/pending`` and the README. Since R5 the
+RTL, the clk_dfi tree, the scan stitch and the supply grid have changed. Run
+R6 is in progress, and its figures are not known yet. Every figure below
+names the run that made it.
 
 Placement and neighbours
 ------------------------
@@ -19,25 +26,128 @@ east   the next channel's strip, mirrored      none
 west   the NoC router at the end of the strip  ``axi_``, ``apb_``, clk_noc, pclk, resets, test and scan
 =====  ======================================  ========================================================
 
-The east edge has no pins, so two strips abut there, the second mirrored
-about its vertical axis. In the mirrored copy pseudo-channel 0 lies on the
-east half of the south and north edges, and that channel's PHY and scheduler
-must match. The clk_dfi pin stays at the middle of the south edge in both.
+The east edge has no pins, so two strips abut there, the second placed
+mirrored about its vertical axis (orientation FN). Each pair therefore has
+its host pins at both outer ends, facing a router at each end.
+
+Pins by edge
+------------
+
+The pins are placed by ``flow/place_pins.tcl`` from the committed list
+``flow/pins.txt``. Each group of ports is spread evenly over its span of the
+edge, and consecutive pins alternate between the two layers of their edge,
+so that neighbours on one layer stand two slots apart. Every pin is 0.2 um
+long and sits on the die boundary. Spans are in um from the south-west
+corner of the unmirrored strip.
+
+=====  ==========================================  =====  ================  ==========  ======
+edge   ports                                       pins   span (um)         mean pitch  layers
+=====  ==========================================  =====  ================  ==========  ======
+south  ``dfi_`` of both pseudo-channels, clk_dfi   1,173  x 173.3 to 321.9  0.13 um     M5, M7
+north  ``sch_``, ``fence_``                        664    x 178.3 to 316.9  0.21 um     M5, M7
+west   ``axi_``, ``apb_``, clocks, resets, scan    794    y 0 to 110.2      0.14 um     M4, M6
+east   none                                        0
+=====  ==========================================  =====  ================  ==========  ======
+
+The order along each edge is as follows. The bits of a bus run in index
+order, from west to east on the south and north edges and from south to
+north on the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - order
+   * - south, west to east
+     - pseudo-channel 0 from x 173.3 um, the ``dfi_p0_`` ports
+       ``rddata_valid``, ``rddata``, ``wrdata_en``, ``wrdata``, ``col_ph1``,
+       ``col_ph0``, ``row_ph1`` and ``row_ph0``. Then clk_dfi at
+       x 247.617 um, exactly half the die width. Then pseudo-channel 1 up to
+       x 321.9 um in the reverse group order, ``row_ph0`` first and
+       ``rddata_valid`` last.
+   * - north, west to east
+     - pseudo-channel 0 from x 178.3 um, ``fence_p0_grant`` and
+       ``fence_p0_req``, then the ``sch_p0_`` ports ``yield_req``,
+       ``fence_ack``, ``wrdata_en``, ``wrdata``, ``col_ph1``, ``col_ph0``,
+       ``row_ph1`` and ``row_ph0``. Then pseudo-channel 1 from x 247.6 um up
+       to x 316.9 um in the reverse group order.
+   * - west, south to north
+     - ``scan_out``, ``scan_in``, ``scan_en``, ``test_mode``, ``rst_apb_n``,
+       pclk (y 6.0 um), the APB ports, ``rst_noc_n``, ``rst_dfi_n``, clk_noc
+       (y 17.7 um), the AXI write address, ``axi_wdata[127:0]``, ``axi_wstrb``,
+       ``axi_wlast``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[255:128]``,
+       the write response, the read address, ``axi_rid``,
+       ``axi_rdata[127:0]``, ``axi_rresp``, ``axi_rlast``, ``axi_rvalid``,
+       ``axi_rready``, ``axi_rdata[255:128]``
+
+Each pseudo-channel's south and north pins stand over its own logic slab, so
+the PHY and the scheduler see pseudo-channel 0 on the west half of the edge
+and pseudo-channel 1 on the east half. The west edge is the densest, at under
+three M4 tracks per pin.
+
+Mirrored copy
+~~~~~~~~~~~~~
+
+In the copy east of the strip every x is taken as 495.234 um less x, and the
+layers, the pin sizes and the south-to-north order are unchanged. For that
+copy the chip must note the following:
+
+* Pseudo-channel 0 lies on the east half of the south edge (x 247.6 to
+  321.9 um, from the copy's own west edge) and of the north edge (x 247.6 to
+  316.9 um), and pseudo-channel 1 on the west half. The PHY and the scheduler
+  of that channel must connect their pseudo-channels to match.
+* Bus bits run in index order from east to west.
+* clk_dfi stays at the middle of the south edge, x 247.617 um, because the
+  pin list puts it at exactly half the die width.
+* The host, clock, reset and scan pins face east, toward the router at that
+  end of the pair.
+* No supply strap meets its neighbour's across the abutment (see Power).
 
 Clocks
 ------
 
 clk_dfi comes from the PHY and enters at the middle of the south edge. The
-block's clock insertion to its registers and macro clock pins must stay
-within the specification's 350 ps, because the PHY's DFI budget assumes it.
-The budget inside the block is about 265 ps. The Liberty abstract will carry
-the latency from the clk_dfi pin to the registers as measured in sign-off, so
-chip timing sees the ports relative to the pin, and the chip balances the
-clk_dfi pin itself.
+PHY's DFI budget assumes that the insertion delay from the clk_dfi pin to
+the block's registers and macro clock pins stays within the specification's
+limit of 350 ps, at SS and at FF. The block also holds its skew over those
+sinks to 80 ps. The plan's budget for the insertion was about 265 ps. The
+port budgets count from the mean clock arrival at the registers (see Port
+budgets).
+
+The latest measured figures are run R5's, from ``make clock-report`` on the
+extracted parasitics of its routed database:
+
+=========================================  =====  ==============  ==============  ========================  ========================
+figure                                     limit  R5, SS          R5, FF          R6, SS                    R6, FF
+=========================================  =====  ==============  ==============  ========================  ========================
+insertion, latest flop or macro clock pin  350    **402.4**       281.4           R6: not yet measured      R6: not yet measured
+earliest flop or macro clock pin                  239.1           158.6           R6: not yet measured      R6: not yet measured
+skew over flops and macro clock pins       80     **163.3**       **122.9**       R6: not yet measured      R6: not yet measured
+arrival at the 16 macro clock pins                291.2 to 372.1  191.0 to 252.9  R6: not yet measured      R6: not yet measured
+=========================================  =====  ==============  ==============  ========================  ========================
+
+Figures are in ps, and bold figures miss their limit. The macro clock pins
+are loaded as the memories' typical-only views give them, so the last row is
+an estimate.
+
+The tree has since been rebuilt. The trunk nets, from the entry buffer down
+to the taps and the gate outputs, now run on M6 and M7 at twice the width
+and spacing, and the repeater that R5 had between the root and the two heads
+is gone. The trim now aims at the 95th percentile of arrival, so that late
+subtrees are sped up as well as early ones slowed (*Specification*, section
+"Clocking"). The current tree has not been measured on a routed database
+yet. Until it has, the 350 ps in the PHY's DFI budget is a requirement on
+the block and not a measured figure. The only measured insertion at SS,
+R5's 402.4 ps, is 52 ps over it.
+
+The Liberty abstracts carry the insertion delay inside their arcs (see
+Hand-off views), so a top that reads them sees the ports relative to the
+clk_dfi pin. The chip balances the clk_dfi pin itself.
 
 clk_noc and pclk enter at the west end. Both are asynchronous to clk_dfi and
-to each other. The block synchronizes its crossings itself, so these clocks
-need no balancing against clk_dfi.
+to each other, and the block synchronizes its crossings itself, so these
+clocks need no balancing against clk_dfi.
 
 Port budgets
 ------------
@@ -67,6 +177,25 @@ The scheduler must keep within the specification's limit of 32 outstanding
 reads per pseudo-channel, counting both owners. After a normal RD beyond 32
 the owner of later bursts is undefined until the outstanding reads drain, and
 results stored in that time may be wrong.
+
+Read data with no read outstanding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no read outstanding on a pseudo-channel, the PHY must hold
+``dfi_pN_rddata`` and ``dfi_pN_rddata_valid`` steady, with the valid bits
+low. The read-data capture register samples the bus at every clk_dfi edge
+on the ungated clock, because it is a DFI register, so any toggling of the
+idle bus switches 256 flops per pseudo-channel whatever the regional gates
+do. The specification's idle power limit (18% of full load) assumes that
+the bus carries no traffic at idle.
+
+The bench's PHY model (``tb/phy_model.sv``) does not do this today. It drives
+new random data on ``dfi_pN_rddata`` at every clk_dfi edge and raises
+``dfi_pN_rddata_valid`` only for the phases of a burst. Run R5's idle figure
+(40.7%, 7.817 mW against 19.223 mW at full load, ``make power-idle``,
+standard cells only at the typical corner) was measured with that model, so
+it counts read-data switching that a compliant PHY does not cause, and it
+overstates idle power. No run has measured idle power with a quiet bus.
 
 Scheduler duties under the fence
 --------------------------------
@@ -99,42 +228,117 @@ find them.
 Resets
 ------
 
-rst_dfi_n is the channel's DFI-domain reset. It must come from the same
-source as the reset of the channel's scheduler and PHY. After it the memory
-controller must initialize the DRAM again, because PIM mode, open rows and
-the sequencer's state are lost. Normal commands and write data pass through
-the block while rst_dfi_n is asserted.
+Each domain has its own reset port, asserted low and asynchronously, and
+released through a two-stage synchronizer in its own domain. At power-up
+all three resets must be asserted with all three clocks running and the PHY
+held in reset, because the ``dfi_`` command and write-data outputs have no
+reset and are undefined until the second clk_dfi edge. Afterwards the
+resets can be asserted alone or together and released in any order, because
+a reset of one domain is passed into the other two, which flush their side
+of every crossing and hold their ports not ready until both sides are out of
+reset. rst_dfi_n must come from the same source as the reset of the
+channel's scheduler and PHY.
 
-rst_noc_n and rst_apb_n can be used alone, with the effects given in
-*Interface*, section "Resets". Each reset must be held for the minimum length
-given there with all three clocks running. The resets may be asserted alone
-or together, in any order.
+Each reset must be held for at least 80 ns with all three clocks running.
+The specification derives the longest chain that the length must cover:
+
+=========  =======  ====================================================  ==============
+reset      minimum  longest chain                                         derived length
+=========  =======  ====================================================  ==============
+rst_dfi_n  80 ns    through the pclk synchronizer and back to clk_dfi     about 41 ns
+rst_noc_n  80 ns    through clk_dfi and the gated intake back to clk_noc  about 7 ns
+rst_apb_n  80 ns    through the clk_dfi synchronizer                      about 2.4 ns
+=========  =======  ====================================================  ==============
+
+These are derivations, each allowing one first-stage sample lost to
+metastability. The bench holds every reset for 80 ns or longer, so no run
+has tried a shorter one.
+
+What each reset does at the ports (*Interface*, section "Resets", has the
+full rules):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 33 30 24
+
+   * - reset
+     - DFI and scheduler ports
+     - AXI (clk_noc)
+     - APB (pclk)
+   * - rst_dfi_n
+     - Normal commands and write data keep passing two cycles later. No
+       sequencer command goes out, and ``fence_req`` and ``fence_grant`` are
+       low from the first clk_dfi edge of the reset.
+     - Accepted reads end with SLVERR beats through RLAST, and the rest of an
+       accepted write burst is taken and answered SLVERR. AWREADY and ARREADY
+       stay low until both sides are out of reset.
+     - A transfer waiting on clk_dfi ends with PSLVERR. One that starts just
+       after the reset is held for up to two pclk cycles.
+   * - rst_noc_n
+     - No change. A running descriptor goes on to its end.
+     - The AXI slave is reset and transfers in flight are lost. The
+       descriptor queue is emptied.
+     - No change.
+   * - rst_apb_n
+     - No change.
+     - No change.
+     - The APB slave is reset and PREADY is low. The registers keep their
+       values.
+
+After rst_dfi_n the descriptor queue is empty, both result halves are FREE,
+and the memory controller must initialize the DRAM again, because PIM mode,
+open rows and the sequencer's state are lost.
+
+Inside the block each pseudo-channel takes the synchronized rst_dfi_n
+through a reset register of its own, so its units enter and leave reset one
+clk_dfi cycle after the intake, the register file and the clock entry. The
+ports still see the reset from its first edge, because the issue decision,
+the fence outputs and the PIM write data stop on the synchronizer's own
+output. A gated region sees a reset from its second edge, which the 80 ns
+allows for. In test mode the synchronizers are bypassed, and the tester
+drives the resets directly.
 
 Test mode and scan
 ------------------
 
-The block has 20 mux-D scan chains, none of which mixes clocks.
+The block has 20 mux-D scan chains of SDFH flops, and no chain mixes clocks.
+The flow stitches them by location after global placement
+(``flow/scan_stitch.tcl``), so their order comes with each netlist and is
+written to ``scan_chains.txt`` in the flow's reports. Each chain is cut from
+the flops of one clock domain, the lengths within a domain differ by at most
+one, and no chain ends on a synchronizer's first stage.
 
-========  =======  =======================================
-chains    clock    ports
-========  =======  =======================================
-0 to 14   clk_dfi  ``scan_in[14:0]``, ``scan_out[14:0]``
-15 to 18  clk_noc  ``scan_in[18:15]``, ``scan_out[18:15]``
-19        pclk     ``scan_in[19]``, ``scan_out[19]``
-========  =======  =======================================
+========  =======  ===========================================  ===========  ============  ====================
+chains    clock    ports                                        length (R5)  pattern (R5)  length (R6)
+========  =======  ===========================================  ===========  ============  ====================
+0 to 2    clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          641          inverted      R6: not yet measured
+3 to 14   clk_dfi  ``scan_in[14:3]``, ``scan_out[14:3]``        640          not inverted  R6: not yet measured
+15 to 18  clk_noc  ``scan_in[18:15]``, ``scan_out[18:15]``      477          inverted      R6: not yet measured
+19        pclk     ``scan_in[19]``, ``scan_out[19]``            84           not inverted  R6: not yet measured
+========  =======  ===========================================  ===========  ============  ====================
+
+R5's netlist holds 11,595 scan flops in these chains, and ``make scan-shift``
+shifted all 20 chains of R5 at the lengths above. The RTL has changed since
+R5, so the lengths and the inverted chains will change with R6's netlist.
 
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
-``scan_en`` at 1. ``test_mode`` bypasses the reset synchronizers so that the
-tester drives the resets directly, and ``scan_en`` opens every clock gate. In
-functional operation both must be 0. The RTL ties ``scan_out`` to 0, and the
-flow stitches the chains by location after global placement, so their order
-comes with the netlist. Each chain is cut from the flops of one clock domain
-ordered along the strip, the lengths within a domain differ by at most one,
-and no chain ends on the first stage of a synchronizer. The flow writes the
-order to ``scan_chains.txt`` in its reports. In the netlist of the first full
-run the chains hold 709 or 708 flops on clk_dfi, 477 on clk_noc and 84 on
-pclk. SDFH flops have only an inverting output, so a chain of odd length
-inverts its pattern.
+``scan_en`` held at 1 (``constraints/pseq_shift.sdc`` sets both by case
+analysis). ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
+opens every clock gate. In functional operation both must be 0. The shift
+constraints leave half the 10 ns period outside the block on every
+``scan_in`` and ``scan_out``.
+
+The SDFH flop has only an inverting output (QN), and each SI is linked to the
+QN of the flop before it, so every flop inverts. A chain of odd length
+therefore inverts its pattern, and pattern generation must take the
+inversion from the lengths of the netlist it targets.
+
+Every ``scan_out`` port is now driven by a buffer of its own (BUFx2) placed
+at the port, because the last QN net of a chain can also feed logic. R5
+predates this, and in R5 four ports (``scan_out[0]``, ``[16]``, ``[17]`` and
+``[18]``) met logic with no buffer. Note that ``scan_out`` carries the last
+flop of its chain in functional operation too, so it is not constant
+although the RTL ties it to 0.
 
 Power
 -----
@@ -143,7 +347,8 @@ VDD and VSS reach the block on M8 and M9, which carry power only. The M9
 straps are the block's supply pins. They are 1.6 um wide and run north-south
 over the core, a VDD and a VSS strap every 21.6 um. M8 runs east-west under
 them every 5.4 um, so that no point of an M9 strap is more than 3.8 um from an
-M8 crossing.
+M8 crossing. Below them the grid has M5 to M7 straps and M1 and M2 rails,
+with M5 every 0.675 um over the two descriptor queues.
 
 The block's static IR analysis assumes bumps at a 50 um pitch for each rail,
 with VSS offset from VDD by half a pitch in both directions. The chip must
@@ -172,9 +377,10 @@ copy. The grid is therefore held to the limit for any registration, not only
 for the one above. Over 38 registrations of each rail, with the first column
 at 10 to 50 um and the first row at 0 to 50 um from the south-west corner,
 the worst static drop was 1.90% on VSS (first row at 10 um, first column at
-50 um) and 1.75% on VDD, against 1.88% and 1.20% with the bumps above (trial
-Q4 in ``runs/ir_queue.rst``, on the routed database of run R5 with this
-grid).
+50 um) and 1.75% on VDD (trial Q4), against 1.88% and 1.20% with the bumps
+above (trial Q5, the sign-off command). Both trials ran on the routed
+database of run R5 with this grid (``runs/ir_queue.rst``). R5's own grid,
+with M8 every 21.6 um, read 6.67% on VSS and 3.12% on VDD in R5.
 
 Across the east abutment the mirrored neighbour has its M1 and M2 rails and
 its M6 and M8 straps at the same heights and on the same nets, so they line
@@ -186,38 +392,57 @@ nothing meets, so each strip is fed by its own bumps alone.
 
 The specification's limit of 3% per rail covers the block's grid from the
 bumps. The drop in the chip's grid up to them comes on top and must be
-budgeted at chip level. The macro power behind the analysis is an
-assumption, given in *Specification*, section "Power grid".
+budgeted at chip level. Every drop above rests on R5's workload power,
+43.892 mW, of which 33.2 mW is the memories' (their typical-only views and
+the macro power assumed in *Specification*, section "Power grid"), so the
+drops and the power are estimates. No layout has yet been placed and routed
+with this grid, so its drop on its own routed database is not yet measured.
 
 Hand-off views
 --------------
 
-Each view is to be built by the Makefile from a clean checkout. Today the
-flow runs through placement only. No clock tree, routing or sign-off run
-exists yet, so none of the views below has been built.
+``make flow-views`` writes the hand-off views of a finished database
+(``6_final.odb``) to ``build/views`` and checks them, and ``make signoff``
+runs it after the flow. The views of the current scripts have been built
+once, in run V1, by ``make flow-views`` alone on a copy of R5's database, so
+they carry R5's layout and its open misses (setup, hold, clock insertion and
+skew). R5's own views were timed without parasitics and are superseded.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
+======================================================  ====================================================
+file                                                    contents
+======================================================  ====================================================
+``pseq.gds``                                            layout of the strip
+``pseq.v``                                              flat netlist with scan flops, clock gates and chains
+``pseq.lef``                                            abstract with the outline, pins and obstructions
+``pseq_pins.tcl``                                       pin placement, written from the database
+``pseq_ss.lib``, ``pseq_tt.lib``, ``pseq_ff.lib``       timing abstracts of the functional mode
+``pseq_ss.spef``, ``pseq_tt.spef``, ``pseq_ff.spef``    parasitics of the routed strip
+``pseq_func.sdc``, ``pseq_shift.sdc``                   constraints of both modes
+======================================================  ====================================================
 
-   * - view
-     - content
-   * - GDS
-     - layout of the strip
-   * - netlist
-     - flat Verilog of ``pseq``, with scan flops, clock gates and chains
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
-   * - LEF
-     - abstract with the outline, pins and obstructions
-   * - Liberty
-     - timing abstracts at the slow and fast corners, with the clk_dfi latency
-       from pin to registers
-   * - SPEF
-     - parasitics of the routed strip
-   * - pin order
-     - the committed pin list, edge by edge, from which the pins are placed
+Each Liberty abstract is written in a session of its own corner with the
+extracted SPEF read and clk_dfi propagated, so every arc counts from the
+clk_dfi edge at the pin and holds the insertion delay. A top must propagate
+clk_dfi to the pin as well. In V1 ``pseq_ss.lib`` carries a clk_dfi tree
+path of 238.4 to 367.1 ps. The abstracts are written with no input driver
+and no output load, so the top's own drivers and loads apply.
+``make views-arcs`` holds each abstract to the block's own timing at the SDC's
+4 fF load, and in V1 no arc differed by more than 0.36 ps.
 
-A figure that rests on the macros' typical-only views or on the assumed
-macro power is an estimate. Which views have been built, and whether the
-block is signed off, is recorded in the run records under ``runs/``.
+The abstracts carry no derate, since write_timing_model ignores the SDC's
+derates, so a top applies its own. They hold only the late clock-to-output
+arrival. The block's early arrival at the output probed in V1
+(``dfi_p0_col_ph0[2]``) comes up to 23.4 ps earlier at SS, 16.8 ps at TT and
+13.5 ps at FF, so hold on the ``dfi_`` outputs at a top that reads the
+abstracts is optimistic by up to that much, and the PHY's hold budget must
+allow for it. There is no abstract of the shift mode.
+
+Each SDC copy is written from its mode as loaded on the final database and
+stands alone, with no project procedures to source. ``make views-readback``
+reads each copy back on ``6_final.odb`` in a fresh session and fails on any
+error or warning, and both copies passed in V1.
+
+The three SPEF files are equal, because the kit has one set of extraction
+rules, and they differ only in their date line. The LEF abstract, the
+netlist and the pin placement of V1 were written but not read by any tool,
+and no top has read the views yet.
