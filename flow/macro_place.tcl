@@ -22,9 +22,12 @@ set macro_roles {
 # REGIONS
 # Boundaries are fixed fractions of the core width: pseudo-channel 0
 # columns end at 175/473, its slab at the middle, the pseudo-channel 1 slab at
-# 300/473. Pseudo-channel 0 columns step west from its slab with a 10 um pin
-# channel east of each macro, and the intake takes what remains west of them.
-# Pseudo-channel 1 columns spread to the east end, with at least that channel.
+# 300/473. Pseudo-channel 0 columns step west from its slab with a pin channel
+# east of each macro, and the intake takes what remains west of them.
+# Pseudo-channel 1 columns spread to the east end, with at least 10 um.
+# The pin channels of tile halves A and B hold their read registers, selects
+# and fill copies, and at 10 um the one beside half A overflowed in global
+# routing (trial H), so they are 16 and 13 um wide.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -38,6 +41,7 @@ set pc0_end [expr {$core_left + $core_width * 175.0 / 473.0}]
 set middle [expr {$core_left + $core_width / 2.0}]
 set pc1_start [expr {$core_left + $core_width * 300.0 / 473.0}]
 set pin_channel 10.0
+set pc0_channels {1 10.0 2 16.0 3 13.0}
 set macro_gap 2.0
 set track_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
 set track_pitch [lindex [$track_grid getGridPatternY 0] 2]
@@ -61,6 +65,16 @@ proc pseq_find_macro {block pattern} {
 set column_master [[pseq_find_macro $block u_pc0?u_tile?u_tile_a0?u_macro] getMaster]
 set column_pitch [expr {double([$column_master getWidth]) / $dbu + $pin_channel}]
 
+# West edge of pseudo-channel 0 column N, from the end of its region
+proc pseq_pc0_offset {column} {
+  upvar 1 column_master master dbu dbu pc0_channels channels
+  set offset 0.0
+  for {set index 1} {$index <= $column} {incr index} {
+    set offset [expr {$offset + double([$master getWidth]) / $dbu + [dict get $channels $index]}]
+  }
+  return $offset
+}
+
 set placed {}
 set columns {}
 foreach role $macro_roles {
@@ -72,11 +86,11 @@ foreach role $macro_roles {
 
   switch $region {
     intake {
-      set x [expr {$pc0_end - 3 * $column_pitch - $macro_gap - $width}]
+      set x [expr {$pc0_end - [pseq_pc0_offset 3] - $macro_gap - $width}]
       set orientation R0
     }
     pc0 {
-      set x [expr {$pc0_end - $column * $column_pitch}]
+      set x [expr {$pc0_end - [pseq_pc0_offset $column]}]
       set orientation MY
     }
     slab0 {

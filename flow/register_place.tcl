@@ -310,8 +310,10 @@ foreach pc {0 1} {
   }
 
   # FILL COPIES
-  # Each half's copy of the fill beat stands in the same pin channel, between
-  # the two macros' wd_in[k] pins.
+  # Each half's copy of the fill beat stands in the same pin channel, spread
+  # evenly between the two macros' wd_in pins. At the midpoint of each bit's
+  # two pins the copies filled a 12 um band in the middle of the channel, on
+  # top of the read registers, and global routing overflowed there (trial H).
   foreach half {a b} north [list $a0 $b0] south [list $a1 $b1] channel [list $a_channel $b_channel] \
       side [list $a_side $b_side] {
     set copies [pseq_bus_registers $block [list "u_pc$pc.u_fence/u_ownership/tile_${half}_fill_data" \
@@ -320,8 +322,16 @@ foreach pc {0 1} {
     set flop_width [[[dict get $copies 0] getMaster] getWidth]
     set x [expr {$side eq "west" ? $left : $right - $flop_width}]
     set step [expr {$side eq "west" ? $flop_width : -$flop_width}]
+    set low -1
+    set high -1
     for {set bit 0} {$bit < 256} {incr bit} {
-      set y [expr {([pseq_pin_y $north "wd_in\[$bit\]"] + [pseq_pin_y $south "wd_in\[$bit\]"]) / 2}]
+      set south_y [pseq_pin_y $south "wd_in\[$bit\]"]
+      set north_y [pseq_pin_y $north "wd_in\[$bit\]"]
+      set low [expr {$low < 0 ? $south_y : max($low, $south_y)}]
+      set high [expr {$high < 0 ? $north_y : min($high, $north_y)}]
+    }
+    for {set bit 0} {$bit < 256} {incr bit} {
+      set y [expr {round($low + ($bit + 0.5) * ($high - $low) / 256.0)}]
       pseq_place_register [dict get $copies $bit] $x $y $left $right $step
       incr cone_cells [pseq_place_cone [dict get $copies $bit] $left $right $step]
     }
