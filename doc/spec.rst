@@ -735,9 +735,11 @@ of about 11 um across the middle of each column. From west to east:
      - region
    * - 0 to 45
      - intake, with the two descriptor queue macros and the register file
+       (0 to 35 since trial J)
    * - 45 to 175
      - pseudo-channel 0 columns C3, C2, C1, mirrored with pins facing east and
-       a 10 um pin channel east of each macro
+       a pin channel east of each macro, 13, 16 and 10 um wide since trial J
+       (10 um each before)
    * - 175 to 237
      - pseudo-channel 0 logic, with its row-list macro, under its north and
        south pins
@@ -754,6 +756,56 @@ holds half B. A column with its pin channel is about 43 um wide, so the three
 columns of pseudo-channel 1 leave about 43 um of its region for logic and
 buffers. The fakeram pins are all on one edge, on M4, and that edge needs
 room for about five hold buffers per input.
+
+The pin channels of pseudo-channel 0's tile halves hold more than pins. The
+one beside half A holds the half's read register, its selects, the OR of
+the two halves and the half's fill copy, about 420 um2 of cells with the
+hold buffers of its macro inputs, which filled a 10 um channel to about half
+and overflowed global routing there (trial H). At 16 um beside half A and
+13 um beside half B the channels are under a third full, and the intake
+gives up the 9 um (its cells then fill about 42% of its region, against 33%
+in run R5).
+
+East-west wires over the columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories block M1 to M4, and M5 and M7 run north-south, so every wire that
+crosses a memory column east-west runs on M6 over the memories or through
+the column's middle channel. Two 46.8 um memories give 1,462 M6 tracks at
+0.064 um. The M6 straps (0.160 um, two in every 5.4 um) take about 7% of
+them, which leaves about 1,360. The middle channel, 12.2 um high, adds about
+190 M6, 250 M4 and 340 M2 tracks, shared with the cells and buffers placed
+there. The columns of pseudo-channel 0 carry the buses between the intake at
+the west end and the rest of the strip as well as their own:
+
+==============================================================  ==========  =========  ====  ====  ====
+bus                                                             bits        direction  C3    C2    C1
+==============================================================  ==========  =========  ====  ====  ====
+fill beat, clock entry register to the fill copies and PC1      256         east       yes   yes   yes
+result read data, clock entry register to the response FIFO     256         west       yes   yes   yes
+half B read register to the OR beside half A                    256         east             yes
+column word, OR to the merge                                    256         east                   yes
+descriptors, control, APB read data, scan                       about 200   both       yes   yes   yes
+total                                                                                  710   970   970
+==============================================================  ==========  =========  ====  ====  ====
+
+Every column then needs at most about 71% of the M6 tracks over its
+memories, with the middle channel in reserve. Two choices keep it there. The
+read registers of each half, the cells that feed only one of them, the OR
+and the fill copies are placed by ``flow/register_place.tcl`` in the pin
+channels of their own columns, and the fill stage keeps one copy of the beat
+for each destination. In run R5 the read registers of pseudo-channel 0
+stood in its slab, so the 1,024 macro outputs crossed C1 and the 512 of
+half B crossed C2 as well, and the single fill copy sent the beat back west
+across C2. ``make column-crossings`` counts the nets with pins on both sides
+of each column on the placed database:
+
+=======================  ======  ======  ======
+placed database          C3      C2      C1
+=======================  ======  ======  ======
+run R5                   766     1,536   1,529
+trial H                  765     1,101   1,176
+=======================  ======  ======  ======
 
 Pins by edge
 ~~~~~~~~~~~~

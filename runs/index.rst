@@ -29,6 +29,15 @@ R5   ``base``   GDS, signoff  -145.3    -6,288.3  -47.4      115       11   29,1
 R5b  ``base``   global route  -199.2    -6,964.6  -24.3      175       n/a  stopped before detail route
 E1   ``eco``    ECO trim      -145.3    n/a       -47.4      n/a       n/a  stopped by EST-0005
 E2   ``eco``    ECO repair    +5.3      n/a       n/a        n/a       n/a  stopped in incremental GRT
+A    trial      global route  +7.1      n/a       +20.0      n/a       n/a  4,664 gcells after round 10
+B    trial      global route  +6.7      n/a       +9.0       n/a       n/a  2,769 gcells after round 10
+D    trial      global route  -198.3    n/a       +20.0      n/a       n/a  2,616 gcells after round 5
+E    trial      global route  +10.7     n/a       +6.7       n/a       n/a  813 gcells after round 10
+F    trial      global route  +6.0      n/a       +12.3      n/a       n/a  479 gcells after round 10
+H    trial      global route  +6.7      n/a       +6.5       n/a       n/a  443 gcells after round 15
+J    trial      global route  +5.95     0         +8.0       0         n/a  zero overflow in round 11
+R6   ``base``   clock tree    n/a       n/a       n/a        n/a       n/a  stopped by hand at the tree
+R7   ``base``   detail route  +5.11     0         n/a        0         TBD  ``make signoff``, running
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -63,3 +72,18 @@ SDC, neither of which landed, and was stopped after global routing
 on R5's routed database (``r5.rst``): E1's figures are the extracted ones
 before its stop, and E2's WNS is the resizer's own estimate after its setup
 repair, not a routed figure.
+
+A to H are trials from synthesis to global routing at four threads, on the
+RTL and flow between commits 20056cd and 9fee2c7 (``closure_trials.rst``).
+Their WNS and hold are the tree stage's, on placement parasitics, and the
+last column counts the gcells that the global router reported over capacity
+after the round named, since the trials were stopped there. C and G were
+stopped before global routing and decided nothing on their own. J's WNS and
+TNS are the flow's own after global routing and the repair that follows it.
+
+R6 is ``make signoff`` on commit e15bcfa, stopped by hand during the clock
+tree once trial H had shown that its global route would overflow in the pin
+channels. R7 is ``make signoff`` on a clean clone of commit 0702e35, the
+flow of trial J (``r7.rst``); its WNS and TNS are the flow's after global
+routing and repair.
+
