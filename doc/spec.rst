@@ -544,11 +544,12 @@ clk_dfi there are seven regional gates, all in the top level, and no other.
 The tracker region must see all normal commands, because the sequencer times
 its commands against them. Each enable is computed a cycle ahead in a flop
 clocked from a balanced leaf of the ungated tree, so that it counts in the
-skew like any other flop. The flop drives the gate's enable pin directly,
-through no logic. Each enable flop is set while its domain's reset or
-any synchronized peer reset is asserted, because synchronous resets and
-flushes need clock edges. A gated region therefore sees a reset from its
-second edge on, which the minimum reset length allows for.
+skew like any other flop. The flop drives the gate's enable pin through an
+inverter alone, since the scan flop has only QN. Each enable flop is set
+while its domain's reset or any synchronized peer reset is asserted, because
+synchronous resets and flushes need clock edges. A gated region therefore
+sees a reset from its second edge on, which the minimum reset length allows
+for.
 
 The following stay on the ungated clk_dfi:
 

@@ -160,39 +160,6 @@ proc pseq_place_register {inst x y left right step} {
   utl::error FLW 964 "No free site for [$inst getName] near ([expr {$x / $dbu}], [expr {$y / $dbu}])."
 }
 
-# The cells that feed only one register, from its D pin back to shared
-# nets, macro pins and other registers, stand beside it. Left free, global
-# placement took some of them to the drivers of the shared selects.
-proc pseq_place_cone {register left right step} {
-  upvar 1 rows rows occupied occupied row_height row_height site_width site_width dbu dbu
-  lassign [$register getLocation] x y
-  set pending [list [[$register findITerm D] getNet]]
-  set placed 0
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential] || [$driver isFixed]} {
-      continue
-    }
-    pseq_place_register $driver $x $y $left $right $step
-    incr placed
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pending [$iterm getNet]
-      }
-    }
-  }
-  return $placed
-}
-
 # The driver of a net and the cells that feed only it stand at (x, y).
 proc pseq_place_driver {net x y left right step} {
   upvar 1 rows rows occupied occupied row_height row_height site_width site_width dbu dbu
@@ -236,6 +203,27 @@ proc pseq_place_driver {net x y left right step} {
     }
   }
   return $placed
+}
+
+# The cells that feed only one register, from its D pin back to shared
+# nets, macro pins and other registers, stand beside it. Left free, global
+# placement took some of them to the drivers of the shared selects.
+proc pseq_place_cone {register left right step} {
+  upvar 1 rows rows occupied occupied row_height row_height site_width site_width dbu dbu
+  set net [[$register findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+      if {[$driver isBlock] || [$driver isSequential] || [[$iterm getInst] isFixed]} {
+        return 0
+      }
+    }
+  }
+  lassign [$register getLocation] x y
+  return [pseq_place_driver $net $x $y $left $right $step]
 }
 
 # Nets by name without escapes

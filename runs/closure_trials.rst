@@ -81,6 +81,7 @@ E      747 / 1,463 / 1,195    1,118 / 813    +10.7       +6.7
 F      737 / 1,352 / 946      735 / 479      +6.0        +12.3
 H      765 / 1,101 / 1,176    510 / 405      +6.7        +6.5
 J      778 / 1,084 / 1,077    28 / 3         +6.2        +8.0
+K      778 / 1,084 / 1,077    17 / 0         +6.2        +20.0
 =====  =====================  =============  ==========  ==========
 
 H ran the stock global route, 30 rounds with no congestion allowed, and was
@@ -138,6 +139,21 @@ in the channel beside half A:
 ``ir_queue.rst``, is run R7 (``r7.rst``). Its own global route at eight
 threads reached zero overflow in round 11 as well, with setup +5.11 ps and
 TNS 0 after the repair.
+
+Trial K: the kit's hold buffers
+-------------------------------
+
+The tree stage of J inserted about 15,000 BUFx2 cells for hold, most of them
+at the memory inputs, which the fill copies now reach over a few microns, and
+those cells fill the same pin channels. The platform bars every cell with
+``xp`` in its name, which takes the HB delay cells with it. K ran J's placed
+database from the tree stage with all ``xp`` cells still barred except the
+HB family. The tree stage then inserted 6,534 HB4xp67 cells and no extra
+BUFx2, and closed hold with its full 20 ps margin at the placement estimate,
+against +8.0 ps in J. Global routing reached zero overflow in round 9, and
+the report after the repair reads setup +5.39 ps and TNS 0 (388 hold
+buffers at that stage). K's change is not in the flow yet, because no run
+has taken the HB cells through placement repair and detailed routing.
 
 Not run
 -------

@@ -36,6 +36,7 @@ E    trial      global route  +10.7     n/a       +6.7       n/a       n/a  813 
 F    trial      global route  +6.0      n/a       +12.3      n/a       n/a  479 gcells after round 10
 H    trial      global route  +6.7      n/a       +6.5       n/a       n/a  443 gcells after round 15
 J    trial      global route  +5.95     0         +8.0       0         n/a  zero overflow in round 11
+K    trial      global route  +5.39     0         +20.0      0         n/a  zero overflow in round 9
 R6   ``base``   clock tree    n/a       n/a       n/a        n/a       n/a  stopped by hand at the tree
 R7   ``base``   detail route  +5.11     0         n/a        0         TBD  ``make signoff``, running
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
@@ -73,13 +74,15 @@ on R5's routed database (``r5.rst``): E1's figures are the extracted ones
 before its stop, and E2's WNS is the resizer's own estimate after its setup
 repair, not a routed figure.
 
-A to H are trials from synthesis to global routing at four threads, on the
-RTL and flow between commits 20056cd and 9fee2c7 (``closure_trials.rst``).
+A to K are trials from synthesis to global routing at four to six threads,
+on the RTL and flow between commits 20056cd and 0702e35
+(``closure_trials.rst``).
 Their WNS and hold are the tree stage's, on placement parasitics, and the
 last column counts the gcells that the global router reported over capacity
 after the round named, since the trials were stopped there. C and G were
-stopped before global routing and decided nothing on their own. J's WNS and
-TNS are the flow's own after global routing and the repair that follows it.
+stopped before global routing and decided nothing on their own. The WNS and
+TNS of J and K are the flow's own after global routing and the repair that
+follows it.
 
 R6 is ``make signoff`` on commit e15bcfa, stopped by hand during the clock
 tree once trial H had shown that its global route would overflow in the pin

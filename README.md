@@ -22,14 +22,33 @@ channel in each column.
 
 ## Status
 
-The block is **not signed off**. Run R5 is `make signoff` on a clean
-checkout of commit 7cf8625, the first with every check of the sign-off
-command, power and static IR included. Its verdict is SIGNOFF OPEN: 21
-checks pass, and routing, IR, DRC, LVS, slack, clocks and electrical miss,
-each with its figure in `signoff/pending` and in the table below. The
-project's own clock and idle-power reports miss as well. `runs/r5.rst` has
-the command's own lines. R5 repeats R4's layout exactly, so the figures
-below are R5's unless the source says otherwise.
+The block is **not signed off**. Run R5 (`make signoff` on a clean checkout
+of commit 7cf8625) is the last run that went through every check of the
+sign-off command, and its verdict was SIGNOFF OPEN, with routing, IR, DRC,
+LVS, slack, clocks and electrical missing. The table below gives its
+figures. Since R5 the RTL and flow were changed to remove those misses at
+their causes (`runs/closure_trials.rst`, rows CL-1 to CL-9 of
+`doc/design_review.rst`):
+
+* the tile read registers of each pseudo-channel, their selects, the OR of
+  the two halves and per-destination fill copies are placed by script in the
+  pin channels of their columns, which are wider beside the tile halves of
+  pseudo-channel 0, so that 256 bits cross each memory column;
+* a reset register per pseudo-channel, a registered read of the result FIFO,
+  and gate enables straight from their flops;
+* the clk_dfi trunk on M6 and M7 at double width and spacing, without the
+  repeater between root and heads;
+* the repair after global routing, which global routing now allows, since it
+  ends with zero overflow in the flow's own 30 rounds with no congestion
+  allowed (trial J and run R7);
+* denser M8 straps and a queue grid for static IR (`runs/ir_queue.rst`:
+  VSS 1.88% and VDD 1.20% on R5's database with the new grid);
+* two register-file hazards found by new bench checks, now fixed.
+
+Run R7, `make signoff` on a clean clone of commit 0702e35, routed globally
+with zero overflow and setup +5.11 ps after the repair (`runs/r7.rst`). Its
+detailed routing and sign-off were still running when this README was
+written, so none of its sign-off figures is in the table.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -61,46 +80,42 @@ below are R5's unless the source says otherwise.
 | DRC | no class beyond a stock block's | **2** M6.S.1 markers at the routing errors | `make signoff`, run R5 |
 | clock port skew and clock slew | met | **59.6 ps** against 58.8 ps on 5 port registers; **71.4 ps** against 60 ps at TT on 84 clock pins | `make signoff`, run R5 |
 
-Figures marked in bold are misses, and each stands in `signoff/pending`.
-The memory figures rest on the kit's typical-only views, so power and
-timing near the memories are estimates.
+Figures marked in bold are misses in R5, and each stood in
+`signoff/pending`. The memory figures rest on the kit's typical-only views,
+so power and timing near the memories are estimates.
 
 Closed: the specification (`doc/`), the Murphi models (`make model`), the
-Python reference model and its trace check, the RTL at full size (ready to
-freeze, outline fixed), the bench (twelve runs, all passing on the RTL and
-the netlist), coverage and mutants in CI, the constraints for both modes,
-scan stitching and the shift simulation, the four-state reset simulation,
-and `make signoff` from a clean checkout to GDS, views and the sign-off
-command.
+Python reference model and its trace check, the RTL at full size (outline
+fixed), the bench (twelve runs, all passing on the RTL and the netlist, with
+the first edge of each reset matched against the scoreboard), coverage and
+mutants in CI (mutants 30/30 and 19/20 with the gate-enable rules of the
+extra bench, 29/30 and 18/20 by the design's own bench), the constraints for
+both modes, scan stitching and the shift simulation, the four-state reset
+simulation, the hand-off views with their SDC read-back and arc check (run
+V1), and `make signoff` from a clean checkout to GDS, views and the sign-off
+command. Global routing of the current floorplan ends with zero overflow.
 
 Open:
 
-* Setup and hold on the routed database. The repair after the tree works
-  on placement parasitics, and setup fell from +6.6 ps there to -145.3 ps
-  routed. The ECO on the routed database (`flow/eco.tcl`, `make flow-eco`)
-  now trims the clk_dfi tree on the extracted clock nets, buffers the
-  `scan_out` ports and repairs slew, setup and hold (trial E2: setup +5.3 ps
-  in the resizer's own estimate, 1,661 hold buffers), but its incremental
-  global route of the touched nets had not ended after 25 minutes, so it
-  has not finished a run and is not part of `make signoff` (`runs/r5.rst`).
-* The clk_dfi tree reads 402 ps of insertion and 163 ps of skew after
-  routing. The trim on the routed clock nets (trial E1) brings the latest
-  sinks under each buffer within 32 ps, but it only slows early branches,
-  so the insertion stays near 397 ps; the trunk itself must get faster.
-* Eleven routing violations stay in the pin channel between tile macro a1
-  and the microkernel store of pseudo-channel 0, where global routing also
-  left most of its 115 overflow units. The 1,024 registered tile read bits
-  of each pseudo-channel cross the store column on M6 there.
-* Static IR drop at the west end (6.67% on VSS). Denser M5 straps over the
-  two queue macros alone halve the drop at their nodes in the router's own
-  analysis (`runs/r5b.rst`); denser straps over the other memories and on
-  M7 cost M6 tracks and raised the overflow from 115 to 175.
-* Idle power is 41% of full load. The registers that the specification
-  keeps ungated and the clock tree draw 31% of full load by themselves, so
-  the limit needs a change of the clock plan, which the design review must
-  see first.
-* Slew on intake gates and the unbuffered `scan_out` ports, which the ECO
-  repairs once it finishes.
+* Detailed routing, DRC, LVS, setup, hold, slew and clocks on a routed
+  database of the current RTL and floorplan: R7 is the first such run, and
+  its figures are not in this README yet. The ECO on the routed database
+  (`flow/eco.tcl`, `make flow-eco`) is still outside `make signoff`.
+* The clk_dfi tree without its repeater reads 353.4 ps of insertion and
+  59.8 ps of skew at SS on global-route parasitics (trial H), against the
+  limit of 350 ps; R5's routed tree read 402.4 and 163.3 ps.
+* The tree stage inserts 15,000 BUFx2 hold buffers, most at the memory
+  inputs beside the fill copies. Trial K, with the kit's HB delay cells
+  allowed, needs 6,534 HB4 cells instead, with better hold slack; it is not
+  yet in the flow.
+* Idle power was 41% of full load in R5. The registers that the
+  specification keeps ungated and the clock tree draw 31% of full load by
+  themselves, and the bench's PHY model drives random read data with no
+  read outstanding, which `doc/integration.rst` now forbids. The limit needs
+  a change of the clock plan, which the design review must see first.
+* Mutants 23 and 100 are caught only by the extra bench, which does not
+  count at a release; mutant 97 is equivalent (`runs/bench_checks.rst`).
+* Release 1.0 has not been made.
 
 ## Using it
 
@@ -120,6 +135,7 @@ Verilog, KLayout, Python 3 with pytest, and `rumur` (Debian package) for
 | `make flow-eco` | the ECO on the routed database (clk_dfi trim, port buffers, slew and timing repair, routing of the touched nets), its final report and GDS, in the variant `eco` (not yet part of `make signoff`) |
 | `make flow-views` | GDS, netlist, LEF, Liberty and SPEF for each corner, and both SDC files, in `build/views` |
 | `make clock-report`, `power-idle`, `cell-report`, `scan-shift`, `xreset`, `floorplan-final` | the project's own reports on the final database |
+| `make column-crossings` | the nets that cross each memory column east-west on the placed database, by bus, against the M6 tracks over it |
 
 ## Hand-off views
 
