@@ -1067,11 +1067,25 @@ specification's limit of 32% of cells.
 Size
 ----
 
-The cell estimate is about 50,000, counted as placed. The parameter that
-moves it most is the entry count of the clk_noc crossing FIFOs,
-``FIFO_ENTRIES``, from 2 to 6. The first flow runs on this RTL with
-``FIFO_ENTRIES`` at 4 gave 48,709 to 48,934 cells (run records in
-``runs/``). The plan's estimate holds, so ``FIFO_ENTRIES`` stays at 4.
+The specification estimates about 50,000 cells as placed. The parameter
+that moves the count most is the entry count of the clk_noc crossing FIFOs,
+``FIFO_ENTRIES``, from 2 to 6. The first flow runs, flat, with
+``FIFO_ENTRIES`` at 4 gave 48,709 to 48,934 cells. The netlist of run R7,
+hierarchical and with the closure changes, measures:
+
+==========================================================  ======
+stage (``FIFO_ENTRIES`` at 4, run R7)                       cells
+==========================================================  ======
+synthesis, Yosys's count                                    57,570
+placed, logic cells without taps                            60,187
+after the tree, hold repair and the repair after routing    77,302
+==========================================================  ======
+
+The planned size is therefore about 60,000 cells as placed, 20% over the
+specification's estimate. Hold repair adds about 15,000 buffers after the
+tree, most of them at the memory inputs (trial K needs 6,534 HB cells
+instead). ``FIFO_ENTRIES`` stays at 4, because 2 entries would save only a
+few percent of the cells and would halve the fill rate.
 
 The depth also sets the fill rate, because an entry can be written again only
 after its read has crossed back to the writer:
