@@ -11,8 +11,9 @@ budgets and their derivations in *Specification*.
 The block is not signed off. Run R5 (``make signoff``) ended SIGNOFF OPEN,
 and its misses are listed in ``signoff/pending`` and the README. Since R5 the
 RTL, the clk_dfi tree, the scan stitch and the supply grid have changed. Run
-R6 is in progress, and its figures are not known yet. Every figure below
-names the run that made it.
+R7 (``make signoff`` on commit 0702e35) was in detailed routing when these
+notes were written, so its sign-off figures are not known yet. Every figure
+below names the run that made it.
 
 Placement and neighbours
 ------------------------
@@ -119,12 +120,12 @@ The latest measured figures are run R5's, from ``make clock-report`` on the
 extracted parasitics of its routed database:
 
 =========================================  =====  ==============  ==============  ========================  ========================
-figure                                     limit  R5, SS          R5, FF          R6, SS                    R6, FF
+figure                                     limit  R5, SS          R5, FF          R7, SS                    R7, FF
 =========================================  =====  ==============  ==============  ========================  ========================
-insertion, latest flop or macro clock pin  350    **402.4**       281.4           R6: not yet measured      R6: not yet measured
-earliest flop or macro clock pin                  239.1           158.6           R6: not yet measured      R6: not yet measured
-skew over flops and macro clock pins       80     **163.3**       **122.9**       R6: not yet measured      R6: not yet measured
-arrival at the 16 macro clock pins                291.2 to 372.1  191.0 to 252.9  R6: not yet measured      R6: not yet measured
+insertion, latest flop or macro clock pin  350    **402.4**       281.4           R7: not yet measured      R7: not yet measured
+earliest flop or macro clock pin                  239.1           158.6           R7: not yet measured      R7: not yet measured
+skew over flops and macro clock pins       80     **163.3**       **122.9**       R7: not yet measured      R7: not yet measured
+arrival at the 16 macro clock pins                291.2 to 372.1  191.0 to 252.9  R7: not yet measured      R7: not yet measured
 =========================================  =====  ==============  ==============  ========================  ========================
 
 Figures are in ps, and bold figures miss their limit. The macro clock pins
@@ -308,18 +309,21 @@ written to ``scan_chains.txt`` in the flow's reports. Each chain is cut from
 the flops of one clock domain, the lengths within a domain differ by at most
 one, and no chain ends on a synchronizer's first stage.
 
-========  =======  ===========================================  ===========  ============  ====================
-chains    clock    ports                                        length (R5)  pattern (R5)  length (R6)
-========  =======  ===========================================  ===========  ============  ====================
-0 to 2    clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          641          inverted      R6: not yet measured
-3 to 14   clk_dfi  ``scan_in[14:3]``, ``scan_out[14:3]``        640          not inverted  R6: not yet measured
-15 to 18  clk_noc  ``scan_in[18:15]``, ``scan_out[18:15]``      477          inverted      R6: not yet measured
-19        pclk     ``scan_in[19]``, ``scan_out[19]``            84           not inverted  R6: not yet measured
-========  =======  ===========================================  ===========  ============  ====================
+=========  =======  ===========================================  ===========  ===========
+chains     clock    ports                                        length (R5)  length (R7)
+=========  =======  ===========================================  ===========  ===========
+0 to 2     clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          641          676
+3 to 11    clk_dfi  ``scan_in[11:3]``, ``scan_out[11:3]``        640          676
+12 to 14   clk_dfi  ``scan_in[14:12]``, ``scan_out[14:12]``      640          675
+15 and 16  clk_noc  ``scan_in[16:15]``, ``scan_out[16:15]``      477          542
+17 and 18  clk_noc  ``scan_in[18:17]``, ``scan_out[18:17]``      477          541
+19         pclk     ``scan_in[19]``, ``scan_out[19]``            84           84
+=========  =======  ===========================================  ===========  ===========
 
 R5's netlist holds 11,595 scan flops in these chains, and ``make scan-shift``
-shifted all 20 chains of R5 at the lengths above. The RTL has changed since
-R5, so the lengths and the inverted chains will change with R6's netlist.
+shifted all 20 chains of R5 at the lengths above. R7's netlist holds 12,387,
+stitched at placement (``scan_chains.txt`` of R7). A chain of odd length
+inverts, since each SDFH flop passes its scan data on through QN.
 
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
 ``scan_en`` held at 1 (``constraints/pseq_shift.sdc`` sets both by case
