@@ -399,3 +399,73 @@ that is not written or a run that has not been made, the row says so.
        reset is still seen then.
      - reset_each (access in the first cycle after the reset), reset_sweep
        (APB transfer).
+
+Review of the idle-power change
+-------------------------------
+
+Idle power was 40.7% of full load in run R5, against the specification's
+limit of 18%. A change of the clock plan was proposed: a quiet read-data bus
+from the PHY with no read outstanding, a load enable on the read capture,
+wrapper gates on clk_dfi for the fill copies, the register file and the
+owner bookkeeping, a free tree sized for its load, and a full load that
+adds host fill and result reads. It was reviewed the same way, by a reader
+who had no part in it and got the requirements and the proposal only. The
+rows below are its findings. The change has not been made, so no row has a
+test or run yet, and the fix column is what the change must do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 8 42
+
+   * - id
+     - failing case
+     - severity
+     - required fix
+   * - IP-1
+     - The proposal measured full load with host fill and result reads on top of the streaming case. At its own idle estimate of 5.2 mW, 18% would need 29.0 mW of full load, 51% above R5, and most of the added fill power lies in the memories, outside the standard-cell figure.
+     - high
+     - Full load is the requirement's throughput case over a full tile, defined once in the specification. A case with a concurrent fill is reported apart.
+   * - IP-2
+     - The estimate of 4.5 to 5 mW idle was below the proposal's own bounds (5.2 mW). Its 0.9 mW for gating 1,300 flops implies 0.69 uW a flop against 0.43 to 0.50 uW measured in the ungated units, and the wrapper gates and the smaller free tree counted the same leaf buffers.
+     - medium
+     - Recompute with separate terms, about 5.7 mW or 30% of R5's full load.
+   * - IP-3
+     - The two merge units draw 2.52 mW at idle, 32% of it, and the proposal did not say why. If random read data loaded into the capture drives them, a load enable on the capture alone brings idle near 2.7 mW (14%).
+     - medium
+     - Attribute the merge power by net, clock against data, and rerun with the capture's load enable alone first.
+   * - IP-4
+     - The idle figure rested on the PHY holding the read-data bus with no read outstanding, which DFI does not require. Hold and input buffers ahead of the capture (up to 1.06 mW in R5) switch with a PHY that drives receiver data.
+     - medium
+     - Keep the random-data idle case in sign-off and report both figures, and take the hold buffers down in the design.
+   * - IP-5
+     - A reset of clk_dfi alone while a new wrapper gate is closed gives its synchronously reset flops no edge, so configuration registers and the owner queue keep their values.
+     - high
+     - Force each wrapper gate's enable with every synchronized reset that acts on its group, with an assertion for each reset case.
+   * - IP-6
+     - A result line freed by a host read changes the owner bookkeeping with neither a read issued nor a burst returning, so an enable of those two misses it, and lost lines stall the tile path. Self-clearing or sticky register bits fail the same way under an enable of APB writes.
+     - high
+     - Derive each enable from its group's own load conditions, and prove that a closed gate implies D equals Q.
+   * - IP-7
+     - A fill copy whose enable samples the previous stage takes the next beat's data when beats for two destinations follow each other after idle. Read data may return anywhere up to tphy_rdlat, so a registered enable cannot predict a burst.
+     - medium
+     - Load the fill enable at the same edge as the previous stage, and act on returning data one cycle after capture.
+   * - IP-8
+     - In scan shift the enable flops hold shifted data, so a wrapper gate without a test enable would drop bits of the chains.
+     - medium
+     - Test enable on scan_en, as for the regional gates, and the new gates in the scan checks.
+   * - IP-9
+     - A load enable on the read capture can be turned into an unwrapped clock gate by synthesis gate insertion, which would gate a DFI register.
+     - low
+     - Keep the pass-through and DFI registers out of gate insertion and check the netlist.
+   * - IP-10
+     - R5's ratio is at the typical corner. Leakage adds to both figures, so the ratio rises at 100 C.
+     - low
+     - State the corner of the ratio and report the hot corner too.
+   * - IP-11
+     - Resizing the free tree moves the latency of the DFI registers, so their port timing and hold buffers move.
+     - low
+     - Sign off port timing, insertion and skew again after the change.
+   * - IP-12
+     - The flop inventory did not reconcile (2,720 counted once, 3,760 per pseudo-channel, 3,240 stated), and the 768 fill flops were counted once for two pseudo-channels.
+     - low
+     - Give the inventory per pseudo-channel and redo the estimate from it.
