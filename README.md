@@ -111,8 +111,10 @@ Open:
 * Idle power was 41% of full load in R5. The registers that the
   specification keeps ungated and the clock tree draw 31% of full load by
   themselves, and the bench's PHY model drives random read data with no
-  read outstanding, which `doc/integration.rst` now forbids. The limit needs
-  a change of the clock plan, which the design review must see first.
+  read outstanding, which `doc/integration.rst` now forbids. A change of
+  the clock plan was proposed and reviewed (`doc/design_review.rst`, IP-1
+  to IP-12); the review showed that the proposal relied on a larger full
+  load and left reset, scan and enable cases open, so it has not been made.
 * Mutants 23 and 100 are caught only by the extra bench, which does not
   count at a release; mutant 97 is equivalent (`runs/bench_checks.rst`).
 * Release 1.0 has not been made.
