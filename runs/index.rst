@@ -38,7 +38,7 @@ H    trial      global route  +6.7      n/a       +6.5       n/a       n/a  443 
 J    trial      global route  +5.95     0         +8.0       0         n/a  zero overflow in round 11
 K    trial      global route  +5.39     0         +20.0      0         n/a  zero overflow in round 9
 R6   ``base``   clock tree    n/a       n/a       n/a        n/a       n/a  stopped by hand at the tree
-R7   ``base``   detail route  +5.11     0         n/a        0         TBD  ``make signoff``, running
+R7   ``base``   GDS, signoff  +1.1      0         +7.8       0         0    77,302 logic cells, 57.6%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still

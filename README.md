@@ -45,10 +45,13 @@ their causes (`runs/closure_trials.rst`, rows CL-1 to CL-9 of
   VSS 1.88% and VDD 1.20% on R5's database with the new grid);
 * two register-file hazards found by new bench checks, now fixed.
 
-Run R7, `make signoff` on a clean clone of commit 0702e35, routed globally
-with zero overflow and setup +5.11 ps after the repair (`runs/r7.rst`). Its
-detailed routing and sign-off were still running when this README was
-written, so none of its sign-off figures is in the table.
+Run R7, `make signoff` on a clean clone of commit 0702e35, is the first
+with the closure changes (`runs/r7.rst`): zero global-route overflow, zero
+routing violations, DRC, LVS, setup (+1.1 ps) and hold (+7.8 ps) passing,
+static IR passing, clk_dfi insertion 331.8 ps at SS, every gate enable met.
+Still open after R7: clk_dfi skew 85.8 ps at SS (limit 80), clock slew on 46
+pins and data slew on 22 pins, idle power 49.7%, and the scan check's bad
+case, each in `signoff/pending`. The table below is still R5's.
 
 | target | limit | measured | source |
 |---|---|---|---|
