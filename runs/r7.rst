@@ -40,21 +40,21 @@ against 60 ps at TT on 46 clock pins (worst at u_rst_apb.sync_q), and slew on
 22 pins at SS (worst 0.385 ns in u_intake/u_axi_read). The project's own
 reports: clk_dfi insertion 331.8 ps SS and 229.7 ps FF (limit 350), skew
 85.8 ps SS (limit 80) and 66.0 ps FF, every gate enable met by 628 to 840 ps,
-idle power 49.7% (9.862 against 19.829 mW), SLVT 1.27%, utilization 57.6%,
+idle power                     40.7%           49.7%
 scan shift, four-state reset and final floorplan passing. The bad case of
 the scan check could not be built, because its generator expects the chain
 to end on a flop and now meets the port buffer; it stands in
 ``signoff/pending``.
 
-=============================  ============  ============
-figure                         R5            R7
-=============================  ============  ============
-global-route overflow          115           0
-router violations              11            0
-setup WNS, SS (ps)             -145.3        +1.1
-hold WNS (ps)                  -47.4         +7.8
-clk_dfi insertion SS / FF      402.4 / 281.4 331.8 / 229.7
-clk_dfi skew SS / FF (ps)      163.3 / 122.9 85.8 / 66.0
-static IR VSS / VDD            6.67% / 3.12% pass
-idle power                     40.7%         49.7%
-=============================  ============  ============
+=============================  ==============  ==============
+figure                         R5              R7
+=============================  ==============  ==============
+global-route overflow          115             0
+router violations              11              0
+setup WNS, SS (ps)             -145.3          +1.1
+hold WNS (ps)                  -47.4           +7.8
+clk_dfi insertion SS / FF      402.4 / 281.4   331.8 / 229.7
+clk_dfi skew SS / FF (ps)      163.3 / 122.9   85.8 / 66.0
+static IR VSS / VDD            6.67% / 3.12%   pass
+idle power                     40.7%           49.7%
+=============================  ==============  ==============
