@@ -5,9 +5,14 @@
 # within half the band of the latest sink of the tree. The new size is chosen
 # from a straight-line fit of the slow corner's tables (delay and output slew
 # against load at 40 ps input slew), with the load that the timer reports for
-# its net. Timing must have propagated clocks and parasitics here.
+# its net. A buffer whose fitted slew is over the limit below is resized
+# even inside the band. Timing must have propagated clocks and parasitics here.
 set trim_band 12.0
-set trim_slew_limit 65.0
+# The fit gives the slew at the buffer's output. The sink pins of a routed
+# leaf add up to 15 ps to it at the typical corner (run R7: 66 ps at sinks of
+# leaves fitted at 65 ps, against the 60 ps clock slew limit), so the fit is
+# held to 50 ps.
+set trim_slew_limit 50.0
 set trim_pad 20.0
 set trim_pad_master BUFx4_ASAP7_75t_SL
 set trim_derate 1.05
@@ -111,16 +116,20 @@ foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth
   foreach inst [dict get $::pseq_trim_levels $depth] {
     set arrival [tcl::mathfunc::max {*}[lmap pin [dict get $::pseq_trim_sinks $inst] {dict get $arrivals $pin}]]
     set shift [expr {$aim - $arrival}]
-    if {abs($shift) < $trim_band / 2} {
-      continue
-    }
     set size [pseq_trim_size $inst]
     set load [pseq_net_load [[$inst getFirstOutput] getNet]]
-    set wanted [expr {0.8 * $shift / $trim_derate}]
     lassign [dict get $::pseq_trim_fits $size] cap base slope slew_base slew_slope
+    set over [expr {$slew_base + $slew_slope * $load > $trim_slew_limit}]
+    if {abs($shift) < $trim_band / 2 && !$over} {
+      continue
+    }
+    if {abs($shift) < $trim_band / 2} {
+      set shift 0.0
+    }
+    set wanted [expr {0.8 * $shift / $trim_derate}]
     set present [expr {$base + $slope * $load}]
     set best $size
-    set best_error [expr {$slew_base + $slew_slope * $load > $trim_slew_limit ? 1e9 : abs($wanted)}]
+    set best_error [expr {$over ? 1e9 : abs($wanted)}]
     dict for {candidate fit} $::pseq_trim_fits {
       lassign $fit cap base slope slew_base slew_slope
       if {$slew_base + $slew_slope * $load > $trim_slew_limit} {

@@ -91,6 +91,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # estimate runs a little ahead of extracted parasitics.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
+# In run R7, 22 pins of the AXI read path met the slew limit on global-route
+# parasitics and missed it by up to 20% on extracted ones, so the design
+# repair keeps 10% in hand.
+export SLEW_MARGIN = 10
 
 # ROUTING
 # The layer adjustments are read at floorplan and kept in the database. They
@@ -112,16 +116,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# In run R4 the detailed router held 11 violations from its 17th pass to its
-# 31st, at about two minutes a pass, in the pin channel between tile macro
-# a1 and the microkernel store of pseudo-channel 0 (x 130 to 141 um). It stops after 20 passes, and every antenna
-# round after it reruns those passes, so there are two rounds. What is left
-# goes to sign-off's DRC and antenna checks.
-export DETAILED_ROUTE_END_ITERATION = 20
-
 # ECO
-# The ECO on the routed database trims clk_dfi again on the extracted clock
-# nets before its timing repair.
+# The ECO runs on the routed database ahead of fill: clk_dfi trim on the
+# extracted clock nets, port buffers, slew and timing repair, and routing of
+# the nets it touched. Everything after it reads its database.
+export PRE_FILLCELL_TCL = $(PSEQ_ROOT)/flow/eco.tcl
 export PSEQ_ECO_TRIM ?= 1
 
 # FINISHING

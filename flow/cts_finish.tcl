@@ -65,6 +65,7 @@ foreach entry $::pseq_macro_clock_pins {
   utl::info FLW 930 "$inst_name/$pin_name on [$buffer getName] beside [$best_leaf getName]."
   incr macro_buffer
 }
+source $::env(PSEQ_ROOT)/flow/clock_far_sinks.tcl
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -1,5 +1,3 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 
 # CONSTRAINTS
@@ -112,7 +110,6 @@ foreach port [$block getBTerms] {
 # first. The database holds no global routes, so estimate_parasitics
 # -global_routing stops with EST-0005, and the repair keeps the extracted
 # parasitics. Slew, capacitance and fanout go before setup and hold.
-remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design_helper
@@ -121,8 +118,10 @@ repair_design_helper
 # response FIFO whose global route reached only 2 of its pins, also after a
 # fresh global route. A net that stops the resizer this way is kept as it is,
 # and the repair starts again.
+# The route stage drops the flow's slack margins, so the ECO gives its own. On
+# extracted parasitics the hold margin only covers the two corners' spread.
 set kept {}
-while {[catch {repair_timing_helper -setup} message]} {
+while {[catch {repair_timing_helper -setup -setup_margin 2} message]} {
   if {![string match *RSZ-0074* $message] || ![regexp {[Nn]et ([^ ]+)} $message -> net_name]
       || [lsearch -exact $kept $net_name] >= 0 || [llength $kept] >= 10} {
     error $message
@@ -131,7 +130,7 @@ while {[catch {repair_timing_helper -setup} message]} {
   set_dont_touch [get_nets $net_name]
   lappend kept $net_name
 }
-repair_timing_helper -hold
+repair_timing_helper -hold -hold_margin 10
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Cells that kept their master are locked, so only new and resized cells move.
@@ -182,12 +181,8 @@ foreach net [$block getNets] {
 utl::info FLW 951 "[llength $touched] nets routed again."
 
 # ROUTING
-# The incremental route goes on ripping up at the overflow that the flow's
-# route left, as after the flow's own repair. It is held to the flow's rounds
-# and allowed the same congestion.
-global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
@@ -200,10 +195,4 @@ if {![design_is_routed]} {
   error "The ECO left unrouted nets."
 }
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
 pseq_extract eco_after
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

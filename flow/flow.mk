@@ -7,10 +7,13 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/pseq/$(FLOW_VARIANT)
 FLOW_THREADS := 8
 
 # The platform overwrites DONT_USE_CELLS in its config, so it goes on the command
-# line. DFFHQx4 has no scan twin, and synthesis also keeps off LVT and SLVT,
-# which only repair may use.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_L *_ASAP7_75t_SL
+# line. DFFHQx4 has no scan twin. Of the platform's barred *xp* cells, the HB
+# delay cells are let back in for hold repair, which took about 15,000 BUFx2
+# at the tree stage of run R7 and 6,534 HB cells in trial K. Synthesis keeps
+# off them and off LVT and SLVT, which only repair may use.
+FLOW_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* FILLER*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) HB*xp*_ASAP7* *_ASAP7_75t_L *_ASAP7_75t_SL
 
 ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -18,16 +21,9 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)'
 ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-# The ECO on the routed database writes a variant of its own.
-FINAL_VARIANT := eco
-FINAL_RESULTS := $(FLOW_WORK)/results/asap7/pseq/$(FINAL_VARIANT)
-ORFS_FINAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FINAL_VARIANT) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
-.PHONY: flow-synth flow-floorplan flow-place flow-final flow-eco flow-ci flow-report flow-check-floorplan \
+.PHONY: flow-synth flow-floorplan flow-place flow-final flow-ci flow-report flow-check-floorplan \
   flow-check-floorplan-bad flow-image flow-views views-readback views-readback-bad views-arcs views-arcs-bad \
   power-sources flow-clean
 
@@ -41,28 +37,10 @@ flow-place: flow-synth
 	$(ORFS) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-report
 
-# Clock tree, routing, fill, final report and GDS.
+# Clock tree, routing, the ECO on the routed database (flow/eco.tcl, ahead of
+# fill), final report and GDS.
 flow-final: flow-synth
 	$(ORFS) finish
-
-# The ECO on the routed database: clk_dfi trim, port buffers, slew and timing
-# repair at both corners, placement of the new and resized cells, and routing
-# of the nets they touch. The final report and the GDS merge then run on the
-# ECO's database. It runs again when the routed database or its scripts change.
-FINAL_INPUTS := flow/eco.tcl flow/clock_trim.tcl flow/fastroute.tcl flow/config.mk \
-  constraints/pseq_flow.sdc constraints/pseq_func.sdc
-
-flow-eco: flow-final
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FINAL_RESULTS)/6_final.odb
-
-$(FINAL_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
-	rm -rf $(FINAL_RESULTS) $(FLOW_WORK)/logs/asap7/pseq/$(FINAL_VARIANT) $(FLOW_WORK)/reports/asap7/pseq/$(FINAL_VARIANT)
-	mkdir -p $(FINAL_RESULTS)
-	cp $(FLOW_RESULTS)/6_1_fill.odb $(FINAL_RESULTS)/6_0_routed.odb
-	for file in 6_1_fill.sdc 6_final.sdc 1_2_yosys.v; do cp $(FLOW_RESULTS)/$$file $(FINAL_RESULTS)/; done
-	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_0_routed.sdc
-	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS_FINAL) do-6_report do-gds
 
 # CI stops after global placement and holds the database to the constraints,
 # the macros and the supply, one OpenROAD session per mode.
