@@ -1,9 +1,15 @@
 read_db $::env(PSEQ_DB_IN)
 set block [ord::get_db_block]
 
-# Flops of a chain from scan_in to scan_out, through direct links only
+# Flops of a chain from scan_in to scan_out, through direct links only. The
+# stitch puts a buffer at each scan_out port, which is stepped over.
 proc chain_flops {index} {
   set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   set flops {}
   while {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
     set driver ""
