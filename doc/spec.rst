@@ -983,23 +983,21 @@ Inside the block the long paths are cut in RTL before placement:
   Intake, so RREADY, which arrives 450 ps into the clk_noc cycle, loads four
   flops.
 
-The flow repairs timing after the tree on placement parasitics and does no
-repair after global routing, because the incremental global route that
-follows that repair did not end on this design. In run R4 setup fell from
-+6.6 ps after the tree to -145.3 ps on the routed database. The last misses
-are therefore repaired by an ECO on the routed database (``flow/eco.tcl``,
-``make flow-eco``), in a variant of its own named ``eco``. The ECO extracts parasitics and trims
-the clk_dfi tree again on the extracted clock nets. It gives each
+The flow repairs timing after the tree on placement parasitics and again
+after global routing on global-route parasitics. The last misses are
+repaired by an ECO on the routed database (``flow/eco.tcl``), which runs in
+every flow as the hook ahead of fill, so the final report, the GDS, the
+views and sign-off all read its database. The ECO extracts parasitics and
+trims the clk_dfi tree again on the extracted clock nets. It gives each
 ``scan_out`` port whose net also feeds logic a buffer of its own, repairs
-slew, capacitance and fanout, then setup and hold at both corners with the
-flow's margins. It places the new and resized cells with every other cell
-locked, and routes again only the nets whose pins or cells changed. A net
-on which the resizer stops with RSZ-0074 (a global route that reaches only
-some of its pins, seen in run R4) is kept as it is, and the repair starts
-again. The stage joins ``make signoff`` once it has ended a run. In run R5
-the trim, the repair and the placement ended, but the incremental global
-route of the 4,749 touched nets was still in its maze rounds after 25
-minutes and was stopped (``runs/r5.rst``).
+slew, capacitance and fanout, then setup and hold at both corners with
+margins of 2 ps and 10 ps. It places the new and resized cells with every
+other cell locked, and routes again only the nets whose pins or cells
+changed. A net on which the resizer stops with RSZ-0074 (a global route
+that reaches only some of its pins, seen in run R4) is kept as it is, and
+the repair starts again. In run R5, with overflow left by global routing,
+the incremental global route of the ECO did not end within 25 minutes
+(``runs/r5.rst``). Since run R7 global routing ends with zero overflow.
 
 Power
 -----

@@ -151,7 +151,7 @@ check_placement -verbose
 
 # TOUCHED NETS
 # A net whose pins changed, or that reaches a cell that was added, resized or
-# moved, loses its wires and is routed again.
+# moved, is counted as touched.
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -172,13 +172,20 @@ foreach net [$block getNets] {
   }
   if {$changed} {
     lappend touched $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
   }
 }
+utl::info FLW 951 "[llength $touched] nets touched."
 
-utl::info FLW 951 "[llength $touched] nets routed again."
+# The detailed router routes every net that has a guide, and the incremental
+# global route gives every net one. With only the touched nets' wires taken
+# off, the kept wires shorted against the new ones (1.9 million violations at
+# 70% of the first pass on run R7's database, trial E8). Every signal net
+# therefore loses its wires, and the router starts from the global routes.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # ROUTING
 global_route -end_incremental
