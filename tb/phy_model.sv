@@ -14,8 +14,10 @@ module phy_model #(
 
   logic [127:0] beats[longint];
   int bursts = 0;
+  bit quiet;  // +phy_quiet, hold rddata between beats
 
   initial begin
+    quiet = $test$plusargs("phy_quiet");
     rddata = '0;
     rddata_valid = '0;
   end
@@ -25,6 +27,8 @@ module phy_model #(
     return {4'(PC), 1'(half), 27'(number), $urandom, $urandom, $urandom};
   endfunction
 
+  // The random words are drawn in both settings, so +phy_quiet leaves the
+  // random sequence of the rest of the bench unchanged.
   always @(posedge clk) begin
     automatic int next = cycle + 1;
     automatic logic [255:0] data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -48,6 +52,8 @@ module phy_model #(
         data[128 * phase +: 128] = beats[tck];
         valid[phase] = 1;
         beats.delete(tck);
+      end else if (quiet) begin
+        data[128 * phase +: 128] = rddata[128 * phase +: 128];
       end
     end
 
