@@ -18,6 +18,8 @@ BUILD_TIMEOUT_S = 3600
 RUN_TIMEOUT_S = 1800
 POWER_TIMEOUT_S = 1800
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "load": ("load_start_ns", "load_end_ns")}
+QUIET_PHY = "+phy_quiet"
+CASES = (("idle", "idle", [QUIET_PHY]), ("idle_random", "idle", []), ("load", "load", []))
 TOOLS = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -69,7 +71,9 @@ def build(arguments, root, figures):
                "-o", "bench"] + options + sources + [models, arguments.netlist]
 
     # A build is reused only for the same command, netlist, bench and cell models.
-    digest = hashlib.sha256(" ".join(command).encode())
+    # The job count is left out because it does not change the binary.
+    jobs = command.index("-j")
+    digest = hashlib.sha256(" ".join(command[:jobs] + command[jobs + 2:]).encode())
     for path in [arguments.netlist] + sources + arguments.liberty + [os.path.join(TOOLS, "cell_models.py")]:
         state = os.stat(path)
         digest.update(f"{os.path.abspath(path)} {state.st_size} {state.st_mtime_ns}\n".encode())
@@ -259,13 +263,24 @@ def main():
             raise Failure(f"missing file {missing[0]}" + (f" and {len(missing) - 1} more" if len(missing) > 1 else ""))
         binary, plusargs = build(arguments, root, figures)
 
-        log_path = os.path.join(arguments.out, "workload.log")
-        status, seconds, text = run_bench(binary, plusargs, log_path, root)
-        figures.append(("gatesim_workload_s", f"{seconds:.1f}"))
-        lines = text.strip().splitlines()
-        if status != 0 or "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
-            raise Failure(f"the workload run fails on the netlist (see {log_path})")
-        printed = dict(re.findall(r"^FIGURE (\w+) (-?\d+)$", text, re.M))
+        # The quiet PHY holds rddata between beats and must leave the bench's
+        # output exactly as it is with random data, or the windows would not
+        # match. Only the simulator's own report lines (wall time) may differ.
+        runs = {}
+        outputs = {}
+        for setting, extra in (("random", []), ("quiet", [QUIET_PHY])):
+            log_path = os.path.join(arguments.out, f"workload_{setting}.log")
+            status, seconds, text = run_bench(binary, plusargs, log_path, root, extra)
+            figures.append((f"gatesim_workload_{setting}_s", f"{seconds:.1f}"))
+            lines = text.strip().splitlines()
+            if status != 0 or "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
+                raise Failure(f"the workload run fails on the netlist with the {setting} PHY (see {log_path})")
+            runs[setting] = re.findall(r"^FIGURE (\w+) (-?\d+)$", text, re.M)
+            outputs[setting] = [line for line in lines if not line.startswith("- ")]
+        if outputs["quiet"] != outputs["random"]:
+            raise Failure("the workload run prints other results with the quiet PHY than with the random PHY "
+                          f"(see {arguments.out}/workload_quiet.log)")
+        printed = dict(runs["random"])
         bounds = {}
         for window, (first, last) in WINDOWS.items():
             if first not in printed or last not in printed:
@@ -277,40 +292,51 @@ def main():
                 raise Failure(f"the {window} window is empty ({bounds[window][0]} ns to {bounds[window][1]} ns)")
         bounds["idle"] = bounds[arguments.idle_window]
         if arguments.idle_window != "idle":
-            print(f"the idle figure uses the {arguments.idle_window} window")
+            print(f"the idle figures use the {arguments.idle_window} window")
 
+        # The judged idle case has the quiet PHY that the integration notes
+        # require. The random PHY is measured over the same window for
+        # reference. Reads are outstanding in the load window, so it keeps the
+        # random PHY of the design's bench.
         results = {}
-        for window in WINDOWS:
+        for case, window, extra in CASES:
             first, last = bounds[window]
-            vcd = os.path.join(arguments.out, f"{window}.vcd")
+            vcd = os.path.join(arguments.out, f"{case}.vcd")
             if os.path.exists(vcd):
                 os.remove(vcd)
-            status, seconds, text = run_bench(binary, plusargs, os.path.join(arguments.out, f"{window}_dump.log"), root,
-                                              [f"+dump_file={vcd}", f"+dump_from_ns={first}", f"+dump_to_ns={last}"])
+            status, seconds, text = run_bench(binary, plusargs, os.path.join(arguments.out, f"{case}_dump.log"), root,
+                                              extra + [f"+dump_file={vcd}", f"+dump_from_ns={first}", f"+dump_to_ns={last}"])
             if "activity_dump: " not in text or not os.path.isfile(vcd):
-                raise Failure(f"the {window} window was not dumped (see {arguments.out}/{window}_dump.log)")
-            netlist_vcd = os.path.join(arguments.out, f"{window}_netlist.vcd")
+                raise Failure(f"the {case} window was not dumped (see {arguments.out}/{case}_dump.log)")
+            netlist_vcd = os.path.join(arguments.out, f"{case}_netlist.vcd")
             signals, changes = trim_vcd(vcd, netlist_vcd)
             if not signals or not changes:
-                raise Failure(f"the {window} dump holds no change of a netlist signal ({signals} signals)")
+                raise Failure(f"the {case} dump holds no change of a netlist signal ({signals} signals)")
             os.remove(vcd)
-            results[window] = window_power(arguments, window, netlist_vcd, os.path.join(arguments.out, window))
-            result = results[window]
-            print(f"{window}: {first} ns to {last} ns, total {result['total_mw']:.3f} mW, "
-                  f"macros {result['macro_mw']:.3f} mW, pins by origin {result['origins']}")
-            figures += [(f"power_{window}_standard_cell_mw", f"{result['cells_mw']:.3f}"),
-                        (f"activity_annotated_{window}_pct", f"{result['annotated_pct']:.1f}")]
+            results[case] = window_power(arguments, case, netlist_vcd, os.path.join(arguments.out, case))
+            result = results[case]
+            print(f"{case}: {first} ns to {last} ns, PHY {'quiet' if extra else 'random'}, "
+                  f"total {result['total_mw']:.3f} mW, macros {result['macro_mw']:.3f} mW, "
+                  f"pins by origin {result['origins']}")
+            figures += [(f"power_{case}_standard_cell_mw", f"{result['cells_mw']:.3f}"),
+                        (f"activity_annotated_{case}_pct", f"{result['annotated_pct']:.1f}")]
             if result["annotated_pct"] < ANNOTATION_LIMIT_PCT:
-                failures.append(f"{window}: {result['annotated_pct']:.1f}% of pins annotated from the dump, "
+                failures.append(f"{case}: {result['annotated_pct']:.1f}% of pins annotated from the dump, "
                                 f"under {ANNOTATION_LIMIT_PCT:.0f}%")
         if results["load"]["cells_mw"] <= 0:
             raise Failure("the full-load standard-cell power is not positive")
+
+        print("standard-cell power by unit, idle with the quiet PHY, idle with the random PHY and load (mW), "
+              "the 20 largest of either idle case, largest quiet idle first:")
+        units = {case: results[case]["units_mw"] for case, _, _ in CASES}
+        largest = set()
+        for case in ("idle", "idle_random"):
+            largest.update(sorted(units[case], key=lambda unit: -units[case][unit])[:20])
+        for unit in sorted(largest, key=lambda unit: (-units["idle"].get(unit, 0.0), -units["idle_random"].get(unit, 0.0))):
+            print(f"  {unit:28s}" + "".join(f" {units[case].get(unit, 0.0):8.3f}" for case, _, _ in CASES))
         ratio = 100.0 * results["idle"]["cells_mw"] / results["load"]["cells_mw"]
-        print("standard-cell power by unit, idle and load (mW), largest idle first:")
-        idle_units, load_units = results["idle"]["units_mw"], results["load"]["units_mw"]
-        for unit in sorted(idle_units, key=lambda unit: -idle_units[unit])[:20]:
-            print(f"  {unit:28s} {idle_units[unit]:8.3f} {load_units.get(unit, 0.0):8.3f}")
-        figures.append(("power_idle_ratio_pct", f"{ratio:.1f}"))
+        random_ratio = 100.0 * results["idle_random"]["cells_mw"] / results["load"]["cells_mw"]
+        figures += [("power_idle_ratio_pct", f"{ratio:.1f}"), ("power_idle_random_ratio_pct", f"{random_ratio:.1f}")]
         if ratio > RATIO_LIMIT_PCT:
             failures.append(f"idle standard-cell power is {ratio:.1f}% of full load, over the limit of {RATIO_LIMIT_PCT:.0f}%")
     except Failure as failure:
