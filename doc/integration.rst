@@ -190,13 +190,33 @@ idle bus switches 256 flops per pseudo-channel whatever the regional gates
 do. The specification's idle power limit (18% of full load) assumes that
 the bus carries no traffic at idle.
 
-The bench's PHY model (``tb/phy_model.sv``) does not do this today. It drives
-new random data on ``dfi_pN_rddata`` at every clk_dfi edge and raises
-``dfi_pN_rddata_valid`` only for the phases of a burst. Run R5's idle figure
-(40.7%, 7.817 mW against 19.223 mW at full load, ``make power-idle``,
-standard cells only at the typical corner) was measured with that model, so
-it counts read-data switching that a compliant PHY does not cause, and it
-overstates idle power. No run has measured idle power with a quiet bus.
+By default the bench's PHY model (``tb/phy_model.sv``) drives new random
+data on ``dfi_pN_rddata`` at every clk_dfi edge and raises
+``dfi_pN_rddata_valid`` only for the phases of a burst, which checks that
+the block ignores read data without valid. With ``+phy_quiet`` it holds the
+bus at its last driven value on every phase without a valid beat, as
+required above. The model draws the same random words in both settings, and
+the twelve runs of the design bench print the same results on the RTL with
+and without the plusarg.
+
+``make power-idle`` measures the idle window twice from one gate-level build.
+The quiet PHY gives the judged figure and the random PHY is reported beside
+it. The load window keeps the random PHY. Note that the workload issues no
+RD, so the load window has no read outstanding either, and its figure
+includes the switching of random read data. On the routed database of run
+R7, measured with the tools of commit cc54b21 (standard cells only, typical
+corner), we get:
+
+==========  ===============  ====================  =====
+PHY         Idle (mW)        Full load (mW)        Share
+==========  ===============  ====================  =====
+quiet       8.038            19.829                40.5%
+random      9.862            19.829                49.7%
+==========  ===============  ====================  =====
+
+The quiet bus saves 1.82 mW, mostly in the hold and input buffers on the
+read-data ports (0.87 and 0.18 mW) and in the merge units (0.60 mW). Idle
+power still exceeds the limit of 18%.
 
 Scheduler duties under the fence
 --------------------------------
