@@ -199,24 +199,25 @@ required above. The model draws the same random words in both settings, and
 the twelve runs of the design bench print the same results on the RTL with
 and without the plusarg.
 
-``make power-idle`` measures the idle window twice from one gate-level build.
-The quiet PHY gives the judged figure and the random PHY is reported beside
-it. The load window keeps the random PHY. Note that the workload issues no
-RD, so the load window has no read outstanding either, and its figure
-includes the switching of random read data. On the routed database of run
-R7, measured with the tools of commit cc54b21 (standard cells only, typical
-corner), we get:
+``make power-idle`` measures the idle and load windows with each PHY setting
+from one gate-level build. The judged ratio has the quiet PHY in both
+windows, and the random PHY gives a second ratio for reference. Note that the
+workload issues no RD, so the load window has no read outstanding either.
+On the routed database of run R7, measured with the tools of the commit that
+adds this table (standard cells only, typical corner), we get:
 
-==========  ===============  ====================  =====
-PHY         Idle (mW)        Full load (mW)        Share
-==========  ===============  ====================  =====
-quiet       8.038            19.829                40.5%
-random      9.862            19.829                49.7%
-==========  ===============  ====================  =====
+==========  =========  ==============  =====
+PHY         Idle (mW)  Full load (mW)  Share
+==========  =========  ==============  =====
+quiet       8.038      18.010          44.6%
+random      9.862      19.829          49.7%
+==========  =========  ==============  =====
 
-The quiet bus saves 1.82 mW, mostly in the hold and input buffers on the
-read-data ports (0.87 and 0.18 mW) and in the merge units (0.60 mW). Idle
-power still exceeds the limit of 18%.
+The quiet bus saves 1.82 mW at idle, mostly in the hold and input buffers on
+the read-data ports (0.87 and 0.18 mW) and in the merge units (0.60 mW).
+Idle power still exceeds the limit of 18%. The clock tree (3.18 mW), the
+fence units with their fill copies (2.03 mW) and the merge units (1.94 mW)
+draw most of it, and none of them is behind a regional gate.
 
 Scheduler duties under the fence
 --------------------------------

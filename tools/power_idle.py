@@ -19,7 +19,8 @@ RUN_TIMEOUT_S = 1800
 POWER_TIMEOUT_S = 1800
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns"), "load": ("load_start_ns", "load_end_ns")}
 QUIET_PHY = "+phy_quiet"
-CASES = (("idle", "idle", [QUIET_PHY]), ("idle_random", "idle", []), ("load", "load", []))
+CASES = (("idle", "idle", [QUIET_PHY]), ("load", "load", [QUIET_PHY]),
+         ("idle_random", "idle", []), ("load_random", "load", []))
 TOOLS = os.path.dirname(os.path.abspath(__file__))
 
 
@@ -294,10 +295,9 @@ def main():
         if arguments.idle_window != "idle":
             print(f"the idle figures use the {arguments.idle_window} window")
 
-        # The judged idle case has the quiet PHY that the integration notes
-        # require. The random PHY is measured over the same window for
-        # reference. Reads are outstanding in the load window, so it keeps the
-        # random PHY of the design's bench.
+        # The judged ratio has the quiet PHY that the integration notes
+        # require in both windows. The random PHY is measured over the same
+        # windows for reference.
         results = {}
         for case, window, extra in CASES:
             first, last = bounds[window]
@@ -326,7 +326,7 @@ def main():
         if results["load"]["cells_mw"] <= 0:
             raise Failure("the full-load standard-cell power is not positive")
 
-        print("standard-cell power by unit, idle with the quiet PHY, idle with the random PHY and load (mW), "
+        print("standard-cell power by unit, idle and load with the quiet PHY, then idle and load with the random PHY (mW), "
               "the 20 largest of either idle case, largest quiet idle first:")
         units = {case: results[case]["units_mw"] for case, _, _ in CASES}
         largest = set()
@@ -335,7 +335,7 @@ def main():
         for unit in sorted(largest, key=lambda unit: (-units["idle"].get(unit, 0.0), -units["idle_random"].get(unit, 0.0))):
             print(f"  {unit:28s}" + "".join(f" {units[case].get(unit, 0.0):8.3f}" for case, _, _ in CASES))
         ratio = 100.0 * results["idle"]["cells_mw"] / results["load"]["cells_mw"]
-        random_ratio = 100.0 * results["idle_random"]["cells_mw"] / results["load"]["cells_mw"]
+        random_ratio = 100.0 * results["idle_random"]["cells_mw"] / results["load_random"]["cells_mw"]
         figures += [("power_idle_ratio_pct", f"{ratio:.1f}"), ("power_idle_random_ratio_pct", f"{random_ratio:.1f}")]
         if ratio > RATIO_LIMIT_PCT:
             failures.append(f"idle standard-cell power is {ratio:.1f}% of full load, over the limit of {RATIO_LIMIT_PCT:.0f}%")
