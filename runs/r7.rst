@@ -40,8 +40,7 @@ against 60 ps at TT on 46 clock pins (worst at u_rst_apb.sync_q), and slew on
 22 pins at SS (worst 0.385 ns in u_intake/u_axi_read). The project's own
 reports: clk_dfi insertion 331.8 ps SS and 229.7 ps FF (limit 350), skew
 85.8 ps SS (limit 80) and 66.0 ps FF, every gate enable met by 628 to 840 ps,
-idle power                     40.7%           49.7%
-scan shift, four-state reset and final floorplan passing. The bad case of
+idle power 49.7% of full load, scan shift, four-state reset and final floorplan passing. The bad case of
 the scan check could not be built, because its generator expects the chain
 to end on a flop and now meets the port buffer; it stands in
 ``signoff/pending``.
