@@ -53,11 +53,10 @@ test-early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 # SIGN-OFF
-# make signoff rebuilds the layout, the ECO on the routed database included,
-# and the hand-off views from the committed files, runs the sign-off command on
-# every check, then the project's own reports on the same database. A miss
-# passes only where signoff/pending lists it, under the report's own name for
-# the project's reports.
+# make signoff rebuilds the layout and the hand-off views from the committed
+# files, runs the sign-off command on every check, then the project's own
+# reports on the same database. A miss passes only where signoff/pending lists
+# it, under the report's own name for the project's reports.
 OWN_CHECKS := clock-report power-idle cell-report scan-shift xreset floorplan-final
 OWN_BAD_CHECKS := clock-report-bad power-idle-bad cell-report-bad scan-shift-bad scan-check-bad \
   xreset-bad flow-check-floorplan-bad

@@ -117,10 +117,15 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ECO
-# The ECO runs on the routed database ahead of fill: clk_dfi trim on the
-# extracted clock nets, port buffers, slew and timing repair, and routing of
-# the nets it touched. Everything after it reads its database.
+# The ECO on the routed database (clk_dfi trim on the extracted clock nets,
+# port buffers, slew and timing repair, routing again) runs ahead of fill
+# with PSEQ_ECO = 1. It is off by default: in run R8 its detailed route
+# reported zero violations, but sign-off read 22,631 M2 minimum-area and
+# 21,573 V1 enclosure markers on its database.
+PSEQ_ECO ?= 0
+ifeq ($(PSEQ_ECO),1)
 export PRE_FILLCELL_TCL = $(PSEQ_ROOT)/flow/eco.tcl
+endif
 export PSEQ_ECO_TRIM ?= 1
 
 # FINISHING

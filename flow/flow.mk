@@ -37,8 +37,8 @@ flow-place: flow-synth
 	$(ORFS) place
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-report
 
-# Clock tree, routing, the ECO on the routed database (flow/eco.tcl, ahead of
-# fill), final report and GDS.
+# Clock tree, routing, fill, final report and GDS. With PSEQ_ECO=1 the ECO
+# (flow/eco.tcl) runs on the routed database ahead of fill.
 flow-final: flow-synth
 	$(ORFS) finish
 
