@@ -39,6 +39,8 @@ J    trial      global route  +5.95     0         +8.0       0         n/a  zero
 K    trial      global route  +5.39     0         +20.0      0         n/a  zero overflow in round 9
 R6   ``base``   clock tree    n/a       n/a       n/a        n/a       n/a  stopped by hand at the tree
 R7   ``base``   GDS, signoff  +1.1      0         +7.8       0         0    77,302 logic cells, 57.6%
+E8   trial      ECO route     +8.8      0         +6.2       n/a       n/a  stopped at 1.9 million violations
+R8   ``base``   GDS, signoff  -20.3     n/a       -3.4       0         0    67,219 logic cells, 56.6%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -90,3 +92,9 @@ channels. R7 is ``make signoff`` on a clean clone of commit 0702e35, the
 flow of trial J (``r7.rst``); its WNS and TNS are the flow's after global
 routing and repair.
 
+
+E8 ran the ECO of commit 5b858d0 on R7's routed database, and R8 is ``make
+signoff`` on a clean clone of commit 499b512, resumed at fill on commit
+c8a9347 (``r8.rst``). E8's figures are its first extraction, and R8's WNS
+and hold are sign-off's on the ECO's database, whose routing failed at
+sign-off although the router counted no violation.
