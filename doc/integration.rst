@@ -8,12 +8,10 @@ sits between the channel's PHY on the south edge and its transaction
 scheduler on the north edge. The ports are specified in *Interface*, and the
 budgets and their derivations in *Specification*.
 
-The block is not signed off. Run R5 (``make signoff``) ended SIGNOFF OPEN,
-and its misses are listed in ``signoff/pending`` and the README. Since R5 the
-RTL, the clk_dfi tree, the scan stitch and the supply grid have changed. Run
-R7 (``make signoff`` on commit 0702e35) was in detailed routing when these
-notes were written, so its sign-off figures are not known yet. Every figure
-below names the run that made it.
+The block is not signed off. Run R9 (``make signoff`` on commit 5a5ef31,
+finishing the routed database of run R8) is the latest run through every
+check, and its misses are listed in ``signoff/pending`` and the README.
+Every figure below names the run that made it.
 
 Placement and neighbours
 ------------------------
@@ -116,31 +114,31 @@ sinks to 80 ps. The plan's budget for the insertion was about 265 ps. The
 port budgets count from the mean clock arrival at the registers (see Port
 budgets).
 
-The latest measured figures are run R5's, from ``make clock-report`` on the
-extracted parasitics of its routed database:
+The figures below come from ``make clock-report`` on the extracted
+parasitics of the routed databases of runs R7 and R9:
 
-=========================================  =====  ==============  ==============  ========================  ========================
-figure                                     limit  R5, SS          R5, FF          R7, SS                    R7, FF
-=========================================  =====  ==============  ==============  ========================  ========================
-insertion, latest flop or macro clock pin  350    **402.4**       281.4           R7: not yet measured      R7: not yet measured
-earliest flop or macro clock pin                  239.1           158.6           R7: not yet measured      R7: not yet measured
-skew over flops and macro clock pins       80     **163.3**       **122.9**       R7: not yet measured      R7: not yet measured
-arrival at the 16 macro clock pins                291.2 to 372.1  191.0 to 252.9  R7: not yet measured      R7: not yet measured
-=========================================  =====  ==============  ==============  ========================  ========================
+=========================================  =====  ==============  ==============  ==============  ==============
+figure                                     limit  R7, SS          R7, FF          R9, SS          R9, FF
+=========================================  =====  ==============  ==============  ==============  ==============
+insertion, latest flop or macro clock pin  350    331.8           229.7           314.9           220.0
+earliest flop or macro clock pin                  246.0           163.7           232.4           156.7
+skew over flops and macro clock pins       80     **85.8**        66.0            **82.5**        63.4
+spread of the late arrivals                       48.5            42.0            45.0            40.1
+arrival at the 16 macro clock pins                283.6 to 321.7  187.9 to 212.8  277.4 to 305.8  186.9 to 205.4
+=========================================  =====  ==============  ==============  ==============  ==============
 
-Figures are in ps, and bold figures miss their limit. The macro clock pins
-are loaded as the memories' typical-only views give them, so the last row is
-an estimate.
+Figures are in ps, and bold figures miss their limit. The skew is the latest
+late arrival less the earliest early arrival, so it carries the 5% OCV
+derate of both sides. The macro clock pins are loaded as the memories'
+typical-only views give them, so the last row is an estimate.
 
-The tree has since been rebuilt. The trunk nets, from the entry buffer down
-to the taps and the gate outputs, now run on M6 and M7 at twice the width
-and spacing, and the repeater that R5 had between the root and the two heads
-is gone. The trim now aims at the 95th percentile of arrival, so that late
-subtrees are sped up as well as early ones slowed (*Specification*, section
-"Clocking"). The current tree has not been measured on a routed database
-yet. Until it has, the 350 ps in the PHY's DFI budget is a requirement on
-the block and not a measured figure. The only measured insertion at SS,
-R5's 402.4 ps, is 52 ps over it.
+The trunk nets, from the entry buffer down to the taps and the gate
+outputs, run on M6 and M7 at twice the width and spacing, with no repeater
+between the root and the two heads. The trim aims at the 95th percentile of
+arrival, so that late subtrees are sped up as well as early ones slowed
+(*Specification*, section "Clocking"). The PHY's DFI budget may assume an
+insertion of at most 315 ps at SS and 220 ps at FF from the clk_dfi pin, as
+measured in R9, against the specification's limit of 350 ps.
 
 The Liberty abstracts carry the insertion delay inside their arcs (see
 Hand-off views), so a top that reads them sees the ports relative to the
@@ -331,20 +329,20 @@ the flops of one clock domain, the lengths within a domain differ by at most
 one, and no chain ends on a synchronizer's first stage.
 
 =========  =======  ===========================================  ===========  ===========
-chains     clock    ports                                        length (R5)  length (R7)
+chains     clock    ports                                        length (R7)  length (R9)
 =========  =======  ===========================================  ===========  ===========
-0 to 2     clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          641          676
-3 to 11    clk_dfi  ``scan_in[11:3]``, ``scan_out[11:3]``        640          676
-12 to 14   clk_dfi  ``scan_in[14:12]``, ``scan_out[14:12]``      640          675
-15 and 16  clk_noc  ``scan_in[16:15]``, ``scan_out[16:15]``      477          542
-17 and 18  clk_noc  ``scan_in[18:17]``, ``scan_out[18:17]``      477          541
+0 to 2     clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          676          676
+3 to 11    clk_dfi  ``scan_in[11:3]``, ``scan_out[11:3]``        676          676
+12 to 14   clk_dfi  ``scan_in[14:12]``, ``scan_out[14:12]``      675          675
+15 and 16  clk_noc  ``scan_in[16:15]``, ``scan_out[16:15]``      542          542
+17 and 18  clk_noc  ``scan_in[18:17]``, ``scan_out[18:17]``      541          541
 19         pclk     ``scan_in[19]``, ``scan_out[19]``            84           84
 =========  =======  ===========================================  ===========  ===========
 
-R5's netlist holds 11,595 scan flops in these chains, and ``make scan-shift``
-shifted all 20 chains of R5 at the lengths above. R7's netlist holds 12,387,
-stitched at placement (``scan_chains.txt`` of R7). A chain of odd length
-inverts, since each SDFH flop passes its scan data on through QN.
+R9's netlist holds 12,387 scan flops in these chains, stitched at placement
+(``scan_chains.txt`` of R9), and ``make scan-shift`` shifted all 20 chains
+of R7 and of R9 at the lengths above. A chain of odd length inverts, since
+each SDFH flop passes its scan data on through QN.
 
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
 ``scan_en`` held at 1 (``constraints/pseq_shift.sdc`` sets both by case
@@ -358,12 +356,10 @@ QN of the flop before it, so every flop inverts. A chain of odd length
 therefore inverts its pattern, and pattern generation must take the
 inversion from the lengths of the netlist it targets.
 
-Every ``scan_out`` port is now driven by a buffer of its own (BUFx2) placed
-at the port, because the last QN net of a chain can also feed logic. R5
-predates this, and in R5 four ports (``scan_out[0]``, ``[16]``, ``[17]`` and
-``[18]``) met logic with no buffer. Note that ``scan_out`` carries the last
-flop of its chain in functional operation too, so it is not constant
-although the RTL ties it to 0.
+Every ``scan_out`` port is driven by a buffer of its own (BUFx2) placed at
+the port, because the last QN net of a chain can also feed logic. Note that
+``scan_out`` carries the last flop of its chain in functional operation too,
+so it is not constant although the RTL ties it to 0.
 
 Power
 -----
