@@ -41,6 +41,7 @@ R6   ``base``   clock tree    n/a       n/a       n/a        n/a       n/a  stop
 R7   ``base``   GDS, signoff  +1.1      0         +7.8       0         0    77,302 logic cells, 57.6%
 E8   trial      ECO route     +8.8      0         +6.2       n/a       n/a  stopped at 1.9 million violations
 R8   ``base``   GDS, signoff  -20.3     n/a       -3.4       0         0    67,219 logic cells, 56.6%
+R9   ``base``   GDS, signoff  +3.0      0         +8.3       0         0    67,185 logic cells, 56.6%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -98,3 +99,5 @@ signoff`` on a clean clone of commit 499b512, resumed at fill on commit
 c8a9347 (``r8.rst``). E8's figures are its first extraction, and R8's WNS
 and hold are sign-off's on the ECO's database, whose routing failed at
 sign-off although the router counted no violation.
+R9 finishes R8's routed database without the ECO, on commit 5a5ef31
+(``r9.rst``); its WNS, TNS and hold are sign-off's.
