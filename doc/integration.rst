@@ -413,21 +413,23 @@ nothing meets, so each strip is fed by its own bumps alone.
 
 The specification's limit of 3% per rail covers the block's grid from the
 bumps. The drop in the chip's grid up to them comes on top and must be
-budgeted at chip level. Every drop above rests on R5's workload power,
-43.892 mW, of which 33.2 mW is the memories' (their typical-only views and
-the macro power assumed in *Specification*, section "Power grid"), so the
-drops and the power are estimates. No layout has yet been placed and routed
-with this grid, so its drop on its own routed database is not yet measured.
+budgeted at chip level. On R9's own routed database with this grid, the
+sign-off command reads 2.10% on VSS and 1.37% on VDD, the worst at the
+descriptor-queue macros, at the workload power of 44.58 mW. Of that power
+33.2 mW is the memories' (their typical-only views and the macro power
+assumed in *Specification*, section "Power grid"), so the drops and the
+power are estimates. The trials above rest on R5's workload power of
+43.892 mW.
 
 Hand-off views
 --------------
 
 ``make flow-views`` writes the hand-off views of a finished database
 (``6_final.odb``) to ``build/views`` and checks them, and ``make signoff``
-runs it after the flow. The views of the current scripts have been built
-once, in run V1, by ``make flow-views`` alone on a copy of R5's database, so
-they carry R5's layout and its open misses (setup, hold, clock insertion and
-skew). R5's own views were timed without parasitics and are superseded.
+runs it after the flow. The latest views are run R9's, built by ``make
+signoff`` on its routed database, so they carry R9's open misses (clock and
+data slew, clk_dfi skew). Run V1 built the same views on a copy of R5's
+database and is kept for the probe figures below.
 
 ======================================================  ====================================================
 file                                                    contents
@@ -448,7 +450,8 @@ clk_dfi to the pin as well. In V1 ``pseq_ss.lib`` carries a clk_dfi tree
 path of 238.4 to 367.1 ps. The abstracts are written with no input driver
 and no output load, so the top's own drivers and loads apply.
 ``make views-arcs`` holds each abstract to the block's own timing at the SDC's
-4 fF load, and in V1 no arc differed by more than 0.36 ps.
+4 fF load. In V1 no arc differed by more than 0.36 ps, and in R9 every arc
+was within the check's 3 ps at SS, TT and FF.
 
 The abstracts carry no derate, since write_timing_model ignores the SDC's
 derates, so a top applies its own. They hold only the late clock-to-output

@@ -1068,22 +1068,24 @@ Size
 The specification estimates about 50,000 cells as placed. The parameter
 that moves the count most is the entry count of the clk_noc crossing FIFOs,
 ``FIFO_ENTRIES``, from 2 to 6. The first flow runs, flat, with
-``FIFO_ENTRIES`` at 4 gave 48,709 to 48,934 cells. The netlist of run R7,
-hierarchical and with the closure changes, measures:
+``FIFO_ENTRIES`` at 4 gave 48,709 to 48,934 cells. The netlists of runs R7
+and R9, hierarchical and with the closure changes, measure:
 
-==========================================================  ======
-stage (``FIFO_ENTRIES`` at 4, run R7)                       cells
-==========================================================  ======
-synthesis, Yosys's count                                    57,570
-placed, logic cells without taps                            60,187
-after the tree, hold repair and the repair after routing    77,302
-==========================================================  ======
+==========================================================  ======  ======
+stage (``FIFO_ENTRIES`` at 4)                               R7      R9
+==========================================================  ======  ======
+synthesis, the sign-off command's count                     57,554  57,554
+placed, logic cells without taps                            60,187  n/a
+after the tree, hold repair and routing                     77,302  67,185
+==========================================================  ======  ======
 
-The planned size is therefore about 60,000 cells as placed, 20% over the
-specification's estimate. Hold repair adds about 15,000 buffers after the
-tree, most of them at the memory inputs (trial K needs 6,534 HB cells
-instead). ``FIFO_ENTRIES`` stays at 4, because 2 entries would save only a
-few percent of the cells and would halve the fill rate.
+R9 has the same synthesized netlist as R7, and its placed count was not
+reported. The planned size is therefore about 60,000 cells as placed, 20%
+over the specification's estimate. Hold repair adds cells after the tree,
+most of them at the memory inputs, and with the kit's HB delay cells allowed
+it adds about 10,000 fewer than with buffers alone (R7 against R9).
+``FIFO_ENTRIES`` stays at 4, because 2 entries would save only a few percent
+of the cells and would halve the fill rate.
 
 The depth also sets the fill rate, because an entry can be written again only
 after its read has crossed back to the writer:
