@@ -58,8 +58,12 @@ router had counted none::
 and the DRC deck found 21,573 V1.M2.EN.2 and 1,626 M3.S.6 markers, with 12
 database wires missing from the GDS. Net ``_0001_`` shows the difference:
 its wire holds 128 encoded entries on the routed database and 22 on the
-ECO's. The ECO's route inside the fill stage did not write back what the
-flow's own route writes, and we have not found why. Setup missed by 20.3 ps
+ECO's. In a DEF of each, the flow's route writes the net as separate
+segments with short M2 and M3 stubs at the pins, while the ECO's database
+holds continuous paths from pin to pin with stacked vias and none of those
+stubs, which is where the minimum-area and enclosure markers sit. The ECO's
+route inside the fill stage did not write back what the flow's own route
+writes, and we have not found why. Setup missed by 20.3 ps
 (18 endpoints), hold by 3.4 ps at FF, clock slew reached 72.9 ps on 48 pins
 and data slew missed on 20 pins, most of them at the ECO's own wire
 buffers.
