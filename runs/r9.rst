@@ -22,9 +22,10 @@ The command's verdict was SIGNOFF FAIL, and the only failed check was
 
 The row had been written from the flow's own final report (setup -12.67 ps
 with its SDC and extraction), while sign-off read setup +2.98 ps at SS and
-hold +8.3 ps at FF over 58,313 endpoints. The row is now removed, and
-``signoff run --only slack,clocks,electrical`` on the same database with the
-new pending list is recorded below. Still open in the command:
+hold +8.3 ps at FF over 58,313 endpoints. The row is now removed. ``signoff run --only
+slack,clocks,electrical`` on the same database with the new pending list
+(commit f83e82d) then read slack PASS (39 of 39 items) and clocks and
+electrical OPEN, each under its pending row. Still open in the command:
 
 * clock slew 66.1 ps against 60 ps at TT on 39 of 12,393 clock pins, the
   worst at ``u_pc0.u_tile/read_valid_q`` (R7: 98.8 ps on 46 pins). The
