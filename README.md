@@ -26,7 +26,8 @@ The block is **not signed off**, and release 1.0 has not been made. Run R9
 `runs/r9.rst`) is the latest run through every check. The sign-off command
 read SIGNOFF FAIL there only because one pending row (`pseq:slack`) had no
 miss under it, since setup and hold pass; that row is removed, and the
-command's remaining misses, clock slew and data slew, are listed in
+command then read slack PASS and clocks and electrical OPEN on the same
+database. Its remaining misses, clock slew and data slew, are listed in
 `signoff/pending`. The table gives R9's figures.
 
 | target | limit | measured (R9) | source |
