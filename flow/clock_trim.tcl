@@ -9,10 +9,10 @@
 # even inside the band. Timing must have propagated clocks and parasitics here.
 set trim_band 12.0
 # The fit gives the slew at the buffer's output. The sink pins of a routed
-# leaf add up to 15 ps to it at the typical corner (run R7: 66 ps at sinks of
-# leaves fitted at 65 ps, against the 60 ps clock slew limit), so the fit is
-# held to 50 ps.
-set trim_slew_limit 50.0
+# leaf add up to 16 ps to it at the typical corner (run R9: 66 ps at sinks of
+# leaves fitted at 50 ps, against the 60 ps clock slew limit), so the fit is
+# held to 42 ps.
+set trim_slew_limit 42.0
 set trim_pad 20.0
 set trim_pad_master BUFx4_ASAP7_75t_SL
 set trim_derate 1.05
@@ -113,6 +113,7 @@ foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth
     continue
   }
   set changed 0
+  set over_limit 0
   foreach inst [dict get $::pseq_trim_levels $depth] {
     set arrival [tcl::mathfunc::max {*}[lmap pin [dict get $::pseq_trim_sinks $inst] {dict get $arrivals $pin}]]
     set shift [expr {$aim - $arrival}]
@@ -141,9 +142,19 @@ foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth
         set best_error $error
       }
     }
+    # With no size inside the limit, the strongest is taken.
+    if {$over && $best eq $size} {
+      set best [lindex [lsort -real -stride 2 -index 1 [concat {*}[dict map {candidate fit} $::pseq_trim_fits {
+        list [expr {[lindex $fit 3] + [lindex $fit 4] * $load}]
+      }]]] 0]
+    }
     if {$best ne $size} {
       $inst swapMaster [[ord::get_db] findMaster ${best}_ASAP7_75t_SL]
       incr changed
+    }
+    lassign [dict get $::pseq_trim_fits $best] cap base slope slew_base slew_slope
+    if {$slew_base + $slew_slope * $load > $trim_slew_limit} {
+      incr over_limit
     }
   }
 
@@ -182,6 +193,6 @@ foreach {depth pads} [concat {*}[lmap depth $depths {list $depth 1}] $leaf_depth
     set arrivals [pseq_trim_arrivals]
   }
   set values [dict values $arrivals]
-  utl::info FLW 931 "Trim depth $depth: $changed of [llength [dict get $::pseq_trim_levels $depth]] buffers resized, $padded padded,\
+  utl::info FLW 931 "Trim depth $depth: $changed of [llength [dict get $::pseq_trim_levels $depth]] buffers resized, $over_limit over the slew fit, $padded padded,\
     sinks from [format %.1f [tcl::mathfunc::min {*}$values]] to [format %.1f [tcl::mathfunc::max {*}$values]] ps."
 }

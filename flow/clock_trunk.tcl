@@ -43,20 +43,23 @@ proc pseq_buffer {name kind x y input output} {
 }
 
 # Groups of at most limit members and of nearly equal size, cut across the
-# longer side of each part. Items are {x y payload}.
-proc pseq_split {items limit} {
+# longer side of each part. A part whose longer side exceeds span is cut too.
+# Items are {x y payload}.
+proc pseq_split {items limit {span inf}} {
   set count [llength $items]
-  if {$count <= $limit} {
-    return [list $items]
-  }
-  set groups [expr {($count + $limit - 1) / $limit}]
-  set first [expr {$count * ($groups / 2) / $groups}]
   set xs [lsort -real [lmap item $items {lindex $item 0}]]
   set ys [lsort -real [lmap item $items {lindex $item 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$count <= $limit && ($count < 2 || max($width, $height) <= $span)} {
+    return [list $items]
+  }
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set first [expr {$count * ($groups / 2) / $groups}]
+  set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
-  return [concat [pseq_split [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [pseq_split [lrange $sorted $first end] $limit]]
+  return [concat [pseq_split [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [pseq_split [lrange $sorted $first end] $limit $span]]
 }
 
 proc pseq_centroid {items} {
@@ -264,9 +267,12 @@ foreach tree $trees {
     dict set tap_nets $window $net
   }
 
-  # One leaf for each group of at most 48 flops and one for each memory clock
-  # pin, in each half of a window, and a branch for each group of at most six
-  # leaves. Bounded branches keep the dense windows from setting the insertion.
+  # One leaf for each group of at most 40 flops within 24 um and one for each
+  # memory clock pin, in each half of a window, and a branch for each group of
+  # at most six leaves. Bounded branches keep the dense windows from setting
+  # the insertion. In run R9, leaves of 48 flops, or spread over 30 to 38 um,
+  # reached 61 to 66 ps of slew at their sinks on extracted parasitics, against
+  # the 60 ps limit at the typical corner.
   set leaf 0
   set branch_count 0
   dict for {window members} $windows {
@@ -285,7 +291,7 @@ foreach tree $trees {
         }
       }
       if {[llength $flops]} {
-        lappend groups {*}[pseq_split $flops 48]
+        lappend groups {*}[pseq_split $flops 40 [expr {24 * $dbu}]]
       }
       set leaves {}
       foreach group $groups {

@@ -91,10 +91,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # estimate runs a little ahead of extracted parasitics.
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 5
-# In run R7, 22 pins of the AXI read path met the slew limit on global-route
-# parasitics and missed it by up to 20% on extracted ones, so the design
-# repair keeps 10% in hand.
-export SLEW_MARGIN = 10
+# Slew on extracted parasitics came out up to 20% (run R7) and 28% (run R9,
+# 0.368 ns against 0.32) above the global-route estimate, on long scan links,
+# placement buffers and one gate enable, so the design repair keeps 30% in hand.
+export SLEW_MARGIN = 30
 
 # ROUTING
 # The layer adjustments are read at floorplan and kept in the database. They

@@ -387,6 +387,22 @@ proc pseq_scan::release {net} {
   return $ties
 }
 
+# A BUFx2 placed at the port, in the core
+proc pseq_scan::port_buffer {name port input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  lassign [port_centre $port] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # CONNECT
 # Each SI moves to the QN net of the flop before it, and the scan_out port
 # takes over the last QN net under its own name. Nets left without loads are
@@ -394,17 +410,21 @@ proc pseq_scan::release {net} {
 set pseq_released {}
 set pseq_ties 0
 set pseq_report {}
-set pseq_port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach item $pseq_chains {
   lassign $item chain clock entries
   set scan_in [$pseq_block findBTerm [pseq_scan::bus_bit $::env(PSEQ_SCAN_IN) $chain]]
   set scan_out [$pseq_block findBTerm [pseq_scan::bus_bit $::env(PSEQ_SCAN_OUT) $chain]]
 
-  set link [$scan_in getNet]
-  if {$link eq "NULL"} {
-    set link [odb::dbNet_create $pseq_block [$scan_in getName]]
-    $scan_in connect $link
+  # Each scan_in port gets a buffer at the port too. The RTL leaves the port
+  # unread, so the flow's port buffering passed it over.
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $pseq_block [$scan_in getName]]
+    $scan_in connect $in_net
   }
+  set link [odb::dbNet_create $pseq_block "scan_in_link_$chain"]
+  pseq_scan::port_buffer "scan_in_buffer_$chain" $scan_in $in_net $link
+
   foreach entry $entries {
     set inst [lindex $entry 1]
     set si [$inst findITerm SI]
@@ -438,19 +458,9 @@ foreach item $pseq_chains {
 
   # The last QN net may also feed logic, so every scan_out port gets a
   # buffer of its own at the port, and repair buffers the way there.
-  set buffer [odb::dbInst_create $pseq_block $pseq_port_buffer "scan_out_buffer_$chain"]
   set port_net [odb::dbNet_create $pseq_block [$scan_out getName]]
   $scan_out connect $port_net
-  [$buffer findITerm A] connect $link
-  [$buffer findITerm Y] connect $port_net
-  [$buffer findITerm VDD] connect [$pseq_block findNet VDD]
-  [$buffer findITerm VSS] connect [$pseq_block findNet VSS]
-  lassign [pseq_scan::port_centre $scan_out] x y
-  set core [$pseq_block getCoreArea]
-  set x [expr {min(max(round($x), [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(round($y), [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  pseq_scan::port_buffer "scan_out_buffer_$chain" $scan_out $link $port_net
 
   lappend pseq_report [format "%-5d %-8s %6d  %s  %s" $chain $clock [llength $entries] \
     [lindex $entries 0 0] [lindex $entries end 0]]

@@ -2,7 +2,7 @@ read_db $::env(PSEQ_DB_IN)
 set block [ord::get_db_block]
 
 # Flops of a chain from scan_in to scan_out, through direct links only. The
-# stitch puts a buffer at each scan_out port, which is stepped over.
+# stitch puts a buffer at each scan_in and scan_out port, which is stepped over.
 proc chain_flops {index} {
   set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
   foreach iterm [$net getITerms] {
@@ -17,6 +17,10 @@ proc chain_flops {index} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] &&
+        [llength [[[$driver findITerm A] getNet] getBTerms]]} {
+      break
     }
     if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {
       error "chain $index has a buffer or a gap at [$net getName]"
