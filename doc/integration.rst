@@ -8,10 +8,10 @@ sits between the channel's PHY on the south edge and its transaction
 scheduler on the north edge. The ports are specified in *Interface*, and the
 budgets and their derivations in *Specification*.
 
-The block is not signed off. Run R9 (``make signoff`` on commit 5a5ef31,
-finishing the routed database of run R8) is the latest run through every
-check, and its misses are listed in ``signoff/pending`` and the README.
-Every figure below names the run that made it.
+The block is not signed off. Release 1.0 is commit 5311daf, built by run
+R10 (``make signoff`` on a clean clone of that commit), and its misses are
+listed in ``signoff/pending`` and the README. Every figure below names the
+run that made it.
 
 Placement and neighbours
 ------------------------
@@ -115,16 +115,16 @@ port budgets count from the mean clock arrival at the registers (see Port
 budgets).
 
 The figures below come from ``make clock-report`` on the extracted
-parasitics of the routed databases of runs R7 and R9:
+parasitics of the routed databases of runs R9 and R10:
 
 =========================================  =====  ==============  ==============  ==============  ==============
-figure                                     limit  R7, SS          R7, FF          R9, SS          R9, FF
+figure                                     limit  R9, SS          R9, FF          R10, SS         R10, FF
 =========================================  =====  ==============  ==============  ==============  ==============
-insertion, latest flop or macro clock pin  350    331.8           229.7           314.9           220.0
-earliest flop or macro clock pin                  246.0           163.7           232.4           156.7
-skew over flops and macro clock pins       80     **85.8**        66.0            **82.5**        63.4
-spread of the late arrivals                       48.5            42.0            45.0            40.1
-arrival at the 16 macro clock pins                283.6 to 321.7  187.9 to 212.8  277.4 to 305.8  186.9 to 205.4
+insertion, latest flop or macro clock pin  350    314.9           220.0           317.0           217.7
+earliest flop or macro clock pin                  232.4           156.7           236.9           159.9
+skew over flops and macro clock pins       80     **82.5**        63.4            **80.2**        57.8
+spread of the late arrivals                       45.0            40.1            43.0            34.3
+arrival at the 16 macro clock pins                277.4 to 305.8  186.9 to 205.4  286.0 to 311.9  192.9 to 207.4
 =========================================  =====  ==============  ==============  ==============  ==============
 
 Figures are in ps, and bold figures miss their limit. The skew is the latest
@@ -137,8 +137,8 @@ outputs, run on M6 and M7 at twice the width and spacing, with no repeater
 between the root and the two heads. The trim aims at the 95th percentile of
 arrival, so that late subtrees are sped up as well as early ones slowed
 (*Specification*, section "Clocking"). The PHY's DFI budget may assume an
-insertion of at most 315 ps at SS and 220 ps at FF from the clk_dfi pin, as
-measured in R9, against the specification's limit of 350 ps.
+insertion of at most 317 ps at SS and 218 ps at FF from the clk_dfi pin, as
+measured in R10, against the specification's limit of 350 ps.
 
 The Liberty abstracts carry the insertion delay inside their arcs (see
 Hand-off views), so a top that reads them sees the ports relative to the
@@ -329,7 +329,7 @@ the flops of one clock domain, the lengths within a domain differ by at most
 one, and no chain ends on a synchronizer's first stage.
 
 =========  =======  ===========================================  ===========  ===========
-chains     clock    ports                                        length (R7)  length (R9)
+chains     clock    ports                                        length (R9)  length (R10)
 =========  =======  ===========================================  ===========  ===========
 0 to 2     clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          676          676
 3 to 11    clk_dfi  ``scan_in[11:3]``, ``scan_out[11:3]``        676          676
@@ -339,9 +339,9 @@ chains     clock    ports                                        length (R7)  le
 19         pclk     ``scan_in[19]``, ``scan_out[19]``            84           84
 =========  =======  ===========================================  ===========  ===========
 
-R9's netlist holds 12,387 scan flops in these chains, stitched at placement
-(``scan_chains.txt`` of R9), and ``make scan-shift`` shifted all 20 chains
-of R7 and of R9 at the lengths above. A chain of odd length inverts, since
+R10's netlist holds 12,387 scan flops in these chains, stitched at
+placement (``scan_chains.txt`` of R10), and ``make scan-shift`` shifted all
+20 chains of R9 and of R10 at the lengths above. A chain of odd length inverts, since
 each SDFH flop passes its scan data on through QN.
 
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
@@ -356,8 +356,10 @@ QN of the flop before it, so every flop inverts. A chain of odd length
 therefore inverts its pattern, and pattern generation must take the
 inversion from the lengths of the netlist it targets.
 
-Every ``scan_out`` port is driven by a buffer of its own (BUFx2) placed at
-the port, because the last QN net of a chain can also feed logic. Note that
+Every ``scan_in`` and ``scan_out`` port has a buffer of its own (BUFx2)
+placed at the port. The RTL leaves ``scan_in`` unread, so the flow's port
+buffering passes it over, and the last QN net of a chain can also feed
+logic. Note that
 ``scan_out`` carries the last flop of its chain in functional operation too,
 so it is not constant although the RTL ties it to 0.
 
@@ -413,10 +415,10 @@ nothing meets, so each strip is fed by its own bumps alone.
 
 The specification's limit of 3% per rail covers the block's grid from the
 bumps. The drop in the chip's grid up to them comes on top and must be
-budgeted at chip level. On R9's own routed database with this grid, the
-sign-off command reads 2.10% on VSS and 1.37% on VDD, the worst at the
-descriptor-queue macros, at the workload power of 44.58 mW. Of that power
-33.2 mW is the memories' (their typical-only views and the macro power
+budgeted at chip level. On R10's routed database with this grid, the
+sign-off command reads 2.12% on VSS and 1.37% on VDD, the worst at the
+descriptor-queue macros, at the workload power of 45.04 mW. Most of that
+power is the memories' (their typical-only views and the macro power
 assumed in *Specification*, section "Power grid"), so the drops and the
 power are estimates. The trials above rest on R5's workload power of
 43.892 mW.
@@ -426,9 +428,9 @@ Hand-off views
 
 ``make flow-views`` writes the hand-off views of a finished database
 (``6_final.odb``) to ``build/views`` and checks them, and ``make signoff``
-runs it after the flow. The latest views are run R9's, built by ``make
-signoff`` on its routed database, so they carry R9's open misses (clock and
-data slew, clk_dfi skew). Run V1 built the same views on a copy of R5's
+runs it after the flow. The latest views are run R10's, the release run,
+so they carry R10's open misses (clk_dfi skew, clk_noc port-register
+skew). Run V1 built the same views on a copy of R5's
 database and is kept for the probe figures below.
 
 ======================================================  ====================================================
@@ -450,7 +452,7 @@ clk_dfi to the pin as well. In V1 ``pseq_ss.lib`` carries a clk_dfi tree
 path of 238.4 to 367.1 ps. The abstracts are written with no input driver
 and no output load, so the top's own drivers and loads apply.
 ``make views-arcs`` holds each abstract to the block's own timing at the SDC's
-4 fF load. In V1 no arc differed by more than 0.36 ps, and in R9 every arc
+4 fF load. In V1 no arc differed by more than 0.36 ps, and in R10 every arc
 was within the check's 3 ps at SS, TT and FF.
 
 The abstracts carry no derate, since write_timing_model ignores the SDC's

@@ -862,7 +862,8 @@ Every flop and memory clock pin on clk_dfi sees the same chain of cells:
 #. a node at the centre of each quarter,
 #. a tap at the centre of each of 16 windows, 31 um wide,
 #. a branch of at most six leaves,
-#. a leaf of at most 48 flops, or one leaf for each memory clock pin.
+#. a leaf of at most 40 flops within 24 um, or one leaf for each memory
+   clock pin.
 
 Each region has its own copy of this trunk below its gate, so every tap lies
 at the same wire length from the root. A gate stands at the lowest place
@@ -884,7 +885,12 @@ The windows hold very different numbers of registers, so after the tree a
 trim resizes its buffers level by level (BUFx4 to BUFx24) toward the sink at
 the 95th percentile of arrival, which speeds the latest subtrees as well as
 slowing early ones, and pads a subtree that stays early
-(``flow/clock_trim.tcl``). The trim
+(``flow/clock_trim.tcl``). It also resizes any buffer whose output slew,
+fitted from the slow corner's tables, is over 42 ps, because the routed
+leaf adds up to 16 ps at its sinks (run R9) against the clock slew limit
+of 60 ps. Leaves of 48 flops, or spread over more than 30 um, reached 61 to
+66 ps at their sinks in R9, so leaves now hold at most 40 flops within
+24 um. The trim
 balances for a clock wire halfway between the platform's estimate and M5,
 so that the skew holds under both. Repair at both corners then estimates
 clock wires on M5.
@@ -1068,19 +1074,20 @@ Size
 The specification estimates about 50,000 cells as placed. The parameter
 that moves the count most is the entry count of the clk_noc crossing FIFOs,
 ``FIFO_ENTRIES``, from 2 to 6. The first flow runs, flat, with
-``FIFO_ENTRIES`` at 4 gave 48,709 to 48,934 cells. The netlists of runs R7
-and R9, hierarchical and with the closure changes, measure:
+``FIFO_ENTRIES`` at 4 gave 48,709 to 48,934 cells. The netlists of runs
+R7, R9 and R10, hierarchical and with the closure changes, measure:
 
-==========================================================  ======  ======
-stage (``FIFO_ENTRIES`` at 4)                               R7      R9
-==========================================================  ======  ======
-synthesis, the sign-off command's count                     57,554  57,554
-placed, logic cells without taps                            60,187  n/a
-after the tree, hold repair and routing                     77,302  67,185
-==========================================================  ======  ======
+==========================================================  ======  ======  ======
+stage (``FIFO_ENTRIES`` at 4)                               R7      R9      R10
+==========================================================  ======  ======  ======
+synthesis, the sign-off command's count                     57,554  57,554  57,554
+placed, logic cells without taps                            60,187  n/a     n/a
+after the tree, hold repair and routing                     77,302  67,185  67,779
+==========================================================  ======  ======  ======
 
-R9 has the same synthesized netlist as R7, and its placed count was not
-reported. The planned size is therefore about 60,000 cells as placed, 20%
+R9 and R10 have the same synthesized netlist as R7, and their placed counts
+were not reported. R10 has 80 more clk_dfi leaves than R9 and 263 slew
+buffers from the repair after global routing. The planned size is therefore about 60,000 cells as placed, 20%
 over the specification's estimate. Hold repair adds cells after the tree,
 most of them at the memory inputs, and with the kit's HB delay cells allowed
 it adds about 10,000 fewer than with buffers alone (R7 against R9).

@@ -42,6 +42,7 @@ R7   ``base``   GDS, signoff  +1.1      0         +7.8       0         0    77,3
 E8   trial      ECO route     +8.8      0         +6.2       n/a       n/a  stopped at 1.9 million violations
 R8   ``base``   GDS, signoff  -20.3     n/a       -3.4       0         0    67,219 logic cells, 56.6%
 R9   ``base``   GDS, signoff  +3.0      0         +8.3       0         0    67,185 logic cells, 56.6%
+R10  ``base``   GDS, signoff  +7.7      0         +7.2       0         0    67,779 logic cells, 56.7%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -101,3 +102,5 @@ and hold are sign-off's on the ECO's database, whose routing failed at
 sign-off although the router counted no violation.
 R9 finishes R8's routed database without the ECO, on commit 5a5ef31
 (``r9.rst``); its WNS, TNS and hold are sign-off's.
+R10 is ``make signoff`` on a clean clone of commit 5311daf, the run of
+release 1.0 (``r10.rst``); its WNS, TNS and hold are sign-off's.

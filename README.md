@@ -7,12 +7,12 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros, 57,554 cells at synthesis, and 67,185
-logic cells after the clock tree, hold repair and routing (run R9).
+scripts. It holds 16 SRAM macros, 57,554 cells at synthesis, and 67,779
+logic cells after the clock tree, hold repair and routing (run R10).
 
 ![layout](runs/layout.png)
 
-The picture is run R9 after detailed routing, with the standard cells in
+The picture is run R10 after detailed routing, with the standard cells in
 blue: tile columns at both ends, the microkernel store and result buffer in
 the inner columns, the two logic slabs in the middle under their pins, and
 the intake at the west end. The memories are drawn as outlines with their
@@ -21,74 +21,88 @@ strips are the placement blockages of the middle channel in each column.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. Run R9
-(`make signoff` on commit 5a5ef31, finishing the routed database of run R8;
-`runs/r9.rst`) is the latest run through every check. The sign-off command
-read SIGNOFF FAIL there only because one pending row (`pseq:slack`) had no
-miss under it, since setup and hold pass; that row is removed, and the
-command then read slack PASS and clocks and electrical OPEN on the same
-database. Its remaining misses, clock slew and data slew, are listed in
-`signoff/pending`. The table gives R9's figures.
+Release 1.0 is commit 5311daf, built by run R10: `make signoff` on a clean
+clone of that commit, from synthesis to GDS, the hand-off views, the
+sign-off command and our own reports (`runs/r10.rst`). The block is **not
+signed off**. Three targets miss, and each stands in `signoff/pending`: the
+clk_dfi skew by 0.2 ps, the clk_noc port-register skew at one register,
+and idle power.
 
-| target | limit | measured (R9) | source |
+The command read SIGNOFF FAIL on R10, with 25 checks passing. Its failed
+check, `electrical`, failed only on the pending row that R9 had left for
+data slew, since slew, capacitance and port buffers all pass on R10. That
+row is removed and the `clocks` row rewritten since the run, and
+`signoff run --only clocks,electrical` on R10's database then read
+electrical PASS and clocks OPEN. The commits after 5311daf change only
+documents and `signoff/pending`, not what the flow builds.
+
+| target | limit | measured (R10) | source |
 |---|---|---|---|
 | throughput, `column_rate_pct` | 100 | 100 | sign-off command, bench run `test=workload,seed=1` |
-| bench, coverage, mutants | all pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 bench items; 100% lines and branches; mutants 30/30 and 19/20 with the extra bench of gate-enable rules, 29/30 and 18/20 by the design's bench alone (23 and 100 survive it, 97 is equivalent) | sign-off command; `runs/bench_checks.rst` |
-| gate-level bench, random starts | all pass | pass | sign-off command |
+| bench, coverage, mutants | all pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 bench items; 100% lines and branches; mutants 29/30 and 18/20 by the design's bench, 30/30 and 19/20 with the extra bench of gate-enable rules (97 is equivalent) | sign-off command; `runs/bench_checks.rst` |
+| gate-level bench, random starts | all pass | 24 of 24 | sign-off command |
 | placement, size, structure, design, equivalence, crossings, grid, corners, parasitics, power, routing, DRC, LVS | pass | pass | sign-off command |
 | cells at synthesis | about 50,000 | 57,554 | sign-off command |
-| logic cells after routing | about 50,000 placed | 67,185 (12,393 flops, 409 clk_dfi clock buffers) | `make cell-report` |
+| logic cells after routing | about 50,000 placed | 67,779 (12,393 flops, 503 clk_dfi clock buffers) | `make cell-report` |
 | outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze | `flow/config.mk` |
-| utilization after routing | about 65% expected | 56.6% | `make cell-report` |
-| SLVT share | 32% or less | 1.58% | `make cell-report` |
-| setup, both modes, SS, 5% OCV | met | +3.0 ps over 58,313 endpoints | sign-off command |
-| hold, both modes, SS and FF | met | +8.3 ps at FF | sign-off command |
-| slew, capacitance, fanout, port buffers | met | **11 pins** over the slew limit at SS (worst 0.368 ns against 0.32); **`scan_in[1]`** reaches logic with no buffer | sign-off command |
-| clk_dfi insertion | 350 ps | 314.9 ps SS, 220.0 ps FF | `make clock-report`, extracted parasitics |
-| clk_dfi skew over flops and macro clock pins | 80 ps | **82.5 ps** SS, 63.4 ps FF | `make clock-report` |
-| regional gate enables, setup | met, no exception | 7 of 7, slack 623 to 861 ps | `make clock-report` |
-| clock slew and port-register skew | met | **66.1 ps** against 60 ps at TT on 39 of 12,393 clock pins; port skew met | sign-off command |
-| idle against full-load standard-cell power | 18% | **43.3%** (7.834 against 18.110 mW, PHY quiet); 46.3% with random read data | `make power-idle` |
+| utilization after routing | about 65% expected | 56.7% | `make cell-report` |
+| SLVT share | 32% or less | 1.66% | `make cell-report` |
+| setup, both modes, SS, 5% OCV | met | +7.7 ps over 58,313 endpoints | sign-off command |
+| hold, both modes, SS and FF | met | +7.2 ps at FF | sign-off command |
+| slew, capacitance, fanout, port buffers | met | met | sign-off command |
+| clk_dfi insertion | 350 ps | 317.0 ps SS, 217.7 ps FF | `make clock-report`, extracted parasitics |
+| clk_dfi skew over flops and macro clock pins | 80 ps | **80.2 ps** SS, 57.8 ps FF | `make clock-report` |
+| regional gate enables, setup | met, no exception | 7 of 7, slack 674 to 868 ps | `make clock-report` |
+| clock slew | 60 ps at TT | 55.3 ps worst, over none of 12,393 clock pins | sign-off command |
+| port-register skew | 58.8 ps clk_dfi, 50 ps clk_noc | clk_dfi 20.2 ps; **clk_noc 56.4 ps** SS and 51.8 ps TT at one of 1,731 registers (49.5 ps FF) | sign-off command |
+| idle against full-load standard-cell power | 18% | **44.0%** (8.242 against 18.735 mW, PHY quiet); 46.9% with random read data | `make power-idle` |
 | scan shift through every chain | pass | 20 of 20 chains | `make scan-shift` |
 | four-state reset simulation | no unknown output | pass | `make xreset` |
 | global route overflow | none | 0, within the flow's own rounds | flow |
 | detailed routing | clean | 0 violations after 9 passes; routing, DRC and LVS pass | flow, sign-off command |
 | signals on M1 to M7 | yes | M2 to M7 | `make floorplan-final` |
-| power at the workload | none | 44.58 mW, 33.2 mW of it macros (an estimate) | sign-off command |
-| static IR drop | 3% | 2.10% VSS, 1.37% VDD | sign-off command |
+| power at the workload | none | 45.04 mW, most of it the memories' estimate | sign-off command |
+| static IR drop | 3% | 2.12% VSS, 1.37% VDD | sign-off command |
 | hand-off views | built and read back | SDC of both modes read back; abstracts within 3 ps of the block at SS, TT and FF | `make flow-views` |
 
 Figures in bold miss their limit, and each stands in `signoff/pending`. The
 memory figures rest on the kit's typical-only views, so power, IR and timing
-near the memories are estimates.
+near the memories are estimates. The clk_dfi skew is the latest late
+arrival (5% late derate) less the earliest early arrival (5% early derate)
+at one corner; the late arrivals alone lie within 43.0 ps at SS.
 
 Closed: the specification (`doc/`), the Murphi models (`make model`), the
 Python reference model and its trace check, the RTL at full size (outline
 fixed), the bench with the first edge of each reset matched against the
 scoreboard, coverage and mutants in CI, the constraints for both modes, scan
-stitching and the shift simulation, the four-state reset simulation, the
-hand-off views with their SDC read-back and arc check, and `make signoff`
-from a clean checkout to GDS, views and the sign-off command. Since R5 the
-layout reaches zero global-route overflow and zero routing violations, and
-setup, hold, static IR, DRC and LVS pass (R7, R9). With the HB delay cells
-allowed in hold repair, the logic cells after routing fell from 77,302 (R7)
-to 67,185 (R9).
+stitching with a buffer at every scan port and the shift simulation, the
+four-state reset simulation, the hand-off views with their SDC read-back and
+arc check, and `make signoff` from a clean checkout to GDS, views and the
+sign-off command. Since R7 the layout reaches zero global-route overflow and
+zero routing violations, and setup, hold, static IR, DRC and LVS pass. In
+R10 data slew, clock slew and the port buffers pass as well.
 
 Open:
 
-* clk_dfi skew 82.5 ps at SS, clock slew on 39 pins and data slew on 11
-  pins, and one `scan_in` port without a buffer. The ECO on the routed
-  database (`flow/eco.tcl`, `PSEQ_ECO=1`) trims the tree on extracted
-  parasitics and repairs slew, but in run R8 its route, inside the flow,
-  left 31,000 routing markers at sign-off that its router did not count,
-  and rerouting the clock undid the trim (`runs/r8.rst`). It is off.
-* Idle power is 43.3% of full load against 18%. The clock tree, the fence
-  units with their fill copies and the merge units draw most of it, and
-  none of them sits behind a regional gate. A change of the clock plan was
-  reviewed (`doc/design_review.rst`, IP-1 to IP-12) and has not been made.
-* Mutants 23 and 100 are caught only by the extra bench, which does not
-  count at a release; mutant 97 is equivalent.
-* Release 1.0: no clean `make signoff` of one commit has passed yet.
+* clk_dfi skew 80.2 ps at SS, 0.2 ps over. A scratch trial on R10's
+  database (`runs/r10.rst`) swapped the nine earliest leaf buffers from SLVT
+  to RVT, which needs no new wire, and read 76.7 ps with setup and hold
+  unchanged. It is not in the flow yet.
+* clk_noc port-register skew 56.4 ps at SS against 50 ps, at
+  `u_intake/u_response_fifo/u_sync_wgray.q[2]`, whose leaf buffer the tree
+  builder placed far from its overloaded branch. Its fix needs an ECO with
+  a route. The ECO on the routed database (`flow/eco.tcl`, `PSEQ_ECO=1`)
+  is off, because in run R8 its route left 31,000 routing markers at
+  sign-off that its router did not count (`runs/r8.rst`).
+* Idle power is 44.0% of full load against 18%. The clock tree (3.4 mW),
+  the fence units with their fill copies (2.0 mW) and the merge units
+  (1.9 mW) draw most of it, and none of them sits behind a regional gate.
+  The merge units hold the pass-through and DFI registers that the
+  specification keeps ungated, about 930 flops a pseudo-channel. With their
+  share of the free tree they alone come near the 18% budget (3.4 mW), so
+  even full gating of everything else would leave the figure at or above
+  the limit. A change of the clock plan was reviewed
+  (`doc/design_review.rst`, IP-1 to IP-12) and has not been made.
 
 ## Using it
 
@@ -121,7 +135,7 @@ placement `pseq_pins.tcl`, the Liberty abstracts `pseq_ss.lib`,
 arc holds the insertion delay and a top must propagate clk_dfi too. They
 carry no derate, and only the late clock-to-output arrival. Each SDC copy
 stands alone and is read back on the final database, and `runs/views.rst`
-compares the arcs with the block's own timing (run V1; in R9 every arc was within 3 ps at SS, TT and FF).
+compares the arcs with the block's own timing (run V1; in R10 every arc was within 3 ps at SS, TT and FF).
 
 ## Layout
 
