@@ -58,7 +58,7 @@ test-early: flow-ci
 # reports on the same database. A miss passes only where signoff/pending lists
 # it, under the report's own name for the project's reports.
 OWN_CHECKS := clock-report power-idle cell-report scan-shift xreset floorplan-final
-OWN_BAD_CHECKS := clock-report-bad power-idle-bad cell-report-bad scan-shift-bad scan-check-bad \
+OWN_BAD_CHECKS := clock-report-bad vt-trim-bad power-idle-bad cell-report-bad scan-shift-bad scan-check-bad \
   xreset-bad flow-check-floorplan-bad
 
 signoff: flow-final flow-views

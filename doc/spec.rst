@@ -895,6 +895,16 @@ balances for a clock wire halfway between the platform's estimate and M5,
 so that the skew holds under both. Repair at both corners then estimates
 clock wires on M5.
 
+On the routed database the final stage takes the last few ps of skew
+without touching a wire (``flow/clock_vt_trim.tcl``). In a session of the
+slow corner with extracted parasitics, each leaf buffer whose sinks start
+more than 76 ps before the latest sink is swapped from SLVT to RVT of the
+same size, which has the same footprint and pins. A swap is kept only if
+it moves its earliest sink later, leaves the latest sink where it was and
+costs neither setup nor hold. A second session at the fast corner applies
+the swaps and stops the flow if hold there falls by more than 0.5 ps or
+below zero.
+
 Trunk buffers, tree buffers and the gates are SLVT, and flops stay RVT. The
 plan's budget was:
 

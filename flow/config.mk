@@ -73,7 +73,9 @@ export POST_GLOBAL_PLACE_TCL = $(PSEQ_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PSEQ_ROOT)/flow/place_repair.tcl
 
 # REPORTS
-export PRE_FINAL_REPORT_TCL = $(PSEQ_ROOT)/flow/layer_rc.tcl
+# The final report also applies the clk_dfi Vt trim of the routed database.
+export PRE_FINAL_REPORT_TCL = $(PSEQ_ROOT)/flow/final_prepare.tcl
+export PSEQ_VT_TRIM ?= 1
 
 # CLOCK TREE
 # The clk_dfi tree is placed by flow/clock_trunk.tcl and trimmed by

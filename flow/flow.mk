@@ -24,7 +24,7 @@ ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
 .PHONY: flow-synth flow-floorplan flow-place flow-final flow-ci flow-report flow-check-floorplan \
-  flow-check-floorplan-bad flow-image flow-views views-readback views-readback-bad views-arcs views-arcs-bad \
+  flow-check-floorplan-bad flow-image flow-views vt-trim-bad views-readback views-readback-bad views-arcs views-arcs-bad \
   power-sources flow-clean
 
 flow-synth:
@@ -159,3 +159,15 @@ power-sources:
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/asap7/pseq/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/pseq/$(FLOW_VARIANT) \
 	  $(FLOW_WORK)/reports/asap7/pseq/$(FLOW_VARIANT) $(FLOW_WORK)/objects/asap7/pseq/$(FLOW_VARIANT)
+
+# The Vt trim's fast-corner check must refuse a swap that slows the clock of
+# the worst hold path's capture register.
+vt-trim-bad:
+	mkdir -p $(FLOW_REPORTS)/vt_trim_bad
+	PSEQ_VT_DB=$(FLOW_RESULTS)/6_1_fill.odb PSEQ_VT_SWAPS=$(FLOW_REPORTS)/vt_trim_bad/swaps.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/vt_trim_bad_swaps.tcl RUN_LOG_NAME_STEM=vt_trim_bad_swaps
+	@if PSEQ_VT_MODE=check PSEQ_VT_DB=$(FLOW_RESULTS)/6_1_fill.odb PSEQ_VT_SWAPS=$(FLOW_REPORTS)/vt_trim_bad/swaps.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_vt_trim.tcl RUN_LOG_NAME_STEM=vt_trim_bad > $(FLOW_REPORTS)/vt_trim_bad/check.log 2>&1; then \
+	  echo "the Vt trim's check passed $(FLOW_REPORTS)/vt_trim_bad/swaps.txt"; exit 1; \
+	fi
+	grep "FLW-0972" $(FLOW_REPORTS)/vt_trim_bad/check.log
