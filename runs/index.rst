@@ -43,6 +43,7 @@ E8   trial      ECO route     +8.8      0         +6.2       n/a       n/a  stop
 R8   ``base``   GDS, signoff  -20.3     n/a       -3.4       0         0    67,219 logic cells, 56.6%
 R9   ``base``   GDS, signoff  +3.0      0         +8.3       0         0    67,185 logic cells, 56.6%
 R10  ``base``   GDS, signoff  +7.7      0         +7.2       0         0    67,779 logic cells, 56.7%
+E10  trial      Vt trim       +8.3      n/a       +7.2       0         0    11 leaf buffers to RVT
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -104,3 +105,8 @@ R9 finishes R8's routed database without the ECO, on commit 5a5ef31
 (``r9.rst``); its WNS, TNS and hold are sign-off's.
 R10 is ``make signoff`` on a clean clone of commit 5311daf, the run of
 release 1.0 (``r10.rst``); its WNS, TNS and hold are sign-off's.
+E10 runs the Vt trim of the clk_dfi leaves (commit b767fb9) on a copy
+of R10's build, from its filled database through the final report and the
+GDS (``r10.rst``). Its WNS and hold are sign-off's, from ``signoff run
+--only slack,clocks,electrical,drc,lvs,routing,equiv``, which passed every
+check but ``clocks``, open on the clk_noc port-register skew alone.

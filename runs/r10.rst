@@ -116,16 +116,38 @@ The 0.2 ps of clk_dfi skew can be taken without touching a wire. In a
 scratch session on R10's database with sign-off's SS parasitics, the nine
 leaf buffers whose sinks see the earliest early arrival (below 240 ps) were
 swapped from SLVT to RVT of the same size, which has the same footprint and
-pins. Skew at SS fell from 80.2 to 76.7 ps (latest 317.0 ps, earliest
-240.3 ps), skew at FF from 57.8 to 56.9 ps, and setup at SS (+7.67 ps) and
-hold at SS (+32.6 ps) and FF (+7.16 ps) did not move in that session's
-timing. The swap is not in the flow, and R10's figures are without it.
+pins. Skew at SS fell from 80.2 to 76.7 ps with setup and hold unchanged.
+
+That step is now a stage of the flow (``flow/clock_vt_trim.tcl``, run by the
+final report's hook before the final database, netlist and GDS are written;
+*Specification*, section "Clocking"). Trial E10 ran it on a copy of R10's
+build from ``6_1_fill.odb``: the final report and the GDS were made again,
+and nothing before them. The slow-corner session kept 11 swaps and the
+fast-corner session accepted them::
+
+    [INFO FLW-0971] Vt trim pick after 11 swaps: latest 317.0 ps, earliest 241.3 ps,
+      skew 75.7 ps, setup 7.67 ps, hold 32.56 ps.
+    [INFO FLW-0971] Vt trim check after 11 swaps: latest 217.7 ps, earliest 161.7 ps,
+      skew 56.1 ps, setup 192.75 ps, hold 7.16 ps.
+
+On E10's database ``make clock-report`` read skew 75.8 ps at SS and 56.1 ps
+at FF, insertion 317.0 and 217.7 ps, and the seven enables met by 674 to
+868 ps, and passed. ``signoff run --only
+slack,clocks,electrical,drc,lvs,routing,equiv`` read setup +8.3 ps at SS
+and hold +7.2 ps at FF, passed slack, electrical, DRC, LVS, routing and
+equivalence, and left clocks open on the clk_noc port-register skew alone,
+as in R10. ``make vt-trim-bad`` swaps the clock buffer
+of the worst hold path's capture register at FF instead, and the check
+stops it as it must (hold from 7.16 to -0.06 ps, FLW-0972).
+
+E10 is a trial. R10, the release run, has no Vt trim, and its figures above
+are without it.
 
 Not done
 --------
 
 The clk_dfi skew (80.2 ps), the clk_noc port-register skew at one register
 and idle power (44.0%) miss, and each stands in ``signoff/pending``. The
-block is not signed off. The ECO on the routed database stays off
-(``runs/r8.rst``), so neither the Vt swap above nor the clk_noc branch fix
-has run in a flow.
+block is not signed off. The Vt trim has run only in trial E10, not in a
+clean ``make signoff``. The clk_noc branch fix needs a route, and the ECO on
+the routed database that would carry it stays off (``runs/r8.rst``).

@@ -33,8 +33,9 @@ check, `electrical`, failed only on the pending row that R9 had left for
 data slew, since slew, capacitance and port buffers all pass on R10. That
 row is removed and the `clocks` row rewritten since the run, and
 `signoff run --only clocks,electrical` on R10's database then read
-electrical PASS and clocks OPEN. The commits after 5311daf change only
-documents and `signoff/pending`, not what the flow builds.
+electrical PASS and clocks OPEN. The commits after 5311daf up to 593043c change only
+documents and `signoff/pending`, not what the flow builds. The Vt trim of
+the clk_dfi leaves came after the release and changes the final stage.
 
 | target | limit | measured (R10) | source |
 |---|---|---|---|
@@ -84,10 +85,13 @@ R10 data slew, clock slew and the port buffers pass as well.
 
 Open:
 
-* clk_dfi skew 80.2 ps at SS, 0.2 ps over. A scratch trial on R10's
-  database (`runs/r10.rst`) swapped the nine earliest leaf buffers from SLVT
-  to RVT, which needs no new wire, and read 76.7 ps with setup and hold
-  unchanged. It is not in the flow yet.
+* clk_dfi skew 80.2 ps at SS in R10, 0.2 ps over. Since release 1.0 the
+  final stage swaps the earliest leaf buffers from SLVT to RVT of the same
+  size, which needs no new wire (`flow/clock_vt_trim.tcl`, on by default
+  with `PSEQ_VT_TRIM=1`). In trial E10 on a copy of R10's build it swapped
+  11 buffers, and `make clock-report` read 75.8 ps at SS and 56.1 ps at FF
+  with setup and hold unchanged (`runs/r10.rst`). It has not yet run in a
+  clean `make signoff`.
 * clk_noc port-register skew 56.4 ps at SS against 50 ps, at
   `u_intake/u_response_fifo/u_sync_wgray.q[2]`, whose leaf buffer the tree
   builder placed far from its overloaded branch. Its fix needs an ECO with
