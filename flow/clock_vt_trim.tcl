@@ -1,7 +1,7 @@
-# Run by flow/final_prepare.tcl in an OpenROAD session of its own, because
-# with both corners loaded the early arrival read here would be the fast
-# corner's. PSEQ_VT_MODE pick chooses the swaps at the slow corner, and
-# check holds them to hold timing at the fast corner.
+# ONE CORNER
+# This runs in a session of its own, because with both corners loaded the
+# early arrival read here would be the fast corner's. Mode pick chooses the
+# swaps at the slow corner, and check holds them to hold at the fast corner.
 set mode $::env(PSEQ_VT_MODE)
 set corner [expr {$mode eq "pick" ? "SLOW" : "FAST"}]
 foreach library $::env(${corner}_LIB_FILES) {

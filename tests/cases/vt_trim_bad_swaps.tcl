@@ -1,6 +1,3 @@
-# A swap list that the Vt trim's check must refuse: the clock buffer that
-# drives the capture register of the worst hold path at the fast corner goes
-# from SLVT to RVT, so that register's clock arrives later.
 foreach library $::env(FAST_LIB_FILES) {
   read_liberty $library
 }
@@ -14,6 +11,9 @@ set ::clock_tree_built 1
 read_sdc $::env(PSEQ_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# BAD SWAP
+# The clock buffer of the worst hold path's capture register goes from SLVT
+# to RVT, so that register's clock arrives later and the check must refuse it.
 set path_end [lindex [sta::find_timing_paths -path_delay min -group_path_count 1] 0]
 set capture [sta::sta_to_db_inst [[[$path_end path] pin] instance]]
 set net [[$capture findITerm CLK] getNet]
