@@ -469,3 +469,45 @@ test or run yet, and the fix column is what the change must do.
      - The flop inventory did not reconcile (2,720 counted once, 3,760 per pseudo-channel, 3,240 stated), and the 768 fill flops were counted once for two pseudo-channels.
      - low
      - Give the inventory per pseudo-channel and redo the estimate from it.
+
+Review of the fill-copy gating
+------------------------------
+
+The broad change above was not made. A narrower one was reviewed in its
+place, by a reader who had no part in it and got the requirements and the
+proposal only. The three 256-bit copies of each fill beat (tile half A, tile
+half B and the program copy) move from the ungated clock to the gated clock
+of the region that reads them, the tile clock and the fetch clock. Their
+names, load conditions and placement stay. Because a regional enable opens
+its gate one edge after its work term, the fetch and tile work terms also
+take the beat one register earlier, at the intake's output. No gate is
+added, so the seven regional gates stay the only gates on clk_dfi.
+
+The reader worked single beats after idle, back-to-back beats for different
+destinations and pseudo-channels, the intake gate closing, each reset alone
+and together, scan shift and capture, the new enable path across the strip
+and the gated trees, and found one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 8 42
+
+   * - id
+     - failing case
+     - severity
+     - fix, and the run that covers it
+   * - FC-1
+     - The proposal expected the same saving at full load as at idle. In
+       the full-load window both pseudo-channels stream tiles, so the tile
+       and fetch gates are open at every edge and the copies are still
+       clocked there. The ratio falls to about 29%, not 34%.
+     - low
+     - The expected effect is stated as about 1.9 mW off the idle figure
+       and no change at full load, an estimate until measured. The figure is
+       measured by ``make power-idle`` in run R11, and the miss stays in
+       ``signoff/pending``.
+
+The first fill beat after idle is the case that only the new work term
+covers, and the bench's workload run fills both tiles right after its idle
+window. With the two new terms removed from the RTL, the design's bench
+fails (``runs/r11.rst``).

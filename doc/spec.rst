@@ -529,17 +529,18 @@ clk_dfi there are seven regional gates, all in the top level, and no other.
      - a crossing holds an entry, a descriptor waits at a queue head, or a
        fill beat, verdict or result read is on its way
    * - ``u_cg_pcN_fetch``
-     - fetch and expansion
+     - fetch and expansion, and the program copy of the fill beat
      - the fence is not released, a descriptor runs, or a store or row-list
-       write is on its way
+       write is on its way, from the intake's output register on
    * - ``u_cg_pcN_tracker``
      - tracker
      - the fence is not released, a command is in the north capture or DFI
        output register, or a window is still running
    * - ``u_cg_pcN_tile``
-     - tile path
+     - tile path, and the two tile copies of the fill beat
      - the fence is not released, a descriptor runs, a tile or result access
-       is on its way, or a read is being recorded or is returning
+       is on its way (a tile write from the intake's output register on), or
+       a read is being recorded or is returning
 
 The tracker region must see all normal commands, because the sequencer times
 its commands against them. Each enable is computed a cycle ahead in a flop
@@ -557,7 +558,8 @@ The following stay on the ungated clk_dfi:
   copy of the DFI output register,
 * the read-data capture, which is a DFI register and must sample every
   cycle,
-* the fence unit with its ownership stage, and the merge unit,
+* the fence unit with its ownership stage, except the three copies of the
+  fill beat, and the merge unit,
 * the owner queue and the result-line bookkeeping of the tile path,
 * the register file, the gate-enable flops and the reset synchronizers,
 * the clk_dfi-side pointer synchronizers with the empty and level flags of
@@ -843,7 +845,10 @@ return through the same stages.
 
 The fill stage keeps three copies of the beat, one for each tile half and one
 for the microkernel store and the row list, each loaded only by a beat for
-its destination. The tile copies stand in the pin channels of their own
+its destination. The copies run on the gated clock of the region that reads
+them (tile or fetch). A region's enable flop opens its gate one edge after
+its work term, so the fill part of that term starts from the beat in the
+intake's output register, two registers ahead of the copy. The tile copies stand in the pin channels of their own
 columns, placed by ``flow/register_place.tcl``, so the bus from the clock
 entry passes each column once on its way east. With one copy, the beat
 crossed the half-A column a second time on its way back to half B, 256 nets

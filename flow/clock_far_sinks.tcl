@@ -36,6 +36,75 @@ proc pseq_far_walk {net driver_x driver_y found_name} {
   }
 }
 
+# DISTANT TREE BUFFERS
+# The tree builder can also hang a leaf far from its branch. In run R10 two
+# clk_noc leaves of the response crossing's read side stood 142 and 148 um
+# from a branch at the west end that drove eight more loads, with 81 ps of
+# slew on its net at SS, and their registers came 56 ps after the mean of the
+# clk_noc port registers, against 50. Buffers farther than the span below
+# from their driver move to a driver of their own at the same place, fed
+# from the net above, so the level count stays and the long wire gets a
+# driver with nothing else on it.
+set far_span 120.0
+set far_driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+
+proc pseq_far_buffers {net found_name} {
+  upvar 1 $found_name found
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $::pseq_far_span_dbu} {
+        dict lappend found [$driver getInst] $iterm
+      }
+    }
+    pseq_far_buffers [$output getNet] found
+  }
+}
+
+set ::pseq_far_span_dbu [expr {$far_span * $::pseq_far_dbu}]
+set far_buffers [dict create]
+foreach clock {pclk clk_noc} {
+  pseq_far_buffers [[$block findBTerm $clock] getNet] far_buffers
+}
+set far_driver_count 0
+dict for {driver iterms} $far_buffers {
+  set name clk_far_driver_$far_driver_count
+  set buffer [odb::dbInst_create $block $far_driver_master $name]
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  lassign [[$driver getFirstOutput] getAvgXY] ok x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $far_net
+    utl::info FLW 935 "[[$iterm getInst] getName] moved from [$driver getName] to [$buffer getName]."
+  }
+  incr far_driver_count
+}
+utl::info FLW 936 "$far_driver_count clock buffers got a driver for their loads farther than $far_span um."
+
 set far_sinks {}
 foreach clock {pclk clk_noc} {
   set port [$block findBTerm $clock]

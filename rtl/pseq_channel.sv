@@ -72,6 +72,8 @@ module pseq_channel #(
   output logic         desc_take,
 
   // FILL
+  input  logic         fill_ahead_valid,
+  input  logic [1:0]   fill_ahead_region,
   input  logic         fill_valid,
   input  logic [1:0]   fill_region,
   input  logic [6:0]   fill_line,
@@ -351,6 +353,8 @@ module pseq_channel #(
 
   pseq_fence u_fence (
     .clk,
+    .clk_fetch,
+    .clk_tile,
     .rst_n              (unit_rst_n),
     .peer_rst           (unit_peer_rst),
     .port_rst_n         (issue_enable),
@@ -406,6 +410,8 @@ module pseq_channel #(
     .out_any,
     .out_rd,
     .dfi_rddata_valid,
+    .fill_ahead_valid,
+    .fill_ahead_region,
     .fill_valid,
     .fill_region,
     .fill_line,

@@ -1,6 +1,8 @@
 // Fence handshake, mode switch, descriptor control and region clock enables.
 module pseq_fence (
   input  logic         clk,
+  input  logic         clk_fetch,
+  input  logic         clk_tile,
   input  logic         rst_n,
   input  logic         peer_rst,
   input  logic         port_rst_n,       // low from the first edge of a reset
@@ -76,6 +78,8 @@ module pseq_fence (
   input  logic [1:0]   dfi_rddata_valid,
 
   // FILL FROM THE INTAKE
+  input  logic         fill_ahead_valid,
+  input  logic [1:0]   fill_ahead_region,
   input  logic         fill_valid,
   input  logic [1:0]   fill_region,
   input  logic [6:0]   fill_line,
@@ -585,11 +589,15 @@ module pseq_fence (
   // OWNERSHIP
   pseq_ownership u_ownership (
     .clk,
+    .clk_fetch,
+    .clk_tile,
     .rst_n,
     .own_tile_a           (running_q && !desc_q[24]),
     .own_tile_b           (running_q && desc_q[24]),
     .own_program          (running_q),
     .own_result           ({result_state_q[1] == HalfOwned, result_state_q[0] == HalfOwned}),
+    .fill_ahead_valid,
+    .fill_ahead_region,
     .fill_valid,
     .fill_region,
     .fill_line,

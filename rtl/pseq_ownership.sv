@@ -1,6 +1,8 @@
 // Judges host fill beats and result reads against the running descriptor.
 module pseq_ownership (
   input  logic         clk,
+  input  logic         clk_fetch,        // gated, loads the program copy
+  input  logic         clk_tile,         // gated, loads the tile copies
   input  logic         rst_n,
 
   // OWNERSHIP
@@ -10,6 +12,8 @@ module pseq_ownership (
   input  logic [1:0]   own_result,       // result half is OWNED
 
   // FILL FROM THE INTAKE
+  input  logic         fill_ahead_valid, // the beat one register before fill_valid
+  input  logic [1:0]   fill_ahead_region,
   input  logic         fill_valid,
   input  logic [1:0]   fill_region,
   input  logic [6:0]   fill_line,
@@ -83,13 +87,19 @@ module pseq_ownership (
   // Each destination has its own copy of the beat, loaded only for it and
   // placed beside its memories, so that one 256-bit bus passes the columns
   // instead of one more from this stage back to the farther tile half.
-  always_ff @(posedge clk) begin
+  // The copies run on their destination's gated clock. Its gate opens one
+  // edge after the work term below, so that term takes the beat a register
+  // ahead of this stage.
+  always_ff @(posedge clk_tile) begin
     if (fill_valid && (fill_region == RegionTileA)) begin
       tile_a_data_q <= fill_data;
     end
     if (fill_valid && (fill_region == RegionTileB)) begin
       tile_b_data_q <= fill_data;
     end
+  end
+
+  always_ff @(posedge clk_fetch) begin
     if (fill_valid && fill_region[1]) begin
       program_data_q <= fill_data;
     end
@@ -219,9 +229,11 @@ module pseq_ownership (
   assign rd_resp_data      = (read_state_q == ReadRefuse) ? '0 : tile_rd_resp_data;
 
   // ACTIVITY
-  assign fetch_work = (fill_valid && fill_region[1]) || (fill_valid_q && fill_region_q[1]) ||
+  assign fetch_work = (fill_ahead_valid && fill_ahead_region[1]) ||
+                      (fill_valid && fill_region[1]) || (fill_valid_q && fill_region_q[1]) ||
                       (program_hold_q != '0);
-  assign tile_work  = (fill_valid && !fill_region[1]) || (fill_valid_q && !fill_region_q[1]) ||
+  assign tile_work  = (fill_ahead_valid && !fill_ahead_region[1]) ||
+                      (fill_valid && !fill_region[1]) || (fill_valid_q && !fill_region_q[1]) ||
                       (tile_hold_q != '0) || rd_req_valid || (read_state_q != ReadIdle);
 
 endmodule
