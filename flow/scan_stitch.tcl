@@ -240,6 +240,17 @@ proc pseq_scan::wire_length {chains ports} {
   return $length
 }
 
+# Longest wire from a port to the end of its chain
+proc pseq_scan::port_wire {chains ports} {
+  set longest 0
+  foreach chain $chains port $ports {
+    lassign $port scan_in scan_out
+    set longest [expr {max($longest, [distance $scan_in [lrange [lindex $chain 0] 2 3]],
+      [distance [lrange [lindex $chain end] 2 3] $scan_out])}]
+  }
+  return $longest
+}
+
 proc pseq_scan::port_centre {bterm} {
   set box [$bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -293,7 +304,12 @@ foreach clock [dict keys $pseq_domain_flops] {
 
 # ORDER AND CUT
 # The stripes and serpentines in bands of 2, 3 and 4 um are tried for each
-# domain, and the order with the least wire is kept.
+# domain, and the order with the least wire is kept among those whose chain
+# ends all lie within the reach below of their ports. In a trial on the
+# netlist of run R11, a clk_dfi serpentine won by 10 um in 23,568 and ended a
+# chain at the east end of the strip, 450 um from its scan_out port, and that
+# output missed its functional budget by 15 ps after global routing.
+set pseq_port_reach [expr {150 * $pseq_dbu}]
 set pseq_chains {}
 set pseq_moved 0
 set pseq_summary {}
@@ -320,12 +336,19 @@ foreach {clock first last} $pseq_chain_plan {
   }
   set best ""
   foreach {method chains} $candidates {
+    if {[pseq_scan::port_wire $chains $ports] > $pseq_port_reach} {
+      continue
+    }
     set length [pseq_scan::wire_length $chains $ports]
     if {$best eq "" || $length < $best} {
       set best $length
       set best_method $method
       set best_chains $chains
     }
+  }
+  if {$best eq ""} {
+    utl::error FLW 912 "Scan stitch: no order of $clock ends every chain within\
+      [expr {$pseq_port_reach / $pseq_dbu}] um of its ports."
   }
 
   # A chain must not end on a synchronizer's first stage, because scan_out
