@@ -939,6 +939,20 @@ in the clk_dfi tree. Hold repair after the tree added 507 buffers in run R1
 with memory leaves, against 6,988 in run T1, where the memories hung on
 existing leaves.
 
+The tree builder balances clk_noc on its own estimate, and a leaf that it
+hangs far from a shared branch comes late once the slew of the branch net
+is seen. In run R10 two leaves of the response crossing's read side stood
+about 145 um from a branch that drove eight more loads, and one of their
+registers came 56.4 ps after the mean of the clk_noc port registers at SS,
+against the limit of 50 ps. After the tree, each clk_noc leaf whose
+registers come more than 15 ps after the domain's mean, on placement
+estimates with clock wires on M5, therefore moves to a driver of its own,
+a BUFx12f at its branch fed from the net above (``flow/clock_late_leaves.tcl``).
+The level count stays, and the long wire gets a driver with nothing else on
+it. Registers more than 40 um from their clock driver on clk_noc or pclk get
+a buffer of their own beside them (``flow/clock_far_sinks.tcl``), which
+keeps their clock slew under the limit.
+
 The gate's clock pin sits at the head of its branch, ahead of the leaves. The
 enable path from a leaf flop to the ICG latch therefore keeps most of a
 cycle, and it meets setup with no exception (``make clock-report`` lists each
