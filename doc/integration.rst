@@ -328,7 +328,7 @@ written to ``scan_chains.txt`` in the flow's reports. Each chain is cut from
 the flops of one clock domain, the lengths within a domain differ by at most
 one, and no chain ends on a synchronizer's first stage. Of the orders tried
 (stripes, and serpentines in bands of 2 to 4 um), each domain takes the one
-with the least wire among those whose chain ends all lie within 150 um of
+with the least wire among those whose chain ends all lie within 320 um of
 their ports. A serpentine that ended a clk_dfi chain at the east end of the
 strip missed the functional output budget of its ``scan_out`` port by 15 ps
 after global routing.

@@ -306,10 +306,12 @@ foreach clock [dict keys $pseq_domain_flops] {
 # The stripes and serpentines in bands of 2, 3 and 4 um are tried for each
 # domain, and the order with the least wire is kept among those whose chain
 # ends all lie within the reach below of their ports. In a trial on the
-# netlist of run R11, a clk_dfi serpentine won by 10 um in 23,568 and ended a
-# chain at the east end of the strip, 450 um from its scan_out port, and that
-# output missed its functional budget by 15 ps after global routing.
-set pseq_port_reach [expr {150 * $pseq_dbu}]
+# netlist of run R11, a clk_dfi serpentine won by 22 um in 23,590 and ended a
+# chain 471 um from its scan_out port, and that output missed its functional
+# budget by 15 ps after global routing, at about 1 ps/um with the repair's
+# buffers. The budget leaves about 440 ps after the launch, so 320 um keeps
+# over 100 ps in hand. The stripes' longest port wire there was 266 um.
+set pseq_port_reach [expr {320 * $pseq_dbu}]
 set pseq_chains {}
 set pseq_moved 0
 set pseq_summary {}
