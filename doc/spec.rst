@@ -906,9 +906,14 @@ slow corner with extracted parasitics, each leaf buffer whose sinks start
 more than 76 ps before the latest sink is swapped from SLVT to RVT of the
 same size, which has the same footprint and pins. A swap is kept only if
 it moves its earliest sink later, leaves the latest sink where it was and
-costs neither setup nor hold. A second session at the fast corner applies
-the swaps and stops the flow if hold there falls by more than 0.5 ps or
-below zero.
+costs neither setup nor hold. A branch whose leaves are all RVT and still
+early is then swapped on the same terms. The same session also takes the
+last few ps of setup. While the worst setup slack on extracted parasitics
+is under 3 ps, the logic cells of the worst path are swapped from RVT or
+LVT to SLVT of the same size, one path at a time, as long as each round
+gains and hold holds. A second session at the fast corner applies all
+swaps and stops the flow if hold there falls by more than 0.5 ps or below
+zero.
 
 Trunk buffers, tree buffers and the gates are SLVT, and flops stay RVT. The
 plan's budget was:

@@ -70,9 +70,14 @@ proc pseq_slacks {} {
 
 proc pseq_swap {name suffix} {
   set inst [[ord::get_db_block] findInst $name]
-  regsub {_(SL|L|R)$} [[$inst getMaster] getName] _$suffix master
+  set ::pseq_before($name) [[$inst getMaster] getName]
+  regsub {_(SL|L|R)$} $::pseq_before($name) _$suffix master
   $inst swapMaster [[ord::get_db] findMaster $master]
   return $master
+}
+
+proc pseq_unswap {name} {
+  [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $::pseq_before($name)]
 }
 
 lassign [pseq_measure] latest earliest leaves
@@ -111,6 +116,99 @@ if {$mode eq "pick"} {
     set earliest $new_earliest
     set leaves $new_leaves
   }
+
+  # A branch whose leaves are all RVT and still early is swapped the same
+  # way, on the same terms, judged by the earliest sink of its leaves.
+  set branches [dict create]
+  dict for {name item} $leaves {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match clkbuf_clk_dfi_* $name]} {
+      continue
+    }
+    set parent ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq "" || ![string match clkbuf_clk_dfi_*_branch_* [$parent getName]]} {
+      continue
+    }
+    set rvt [string match *_R [[$inst getMaster] getName]]
+    set early [lindex $item 0]
+    set key [$parent getName]
+    if {[dict exists $branches $key]} {
+      lassign [dict get $branches $key] all_rvt branch_early children
+      dict set branches $key [list [expr {$all_rvt && $rvt}] [expr {min($branch_early, $early)}] [concat $children $name]]
+    } else {
+      dict set branches $key [list $rvt $early [list $name]]
+    }
+  }
+  set candidates {}
+  dict for {name item} $branches {
+    lassign $item all_rvt branch_early children
+    if {$all_rvt && $branch_early < $latest - $vt_skew_aim && [string match *_SL [[[$block findInst $name] getMaster] getName]]} {
+      lappend candidates [list $name $branch_early $children]
+    }
+  }
+  foreach candidate [lsort -real -index 1 $candidates] {
+    lassign $candidate name branch_early children
+    set master [pseq_swap $name R]
+    lassign [pseq_measure] new_latest new_earliest new_leaves
+    lassign [pseq_slacks] new_setup new_hold
+    set new_branch_early [tcl::mathfunc::min {*}[lmap child $children {lindex [dict get $new_leaves $child] 0}]]
+    if {$new_latest > $latest + 0.05 || $new_branch_early <= $branch_early
+        || $new_setup < $setup - $vt_slack_loss || $new_hold < $hold - $vt_slack_loss} {
+      pseq_swap $name SL
+      continue
+    }
+    lappend swaps "$name $master"
+    set earliest $new_earliest
+    set leaves $new_leaves
+  }
+
+  # SETUP ON EXTRACTED PARASITICS
+  # The repair after global routing meets setup on its own estimate, and a
+  # few paths with long wires can still miss on extracted parasitics. In run
+  # R11 the enable of the response crossing's output gate on clk_noc missed
+  # by 12.9 ps at SS after routing, through RVT gates driving 17 to 19 fF. The
+  # logic cells of the worst path are swapped to SLVT of the same size, one
+  # path at a time, for as long as the worst slack is under the aim and
+  # each round gains. Footprints and pins stay, so no wire changes.
+  set vt_setup_aim 3.0
+  set vt_setup_rounds 20
+  for {set round 0} {$round < $vt_setup_rounds && $setup < $vt_setup_aim} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+    set path_swaps {}
+    array unset seen
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[info exists seen($name)] || [[$inst getMaster] isSequential] || [string match clk* $name]
+          || ![regexp {_(R|L)$} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set seen($name) 1
+      lappend path_swaps [list $name [pseq_swap $name SL]]
+    }
+    lassign [pseq_slacks] new_setup new_hold
+    if {[llength $path_swaps] == 0 || $new_setup < $setup + 0.05 || $new_hold < $hold - $vt_slack_loss} {
+      foreach line $path_swaps {
+        lassign $line name
+        pseq_unswap $name
+      }
+      break
+    }
+    utl::info FLW 975 [format "Vt trim pick: %d cells of the worst path to SLVT, setup %.2f to %.2f ps." \
+      [llength $path_swaps] $setup $new_setup]
+    lappend swaps {*}$path_swaps
+    set setup $new_setup
+  }
+
   set stream [open $::env(PSEQ_VT_SWAPS) w]
   puts $stream [join $swaps \n]
   close $stream
@@ -123,6 +221,9 @@ if {$mode eq "check"} {
   set swaps [split [string trim [read $stream]] \n]
   close $stream
   foreach line $swaps {
+    if {$line eq ""} {
+      continue
+    }
     lassign $line name master
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }

@@ -1,10 +1,11 @@
 source $::env(PSEQ_ROOT)/flow/layer_rc.tcl
 
-# CLK_DFI VT TRIM
-# The last few ps of clk_dfi skew are taken on the routed database by
-# swapping early leaf buffers to RVT (flow/clock_vt_trim.tcl). The swaps are
-# chosen and checked in sessions of one corner each, and applied here before
-# the final database, netlist and GDS are written.
+# VT TRIM
+# The last few ps of clk_dfi skew and of setup are taken on the routed
+# database by swapping early leaf buffers to RVT and the cells of failing
+# paths to SLVT (flow/clock_vt_trim.tcl). The swaps are chosen and checked in
+# sessions of one corner each, and applied here before the final database,
+# netlist and GDS are written.
 if {$::env(PSEQ_VT_TRIM)} {
   set vt_swaps [file join $::env(RESULTS_DIR) clock_vt_swaps.txt]
   foreach mode {pick check} {
@@ -21,8 +22,11 @@ if {$::env(PSEQ_VT_TRIM)} {
   set vt_lines [split [string trim [read $vt_stream]] \n]
   close $vt_stream
   foreach line $vt_lines {
+    if {$line eq ""} {
+      continue
+    }
     lassign $line name master
     [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
-  utl::info FLW 974 "Vt trim: [llength $vt_lines] clk_dfi leaf buffers swapped to RVT."
+  utl::info FLW 974 "Vt trim: [llength $vt_lines] cells swapped."
 }
