@@ -333,20 +333,20 @@ their ports. A serpentine that ended a clk_dfi chain at the east end of the
 strip missed the functional output budget of its ``scan_out`` port by 15 ps
 after global routing.
 
-=========  =======  ===========================================  ===========  ===========
-chains     clock    ports                                        length (R9)  length (R10)
-=========  =======  ===========================================  ===========  ===========
-0 to 2     clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          676          676
-3 to 11    clk_dfi  ``scan_in[11:3]``, ``scan_out[11:3]``        676          676
-12 to 14   clk_dfi  ``scan_in[14:12]``, ``scan_out[14:12]``      675          675
-15 and 16  clk_noc  ``scan_in[16:15]``, ``scan_out[16:15]``      542          542
-17 and 18  clk_noc  ``scan_in[18:17]``, ``scan_out[18:17]``      541          541
-19         pclk     ``scan_in[19]``, ``scan_out[19]``            84           84
-=========  =======  ===========================================  ===========  ===========
+=========  =======  ===========================================  ============  ============
+chains     clock    ports                                        length (R10)  length (R11)
+=========  =======  ===========================================  ============  ============
+0 to 2     clk_dfi  ``scan_in[2:0]``, ``scan_out[2:0]``          676           676
+3 to 11    clk_dfi  ``scan_in[11:3]``, ``scan_out[11:3]``        676           676
+12 to 14   clk_dfi  ``scan_in[14:12]``, ``scan_out[14:12]``      675           675
+15 and 16  clk_noc  ``scan_in[16:15]``, ``scan_out[16:15]``      542           542
+17 and 18  clk_noc  ``scan_in[18:17]``, ``scan_out[18:17]``      541           541
+19         pclk     ``scan_in[19]``, ``scan_out[19]``            84            84
+=========  =======  ===========================================  ============  ============
 
 R10's netlist holds 12,387 scan flops in these chains, stitched at
 placement (``scan_chains.txt`` of R10), and ``make scan-shift`` shifted all
-20 chains of R9 and of R10 at the lengths above. A chain of odd length inverts, since
+20 chains of R10 and of R11 at the lengths above. A chain of odd length inverts, since
 each SDFH flop passes its scan data on through QN.
 
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and

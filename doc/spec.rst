@@ -1065,9 +1065,13 @@ total per pseudo-channel                              1,476
 ====================================================  =====
 
 The gated units of a pseudo-channel (fetch, expansion, tracker and tile path)
-hold another 1,155 flops, which are not in this total. Since trial G the fill
-stage holds three copies of the beat, 768 flops in place of 256 (*Floorplan*,
-"Fill path"), each loaded only by a beat for its destination.
+hold another 1,155 flops, which are not in this total. This count was taken
+before any layout, with one copy of the fill beat. Since trial G the fill
+stage holds three copies, 768 flops in place of 256 (*Floorplan*, "Fill
+path"), and since run R11 the copies run on the gated tile and fetch clocks,
+so the ungated part of the ownership stage is 28 flops and the ungated
+total per pseudo-channel about 1,220. R11's tree has 2,730 sinks on the free
+clk_dfi trunk, against 4,266 in R10.
 
 With the register file, the synchronizers, the queue levels and the intake
 gate-enable flop at the top level, about 3,240 flops run on the ungated
@@ -1097,6 +1101,16 @@ the clock power that the limit needs, so the limit is not met, and the miss
 stands in ``signoff/pending``. Meeting it needs a change of the plan that
 the design review must see first, such as gating the read-capture and
 pass-through registers of a pseudo-channel that carries no traffic.
+
+Since run R11 the three copies of the fill beat run on the tile and fetch
+clocks, which takes 1,536 flops off the ungated tree. In R11 idle fell from
+8.242 to 5.739 mW and full load from 18.735 to 17.945 mW, so the share fell
+from 44.0% (R10) to 32.0%. The copies still run at full load, because the
+tile and fetch gates are open while tiles stream. The merge units with
+their leaves and their share of the free trunk come to about 15% of full
+load, and the clk_noc tree with the AXI front end to about 5% more
+(``runs/r11.rst``), so the limit stays out of reach while the clk_noc side
+runs free.
 
 Leakage is held down by the Vt plan. Synthesis uses RVT only, and LVT and
 SLVT are used by repair and by the clock tree. SLVT must stay under the

@@ -44,6 +44,9 @@ R8   ``base``   GDS, signoff  -20.3     n/a       -3.4       0         0    67,2
 R9   ``base``   GDS, signoff  +3.0      0         +8.3       0         0    67,185 logic cells, 56.6%
 R10  ``base``   GDS, signoff  +7.7      0         +7.2       0         0    67,779 logic cells, 56.7%
 E10  trial      Vt trim       +8.3      n/a       +7.2       0         0    11 leaf buffers to RVT
+T11  trial      global route  -14.8     -14.8     +20.0      0         n/a  stopped, scan_out[14] 471 um from its chain
+R11  ``base``   GDS, signoff  -12.9     -12.9     +8.1       0         0    67,584 logic cells, 56.7%
+R12  ``base``   GDS, signoff  +6.5      0         +8.1       0         0    67,584 logic cells, 56.7%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -110,3 +113,10 @@ of R10's build, from its filled database through the final report and the
 GDS (``r10.rst``). Its WNS and hold are sign-off's, from ``signoff run
 --only slack,clocks,electrical,drc,lvs,routing,equiv``, which passed every
 check but ``clocks``, open on the clk_noc port-register skew alone.
+T11 ran commit f7bd931 from synthesis to global routing in a scratch copy,
+and R11 is ``make signoff`` on a clean clone of commit aa2b69b
+(``r11.rst``); T11's figures are the flow's after global routing and its
+repair, R11's sign-off's. R12 resumes R11's build at the final stage on
+commit 9edbc3d, whose only flow change is the setup part of the Vt trim,
+and runs the views, the sign-off command and our reports (``r11.rst``);
+its figures are sign-off's.

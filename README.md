@@ -7,12 +7,12 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros, 57,554 cells at synthesis, and 67,779
-logic cells after the clock tree, hold repair and routing (run R10).
+scripts. It holds 16 SRAM macros, 57,525 cells at synthesis, and 67,584
+logic cells after the clock tree, hold repair and routing (run R11).
 
 ![layout](runs/layout.png)
 
-The picture is run R10 after detailed routing, with the standard cells in
+The picture is run R11 after detailed routing, with the standard cells in
 blue: tile columns at both ends, the microkernel store and result buffer in
 the inner columns, the two logic slabs in the middle under their pins, and
 the intake at the west end. The memories are drawn as outlines with their
@@ -21,56 +21,55 @@ strips are the placement blockages of the middle channel in each column.
 
 ## Status
 
-Release 1.0 is commit 5311daf, built by run R10: `make signoff` on a clean
-clone of that commit, from synthesis to GDS, the hand-off views, the
-sign-off command and our own reports (`runs/r10.rst`). The block is **not
-signed off**. Three targets miss, and each stands in `signoff/pending`: the
-clk_dfi skew by 0.2 ps, the clk_noc port-register skew at one register,
-and idle power.
+The block is **not signed off**. The latest layout is run R12: run R11,
+`make signoff` on a clean clone of commit aa2b69b, resumed at the final
+stage on commit 9edbc3d, whose only flow change is the setup part of the Vt
+trim, followed by the hand-off views, the sign-off command and our own
+reports (`runs/r11.rst`). Release 1.0 (commit 5311daf, run R10) stays the
+last release.
 
-The command read SIGNOFF FAIL on R10, with 25 checks passing. Its failed
-check, `electrical`, failed only on the pending row that R9 had left for
-data slew, since slew, capacitance and port buffers all pass on R10. That
-row is removed and the `clocks` row rewritten since the run, and
-`signoff run --only clocks,electrical` on R10's database then read
-electrical PASS and clocks OPEN. The commits after 5311daf up to 593043c change only
-documents and `signoff/pending`, not what the flow builds. The Vt trim of
-the clk_dfi leaves came after the release and changes the final stage.
+The command read SIGNOFF OPEN on R12: every check passes except `clocks`,
+which is open under its pending row on three pclk clock pins of the
+register file at 63.7 ps of slew at TT (limit 60). Of our own reports, the
+clk_dfi skew (82.2 ps at SS, limit 80) and idle power (32.0%, limit 18%)
+miss, and each stands in `signoff/pending`. Against R10, the clk_noc
+port-register skew now passes (36.8 ps at SS), and idle power fell from
+44.0% to 32.0% because the fill-beat copies run on the gated clocks.
 
-| target | limit | measured (R10) | source |
+| target | limit | measured (R12) | source |
 |---|---|---|---|
 | throughput, `column_rate_pct` | 100 | 100 | sign-off command, bench run `test=workload,seed=1` |
-| bench, coverage, mutants | all pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 bench items; 100% lines and branches; mutants 29/30 and 18/20 by the design's bench, 30/30 and 19/20 with the extra bench of gate-enable rules (97 is equivalent) | sign-off command; `runs/bench_checks.rst` |
+| bench, coverage, mutants | all pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 bench items; 100% of 1,177 lines and 546 branches; mutants 30 of 30 and 19 of 20 (one proved equivalent) | sign-off command |
 | gate-level bench, random starts | all pass | 24 of 24 | sign-off command |
 | placement, size, structure, design, equivalence, crossings, grid, corners, parasitics, power, routing, DRC, LVS | pass | pass | sign-off command |
-| cells at synthesis | about 50,000 | 57,554 | sign-off command |
-| logic cells after routing | about 50,000 placed | 67,779 (12,393 flops, 503 clk_dfi clock buffers) | `make cell-report` |
+| cells at synthesis | about 50,000 | 57,525 | sign-off command |
+| logic cells after routing | about 50,000 placed | 67,584 (12,393 flops, 508 clk_dfi clock buffers) | `make cell-report` |
 | outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze | `flow/config.mk` |
 | utilization after routing | about 65% expected | 56.7% | `make cell-report` |
 | SLVT share | 32% or less | 1.66% | `make cell-report` |
-| setup, both modes, SS, 5% OCV | met | +7.7 ps over 58,313 endpoints | sign-off command |
-| hold, both modes, SS and FF | met | +7.2 ps at FF | sign-off command |
+| setup, both modes, SS, 5% OCV | met | +6.5 ps over 58,313 endpoints | sign-off command |
+| hold, both modes, SS and FF | met | +8.1 ps at FF | sign-off command |
 | slew, capacitance, fanout, port buffers | met | met | sign-off command |
-| clk_dfi insertion | 350 ps | 317.0 ps SS, 217.7 ps FF | `make clock-report`, extracted parasitics |
-| clk_dfi skew over flops and macro clock pins | 80 ps | **80.2 ps** SS, 57.8 ps FF | `make clock-report` |
-| regional gate enables, setup | met, no exception | 7 of 7, slack 674 to 868 ps | `make clock-report` |
-| clock slew | 60 ps at TT | 55.3 ps worst, over none of 12,393 clock pins | sign-off command |
-| port-register skew | 58.8 ps clk_dfi, 50 ps clk_noc | clk_dfi 20.2 ps; **clk_noc 56.4 ps** SS and 51.8 ps TT at one of 1,731 registers (49.5 ps FF) | sign-off command |
-| idle against full-load standard-cell power | 18% | **44.0%** (8.242 against 18.735 mW, PHY quiet); 46.9% with random read data | `make power-idle` |
+| clk_dfi insertion | 350 ps | 322.2 ps SS, 221.7 ps FF | `make clock-report`, extracted parasitics |
+| clk_dfi skew over flops and macro clock pins | 80 ps | **82.2 ps** SS, 62.7 ps FF | `make clock-report` |
+| regional gate enables, setup | met, no exception | 7 of 7, slack 625 to 851 ps | `make clock-report` |
+| clock slew | 60 ps at TT | **63.7 ps** at 3 of 12,393 clock pins (pclk) | sign-off command |
+| port-register skew | 58.8 ps clk_dfi, 50 ps clk_noc | clk_dfi 21.0 ps, clk_noc 36.8 ps at SS | sign-off command |
+| idle against full-load standard-cell power | 18% | **32.0%** (5.738 against 17.944 mW, PHY quiet); 35.7% with random read data | `make power-idle` |
 | scan shift through every chain | pass | 20 of 20 chains | `make scan-shift` |
 | four-state reset simulation | no unknown output | pass | `make xreset` |
 | global route overflow | none | 0, within the flow's own rounds | flow |
-| detailed routing | clean | 0 violations after 9 passes; routing, DRC and LVS pass | flow, sign-off command |
+| detailed routing | clean | 0 violations after 5 passes; routing, DRC and LVS pass | flow, sign-off command |
 | signals on M1 to M7 | yes | M2 to M7 | `make floorplan-final` |
-| power at the workload | none | 45.04 mW, most of it the memories' estimate | sign-off command |
-| static IR drop | 3% | 2.12% VSS, 1.37% VDD | sign-off command |
-| hand-off views | built and read back | SDC of both modes read back; abstracts within 3 ps of the block at SS, TT and FF | `make flow-views` |
+| power at the workload | none | 42.84 mW, most of it the memories' estimate | sign-off command |
+| static IR drop | 3% | 2.09% VSS, 1.36% VDD | sign-off command |
+| hand-off views | built and read back | SDC of both modes read back; abstracts' arcs checked at SS, TT and FF | `make flow-views` |
 
 Figures in bold miss their limit, and each stands in `signoff/pending`. The
 memory figures rest on the kit's typical-only views, so power, IR and timing
 near the memories are estimates. The clk_dfi skew is the latest late
 arrival (5% late derate) less the earliest early arrival (5% early derate)
-at one corner; the late arrivals alone lie within 43.0 ps at SS.
+at one corner.
 
 Closed: the specification (`doc/`), the Murphi models (`make model`), the
 Python reference model and its trace check, the RTL at full size (outline
@@ -80,33 +79,31 @@ stitching with a buffer at every scan port and the shift simulation, the
 four-state reset simulation, the hand-off views with their SDC read-back and
 arc check, and `make signoff` from a clean checkout to GDS, views and the
 sign-off command. Since R7 the layout reaches zero global-route overflow and
-zero routing violations, and setup, hold, static IR, DRC and LVS pass. In
-R10 data slew, clock slew and the port buffers pass as well.
+zero routing violations, and static IR, DRC and LVS pass. In R12 setup,
+hold, data slew, the port buffers and the port-register skew of every clock
+pass as well.
 
 Open:
 
-* clk_dfi skew 80.2 ps at SS in R10, 0.2 ps over. Since release 1.0 the
-  final stage swaps the earliest leaf buffers from SLVT to RVT of the same
-  size, which needs no new wire (`flow/clock_vt_trim.tcl`, on by default
-  with `PSEQ_VT_TRIM=1`). In trial E10 on a copy of R10's build it swapped
-  11 buffers, and `make clock-report` read 75.8 ps at SS and 56.1 ps at FF
-  with setup and hold unchanged (`runs/r10.rst`). It has not yet run in a
-  clean `make signoff`.
-* clk_noc port-register skew 56.4 ps at SS against 50 ps, at
-  `u_intake/u_response_fifo/u_sync_wgray.q[2]`, whose leaf buffer the tree
-  builder placed far from its overloaded branch. Its fix needs an ECO with
-  a route. The ECO on the routed database (`flow/eco.tcl`, `PSEQ_ECO=1`)
-  is off, because in run R8 its route left 31,000 routing markers at
-  sign-off that its router did not count (`runs/r8.rst`).
-* Idle power is 44.0% of full load against 18%. The clock tree (3.4 mW),
-  the fence units with their fill copies (2.0 mW) and the merge units
-  (1.9 mW) draw most of it, and none of them sits behind a regional gate.
-  The merge units hold the pass-through and DFI registers that the
-  specification keeps ungated, about 930 flops a pseudo-channel. With their
-  share of the free tree they alone come near the 18% budget (3.4 mW), so
-  even full gating of everything else would leave the figure at or above
-  the limit. A change of the clock plan was reviewed
-  (`doc/design_review.rst`, IP-1 to IP-12) and has not been made.
+* Clock slew at three pclk register clock pins of the register file,
+  63.7 ps at TT against 60 (R11 and R12). They sit on a tree-builder net of
+  20 loads whose driver is already the strongest buffer of the tree's list,
+  so the fix (a stronger or split driver) needs a route. The ECO on the
+  routed database (`flow/eco.tcl`, `PSEQ_ECO=1`) is off, because in run R8
+  its route left 31,000 routing markers at sign-off that its router did not
+  count (`runs/r8.rst`).
+* clk_dfi skew 82.2 ps at SS. The Vt trim of the final stage took it from
+  90.3 ps, and could not slow the leaf of pseudo-channel 1's north capture
+  registers (240.0 ps) without a loss. R10 read 80.2 ps.
+* Idle power is 32.0% of full load against 18%. The merge units, which hold
+  the pass-through and DFI registers that the specification keeps ungated,
+  with their leaves and share of the free trunk come to about 15% of full
+  load on their own, and the clk_noc tree with the AXI front end that
+  watches the ports to about 20% (`runs/r11.rst`). One design change of the
+  clock plan has been made (the fill copies, reviewed as FC-1 in
+  `doc/design_review.rst`); meeting the limit would also need the clk_noc
+  side gated from its valid inputs and everything on clk_dfi outside the
+  merge units.
 
 ## Using it
 
@@ -139,7 +136,7 @@ placement `pseq_pins.tcl`, the Liberty abstracts `pseq_ss.lib`,
 arc holds the insertion delay and a top must propagate clk_dfi too. They
 carry no derate, and only the late clock-to-output arrival. Each SDC copy
 stands alone and is read back on the final database, and `runs/views.rst`
-compares the arcs with the block's own timing (run V1; in R10 every arc was within 3 ps at SS, TT and FF).
+compares the arcs with the block's own timing (run V1; in R10 and R12 every arc was within 3 ps at SS, TT and FF).
 
 ## Layout
 
