@@ -262,8 +262,9 @@ that is not written or a run that has not been made, the row says so.
      - The trunk nets run on M6 and M7 at twice the width and spacing, the
        repeater level is gone, and the trim aims at the 95th percentile of
        arrival so that late subtrees are sped up.
-     - ``make clock-report`` on the routed database (not yet run with this
-       tree).
+     - ``make clock-report`` on the routed databases of runs R7 to R12
+       (insertion 322.2 ps at SS in R12; skew still over, listed in
+       ``signoff/pending``).
    * - CL-6
      - Four scan_out ports reached logic with no buffer in R5, because the
        stitch handed each port the last flop's QN net.

@@ -115,16 +115,16 @@ port budgets count from the mean clock arrival at the registers (see Port
 budgets).
 
 The figures below come from ``make clock-report`` on the extracted
-parasitics of the routed databases of runs R9 and R10:
+parasitics of the routed databases of runs R10 and R12:
 
 =========================================  =====  ==============  ==============  ==============  ==============
-figure                                     limit  R9, SS          R9, FF          R10, SS         R10, FF
+figure                                     limit  R10, SS         R10, FF         R12, SS         R12, FF
 =========================================  =====  ==============  ==============  ==============  ==============
-insertion, latest flop or macro clock pin  350    314.9           220.0           317.0           217.7
-earliest flop or macro clock pin                  232.4           156.7           236.9           159.9
-skew over flops and macro clock pins       80     **82.5**        63.4            **80.2**        57.8
-spread of the late arrivals                       45.0            40.1            43.0            34.3
-arrival at the 16 macro clock pins                277.4 to 305.8  186.9 to 205.4  286.0 to 311.9  192.9 to 207.4
+insertion, latest flop or macro clock pin  350    317.0           217.7           322.2           221.7
+earliest flop or macro clock pin                  236.9           159.9           240.0           159.0
+skew over flops and macro clock pins       80     **80.2**        57.8            **82.2**        62.7
+spread of the late arrivals                       43.0            34.3            44.7            39.6
+arrival at the 16 macro clock pins                286.0 to 311.9  192.9 to 207.4  284.7 to 310.4  187.0 to 206.6
 =========================================  =====  ==============  ==============  ==============  ==============
 
 Figures are in ps, and bold figures miss their limit. The skew is the latest
@@ -137,8 +137,8 @@ outputs, run on M6 and M7 at twice the width and spacing, with no repeater
 between the root and the two heads. The trim aims at the 95th percentile of
 arrival, so that late subtrees are sped up as well as early ones slowed
 (*Specification*, section "Clocking"). The PHY's DFI budget may assume an
-insertion of at most 317 ps at SS and 218 ps at FF from the clk_dfi pin, as
-measured in R10, against the specification's limit of 350 ps.
+insertion of at most 323 ps at SS and 222 ps at FF from the clk_dfi pin, as
+measured in R12, against the specification's limit of 350 ps.
 
 The Liberty abstracts carry the insertion delay inside their arcs (see
 Hand-off views), so a top that reads them sees the ports relative to the
