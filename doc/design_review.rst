@@ -262,7 +262,7 @@ that is not written or a run that has not been made, the row says so.
      - The trunk nets run on M6 and M7 at twice the width and spacing, the
        repeater level is gone, and the trim aims at the 95th percentile of
        arrival so that late subtrees are sped up.
-     - ``make clock-report`` on the routed databases of runs R7 to R12
+     - ``make clock-report`` on the routed databases of runs R10 and R12
        (insertion 322.2 ps at SS in R12; skew still over, listed in
        ``signoff/pending``).
    * - CL-6
