@@ -906,7 +906,9 @@ slow corner with extracted parasitics, each leaf buffer whose sinks start
 more than 76 ps before the latest sink is swapped from SLVT to RVT of the
 same size, which has the same footprint and pins. A swap is kept only if
 it moves its earliest sink later, leaves the latest sink where it was and
-costs neither setup nor hold. A branch whose leaves are all RVT and still
+costs no setup, and no hold either unless hold at the slow corner stays
+above 15 ps, since hold binds at the fast corner, which the second session
+guards. A branch whose leaves are all RVT and still
 early is then swapped on the same terms. The same session also takes the
 last few ps of setup. While the worst setup slack on extracted parasitics
 is under 3 ps, the logic cells of the worst path are swapped from RVT or

@@ -25,6 +25,11 @@ set_propagated_clock [all_clocks]
 # Skew limit of the specification, less a margin for the final extraction
 set vt_skew_aim 76.0
 set vt_slack_loss 0.5
+# Hold binds at the fast corner, which the check session guards. At the slow
+# corner a clock swap may cost hold while it stays above this floor. In run
+# R12 the leaf of the earliest sinks was refused for 1.4 ps of slow-corner
+# hold (24.96 to 23.59 ps), and the skew stayed at 82.2 ps.
+set vt_hold_floor 15.0
 
 proc pseq_arrival {pin side} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
@@ -108,7 +113,7 @@ if {$mode eq "pick"} {
     lassign [dict get $leaves $name] old_leaf_early
     lassign [dict get $new_leaves $name] new_leaf_early
     if {$new_latest > $latest + 0.05 || $new_leaf_early <= $old_leaf_early
-        || $new_setup < $setup - $vt_slack_loss || $new_hold < $hold - $vt_slack_loss} {
+        || $new_setup < $setup - $vt_slack_loss || ($new_hold < $hold - $vt_slack_loss && $new_hold < $vt_hold_floor)} {
       pseq_swap $name SL
       continue
     }
@@ -158,7 +163,7 @@ if {$mode eq "pick"} {
     lassign [pseq_slacks] new_setup new_hold
     set new_branch_early [tcl::mathfunc::min {*}[lmap child $children {lindex [dict get $new_leaves $child] 0}]]
     if {$new_latest > $latest + 0.05 || $new_branch_early <= $branch_early
-        || $new_setup < $setup - $vt_slack_loss || $new_hold < $hold - $vt_slack_loss} {
+        || $new_setup < $setup - $vt_slack_loss || ($new_hold < $hold - $vt_slack_loss && $new_hold < $vt_hold_floor)} {
       pseq_swap $name SL
       continue
     }
@@ -177,6 +182,7 @@ if {$mode eq "pick"} {
   # each round gains. Footprints and pins stay, so no wire changes.
   set vt_setup_aim 3.0
   set vt_setup_rounds 20
+  lassign [pseq_slacks] setup hold
   for {set round 0} {$round < $vt_setup_rounds && $setup < $vt_setup_aim} {incr round} {
     set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
     set path_swaps {}
@@ -196,7 +202,8 @@ if {$mode eq "pick"} {
       lappend path_swaps [list $name [pseq_swap $name SL]]
     }
     lassign [pseq_slacks] new_setup new_hold
-    if {[llength $path_swaps] == 0 || $new_setup < $setup + 0.05 || $new_hold < $hold - $vt_slack_loss} {
+    if {[llength $path_swaps] == 0 || $new_setup < $setup + 0.05
+        || ($new_hold < $hold - $vt_slack_loss && $new_hold < $vt_hold_floor)} {
       foreach line $path_swaps {
         lassign $line name
         pseq_unswap $name
