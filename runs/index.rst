@@ -47,6 +47,7 @@ E10  trial      Vt trim       +8.3      n/a       +7.2       0         0    11 l
 T11  trial      global route  -14.8     -14.8     +20.0      0         n/a  stopped, scan_out[14] 471 um from its chain
 R11  ``base``   GDS, signoff  -12.9     -12.9     +8.1       0         0    67,584 logic cells, 56.7%
 R12  ``base``   GDS, signoff  +6.5      0         +8.1       0         0    67,584 logic cells, 56.7%
+E12  trial      Vt trim       +6.5      n/a       +8.0       n/a       n/a  87 swaps, clk_dfi skew 78.4 ps
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -120,3 +121,6 @@ repair, R11's sign-off's. R12 resumes R11's build at the final stage on
 commit 9edbc3d, whose only flow change is the setup part of the Vt trim,
 and runs the views, the sign-off command and our reports (``r11.rst``);
 its figures are sign-off's.
+E12 runs the pick and check sessions of the Vt trim of commit a8099ed on
+R12's filled database, outside the flow (``r11.rst``); its WNS and hold
+are those sessions' own, at SS and FF.

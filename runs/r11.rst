@@ -210,3 +210,27 @@ The block is not signed off. Open are the clock slew at three pclk pins
 (needs a stronger or split driver and so a route, while the ECO route stays
 off), the clk_dfi skew of 82.2 ps, and idle power at 32.0%. R12 is a resumed
 run, not a ``make signoff`` from a clean checkout of one commit.
+
+Trial E12: the hold rule of the Vt trim
+---------------------------------------
+
+Why the trim refused the leaf of the earliest sinks was traced on R12's
+final database with its SPEF at SS: swapped to RVT, that leaf
+(``clkbuf_clk_dfi_free_east_leaf_20``) moved its sinks from 240.0 to
+255.5 ps with setup unchanged, but the worst hold at SS fell from 24.96 to
+23.59 ps, more than the 0.5 ps the pick allowed. Hold binds at the fast
+corner (+8.1 ps in R12), which the check session guards, so the pick now
+accepts a loss of slow-corner hold while it stays above 15 ps. The setup
+part also reads the slacks again after the clock swaps, so that a clock
+swap's hold loss does not stop it. E12 ran the pick and check sessions of
+that commit on R12's filled database, outside the flow::
+
+    [INFO FLW-0975] Vt trim pick: 6 cells of the worst path to SLVT, setup -12.90 to 6.46 ps.
+    [INFO FLW-0971] Vt trim pick after 87 swaps: latest 322.2 ps, earliest 243.8 ps,
+      skew 78.4 ps, setup 6.46 ps, hold 20.89 ps.
+    [INFO FLW-0971] Vt trim check after 87 swaps: latest 221.7 ps, earliest 159.0 ps,
+      skew 62.7 ps, setup 205.75 ps, hold 7.99 ps.
+
+The skew these sessions read matched ``make clock-report`` within 0.1 ps in
+E10 and R12. E12 made no database, GDS or report, and has not run in a
+``make signoff``, so R12's 82.2 ps stays the figure in ``signoff/pending``.

@@ -92,9 +92,14 @@ Open:
   routed database (`flow/eco.tcl`, `PSEQ_ECO=1`) is off, because in run R8
   its route left 31,000 routing markers at sign-off that its router did not
   count (`runs/r8.rst`).
-* clk_dfi skew 82.2 ps at SS. The Vt trim of the final stage took it from
-  90.3 ps, and could not slow the leaf of pseudo-channel 1's north capture
-  registers (240.0 ps) without a loss. R10 read 80.2 ps.
+* clk_dfi skew 82.2 ps at SS in R12. The Vt trim of the final stage took it
+  from 90.3 ps, and refused the leaf of pseudo-channel 1's north capture
+  registers (240.0 ps) for 1.4 ps of slow-corner hold, where hold does not
+  bind. Since R12 the trim accepts such a loss while slow-corner hold stays
+  above 15 ps. Trial E12 ran that trim's sessions on R12's filled database
+  and read 78.4 ps at SS, with setup +6.5 ps and hold +8.0 ps at FF
+  (`runs/r11.rst`). It has not run in a `make signoff`, so the flow on main
+  differs from R12's in this rule.
 * Idle power is 32.0% of full load against 18%. The merge units, which hold
   the pass-through and DFI registers that the specification keeps ungated,
   with their leaves and share of the free trunk come to about 15% of full
