@@ -197,6 +197,7 @@ module pseq_channel #(
   logic         reads_full;
   logic         pim_reads_pending;
   logic         pim_writes_pending;
+  logic         results_pending;
   logic         tile_busy;
   logic         read_overflow;
 
@@ -348,6 +349,7 @@ module pseq_channel #(
     .rd_resp_valid      (tile_rd_resp_valid),
     .rd_resp_data       (tile_rd_resp_data),
     .pim_writes_pending,
+    .results_pending,
     .busy               (tile_busy)
   );
 
@@ -394,6 +396,7 @@ module pseq_channel #(
     .open_row,
     .pim_reads_pending,
     .pim_writes_pending,
+    .results_pending,
     .tile_busy,
     .read_overflow,
     .fence_row_valid,

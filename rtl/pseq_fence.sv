@@ -56,6 +56,7 @@ module pseq_fence (
   input  logic [14:0]  open_row,
   input  logic         pim_reads_pending,
   input  logic         pim_writes_pending,
+  input  logic         results_pending,
   input  logic         tile_busy,
   input  logic         read_overflow,
 
@@ -162,7 +163,7 @@ module pseq_fence (
   logic         desc_results;
   logic         desc_ready;
   logic         can_start;
-  logic         fill_busy;
+  logic         start_hold;
   logic         fetch_work;
   logic         tile_work;
   logic         tile_trigger;
@@ -173,12 +174,12 @@ module pseq_fence (
   assign desc_results   = desc_data[25];
   assign desc_ready     = cfg_run && desc_valid && (take_hold_q == '0) &&
                           (!desc_results || (result_state_q[result_next_q] == HalfFree));
-  assign can_start      = desc_ready && !fill_busy;
+  assign can_start      = desc_ready && !start_hold;
   assign held           = (state_q != Released) && (state_q != Request) && (state_q != Granted) && (state_q != Lost);
   assign yield_window   = (state_q == EnterPrea) || (state_q == EnterMrs) || (state_q == Reopen) ||
                           (state_q == Next) || (state_q == Run);
   assign descriptor_end = (state_q == Run) && expand_done && !pim_reads_pending && !pim_writes_pending &&
-                          (quiet_q == '0) && (take_hold_q == '0);
+                          !results_pending && (quiet_q == '0) && (take_hold_q == '0);
 
   // NEXT VALUES
   // sch_fence_ack and sch_yield_req arrive late in the cycle. Every register
@@ -596,6 +597,7 @@ module pseq_fence (
     .own_tile_b           (running_q && desc_q[24]),
     .own_program          (running_q),
     .own_result           ({result_state_q[1] == HalfOwned, result_state_q[0] == HalfOwned}),
+    .head_waiting         (desc_valid && (take_hold_q == '0)),
     .fill_ahead_valid,
     .fill_ahead_region,
     .fill_valid,
@@ -625,7 +627,7 @@ module pseq_fence (
     .tile_rd_req_ready,
     .tile_rd_resp_valid,
     .tile_rd_resp_data,
-    .fill_busy,
+    .start_hold,
     .fetch_work,
     .tile_work
   );

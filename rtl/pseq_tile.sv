@@ -36,6 +36,7 @@ module pseq_tile (
   output logic [255:0] rd_resp_data,
 
   output logic         pim_writes_pending,
+  output logic         results_pending,
   output logic         busy
 );
 
@@ -285,9 +286,15 @@ module pseq_tile (
   // RESULT BUFFER
   logic         result_we_q;
   logic [5:0]   result_line_q;
+  logic         park_valid_q;    // a result write put aside for a host read
+  logic [5:0]   park_line_q;
+  logic [255:0] park_data_q;
+  logic         park_superseded;
   logic         host_read;
   logic         host_read_q;
   logic         host_resp_q;
+  logic         port_write;
+  logic         park_write;
   logic [255:0] result_rdata;
   logic [255:0] host_data_q;
 
@@ -303,16 +310,38 @@ module pseq_tile (
     result_line_q <= {result_half_q, result_index_q};
   end
 
-  // A result write takes the port, and a host read waits for the next cycle.
-  assign rd_req_ready = !result_we_q;
-  assign host_read    = rd_req_valid && !result_we_q;
+  // A host read takes the port unless a result write arrives while another
+  // waits in the park. The park's line comes round again within 32 writes,
+  // and that write replaces it, so the read waits at most 31 cycles.
+  assign park_superseded = park_valid_q && result_we_q && (result_line_q == park_line_q);
+  assign host_read       = rd_req_valid && (!result_we_q || !park_valid_q || park_superseded);
+  assign port_write      = !host_read && (result_we_q || park_valid_q);
+  assign park_write      = port_write && !result_we_q;
+  assign rd_req_ready    = host_read;
+
+  always_ff @(posedge clk_free) begin
+    if (!rst_n) begin
+      park_valid_q <= 1'b0;
+    end else if (host_read && result_we_q) begin
+      park_valid_q <= 1'b1;
+    end else if (park_write || park_superseded) begin
+      park_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (host_read && result_we_q) begin
+      park_line_q <= result_line_q;
+      park_data_q <= result_wdata_q;
+    end
+  end
 
   pseq_sram_64x256 u_result (
     .clk   (clk),
-    .ce    (result_we_q || rd_req_valid),
-    .we    (result_we_q),
-    .addr  (result_we_q ? result_line_q : rd_req_line),
-    .wdata (result_wdata_q),
+    .ce    (port_write || host_read),
+    .we    (port_write),
+    .addr  (host_read ? rd_req_line : (park_write ? park_line_q : result_line_q)),
+    .wdata (park_write ? park_data_q : result_wdata_q),
     .rdata (result_rdata)
   );
 
@@ -337,7 +366,8 @@ module pseq_tile (
 
   // ACTIVITY
   assign pim_writes_pending = |delay_valid_q || read_valid_q || macro_valid_q || stage_valid_q;
-  assign busy               = pim_writes_pending || result_we_q || host_read_q || host_resp_q;
+  assign results_pending    = result_we_q || park_valid_q;
+  assign busy               = pim_writes_pending || results_pending || host_read_q || host_resp_q;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -2383,14 +2383,321 @@ package pseq_tests_pkg;
       sch_traffic_pct = '{0, 0};
     endtask
 
+    // START HOLD
+    bit stream_stop = 0;
+    bit stream_until_start = 0;  // send no burst once the first ACT is seen
+    bit stream_busy = 0;
+    int stream_wanted = RESP_OKAY;
+    int stream_sent = 0;
+    axi_job stream_jobs[$];
+    bit start_seen = 0;
+    realtime act_seen_at = -1;
+    realtime fence_seen_at = -1;
+
+    // Back-to-back bursts on the W channel, at most four of them open. A row-list burst covers beats 8 to 31 only,
+    // because any 32 lines in a row would alias onto beat 0.
+    task write_stream(int pc, int region);
+      int first_lines[$];
+      int length = 32;
+      if (region == REGION_ROWS) begin
+        first_lines = '{8};
+        length = 24;
+      end else begin
+        first_lines = '{0, 32, 64, 96};
+      end
+      stream_busy = 1;
+      stream_sent = 0;
+      stream_jobs.delete();
+      while (!stream_stop && !(stream_until_start && start_seen)) begin
+        while (stream_jobs.size() > 0 && stream_jobs[0].done) void'(stream_jobs.pop_front());
+        if (stream_jobs.size() < 4) begin
+          logic [255:0] beats[$];
+          repeat (length) beats.push_back(random_line());
+          host_write(pc, region, first_lines[stream_sent % first_lines.size()], beats, 0, stream_wanted);
+          stream_jobs.push_back(last_job);
+          stream_sent++;
+        end else begin
+          @(posedge clk_noc);
+        end
+      end
+      foreach (stream_jobs[i]) axi_wait(stream_jobs[i]);
+      stream_busy = 0;
+    endtask
+
+    function int stream_open();
+      int count = 0;
+      foreach (stream_jobs[i]) if (!stream_jobs[i].done) count++;
+      return count;
+    endfunction
+
+    // Edge times of the first fence_req and the first sequencer ACT, as the monitor sees them
+    task watch_start(int pc, realtime limit);
+      int acts = act_count[pc];
+      realtime start = $realtime;
+      realtime edge_time;
+      act_seen_at = -1;
+      fence_seen_at = -1;
+      start_seen = 0;
+      while (act_seen_at < 0 && $realtime - start < limit) begin
+        @(posedge clk_dfi);
+        edge_time = $realtime;
+        #0.05ns;
+        if (fence_seen_at < 0 && seen_fence_req[pc]) fence_seen_at = edge_time;
+        if (act_count[pc] != acts) begin
+          act_seen_at = edge_time;
+          start_seen = 1;
+        end
+      end
+    endtask
+
+    task wait_answer(axi_job job, realtime limit, output realtime answered);
+      realtime start = $realtime;
+      answered = -1;
+      while (!job.done && $realtime - start < limit) begin
+        @(posedge clk_noc);
+        answered = $realtime;
+        #0.05ns;
+      end
+      if (!job.done) fail($sformatf("AXI %s: no response within %0t", job.what, limit));
+    endtask
+
+    // Cycles from the push's write response to the descriptor's first ACT, with a stream of writes to region
+    // (or none for region -1) running from 1,000 cycles before the push until the descriptor has ended.
+    task start_delay(int pc, int region, int tag, output real delay);
+      axi_job push;
+      realtime answered;
+      realtime start;
+      int done_before;
+      int open_at_start = 0;
+      string label = (region < 0) ? "no stream" : $sformatf("%s stream", region_names[region]);
+
+      delay = -1;
+      read_done_count(pc, done_before);
+      wait_cycles(100);
+      if (seen_fence_req[pc]) fail($sformatf("pc%0d: fence_req high before the push", pc));
+      if (region >= 0) begin
+        stream_stop = 0;
+        stream_wanted = (region == REGION_ROWS) ? RESP_EITHER : RESP_OKAY;
+        start_seen = 0;
+
+        // The tile B bursts still open at the start write every line of the half once, so each beat taken after
+        // the start is the last one to its line when a later descriptor sends the half out.
+        stream_until_start = region == REGION_TILE_B;
+        fork
+          write_stream(pc, region);
+        join_none
+        wait_cycles(1000);
+      end
+
+      fork
+        watch_start(pc, 40us);
+      join_none
+      #0.01ns;
+      push_desc(pc, descriptor(0, 0, 1, 0, 0, tag), 0);
+      push = last_job;
+      wait_answer(push, 20us, answered);
+
+      start = $realtime;
+      while (act_seen_at < 0 && $realtime - start < 5000 * dfi_period) @(posedge clk_dfi);
+      if (region >= 0 && act_seen_at >= 0) begin
+        open_at_start = stream_open();
+        if (open_at_start < 2)
+          fail($sformatf("pc%0d: only %0d %s bursts were open at the first ACT", pc, open_at_start, region_names[region]));
+        while ((board[pc].commands_left() != 0 || seen_fence_req[pc]) && $realtime - start < 20us) @(posedge clk_dfi);
+        if (region == REGION_TILE_B && stream_open() == 0)
+          fail($sformatf("pc%0d: the tile B stream had run dry before the sequencer let go", pc));
+
+        // Row-list bursts sent once the sequencer has let go meet no descriptor and must land
+        if (region == REGION_ROWS) begin
+          int margin_from = stream_sent;
+          stream_wanted = RESP_OKAY;
+          while (stream_sent < margin_from + 8) @(posedge clk_noc);
+        end
+      end
+      stream_stop = 1;
+      while (stream_busy) @(posedge clk_noc);
+      stream_until_start = 0;
+      start = $realtime;
+      while (act_seen_at < 0 && $realtime - start < 20us) @(posedge clk_dfi);
+      wait_idle(1 << pc);
+      check_done_count(pc, done_before, 1, tag);
+
+      if (act_seen_at < 0 || answered < 0) begin
+        fail($sformatf("pc%0d, %s: the descriptor never issued its ACT", pc, label));
+        return;
+      end
+      delay = (act_seen_at - answered) / dfi_period;
+      note($sformatf("pc%0d, %s: push answered at %0.1f ns, fence_req at %0.1f ns, first ACT at %0.1f ns: %0.1f cycles after the answer, %0.1f after fence_req",
+                     pc, label, answered, fence_seen_at, act_seen_at, delay, (act_seen_at - fence_seen_at) / dfi_period));
+      if (region >= 0) note($sformatf("pc%0d, %s: %0d bursts, %0d of them open at the first ACT", pc, label, stream_sent, open_at_start));
+    endtask
+
+    int stream_regions[2] = '{REGION_TILE_B, REGION_ROWS};
+
+    task test_start_hold();
+      timing_t value = timing_reset();
+      real idle_delay;
+      real delay;
+
+      case_name = "start hold setup";
+      value.trcd = 2;
+      value.trp = 2;
+      value.tras = 3;
+      value.tfaw = 3;
+      value.twr = 2;
+      value.tmrd = 2;
+      value.trfc = 8;
+      write_timing(value);
+      for (int pc = 0; pc < 2; pc++) begin
+        sch_ack_delay[pc] = 1;
+        load_rows(pc, 0, '{random_row_address()});
+        fill_tile(pc, 0, 0, 8);
+        load_kernel(pc, 0, '{mi_act(), mi_wr(8, 0, 0), mi_pre(), mi_end()});
+        load_kernel(pc, 16, '{mi_act(), mi_wr(128, 0, 0), mi_pre(), mi_end()});
+      end
+      set_run(2'b11);
+
+      for (int pc = 0; pc < 2; pc++) begin
+        foreach (stream_regions[i]) begin
+          int region = stream_regions[i];
+          case_name = $sformatf("pc%0d descriptor start without a write stream", pc);
+          start_delay(pc, -1, 16'h800 + 16'h10 * pc + 2 * i, idle_delay);
+          case_name = $sformatf("pc%0d descriptor start during a %s stream", pc, region_names[region]);
+          start_delay(pc, region, 16'h801 + 16'h10 * pc + 2 * i, delay);
+          if (idle_delay < 0 || delay < 0) continue;
+
+          // A beat accepted before the push may hold the head for 10 cycles. The answer and the ACT are seen on
+          // different clocks, so two more cycles cover the crossing of the response and the sampling.
+          if (delay > idle_delay + 12.0)
+            fail($sformatf("pc%0d: with a %s stream the first ACT came %0.1f cycles after the push was answered, %0.1f without, more than 12 cycles later",
+                           pc, region_names[region], delay, idle_delay));
+          else
+            note($sformatf("pc%0d: start delay %0.1f cycles with the %s stream, %0.1f without (%0.1f over)", pc, delay,
+                           region_names[region], idle_delay, delay - idle_delay));
+
+          if (region == REGION_TILE_B) begin
+            case_name = $sformatf("pc%0d tile B after the stream", pc);
+            push_desc(pc, descriptor(16, 0, 1, 1, 0, 16'h8F0 + pc));
+            wait_idle(1 << pc);
+          end
+        end
+      end
+      for (int pc = 0; pc < 2; pc++) sch_ack_delay[pc] = -1;
+    endtask
+
+    // RESULT READS DURING A DESCRIPTOR
+    function real read_cycles(axi_job job);
+      if (job.got_time.size() == 0) return -1;
+      return (job.got_time[0] - job.accepted_at) / dfi_period;
+    endfunction
+
+    task timed_result_read(int pc, int half, int line, real idle_latency, inout real longest);
+      real taken;
+      read_results(pc, half, line, 1);
+      taken = read_cycles(last_job);
+      if (taken > longest) longest = taken;
+
+      // Each beat may wait 31 cycles behind the result writes. The two crossings of the request and the
+      // response, and the sampling on clk_noc, add up to three cycles over the reference.
+      if (taken < 0 || taken > idle_latency + 31.0 + 3.0)
+        fail($sformatf("pc%0d: result read of half %0d line %0d answered %0.1f cycles after AR, reference %0.1f, bound %0.1f",
+                       pc, half, line, taken, idle_latency, idle_latency + 34.0));
+    endtask
+
+    task result_reads_on(int pc);
+      logic [31:0] status;
+      real idle_latency;
+      real longest = 0;
+      int full;
+      int filling;
+      int reads_before;
+      int done_before;
+      int extra_reads = 0;
+
+      case_name = $sformatf("pc%0d result half from a short descriptor", pc);
+      read_done_count(pc, done_before);
+      load_rows(pc, 0, '{random_row_address()});
+      load_kernel(pc, 0, '{mi_act(), mi_rd(32, 0), mi_pre(), mi_end()});
+      load_kernel(pc, 8, '{mi_act(), mi_setl(0, 30), mi_rd(128, 0), mi_loop(0, 10), mi_pre(), mi_end()});
+      push_desc(pc, descriptor(0, 0, 1, 0, 1, 16'h900 + pc));
+      full = board[pc].desc_half[last_desc(pc)];
+      if (full < 0) begin
+        fail($sformatf("bench: pc%0d result half not predicted", pc));
+        return;
+      end
+      filling = 1 - full;
+      wait_idle(1 << pc);
+      read_status(pc, status);
+      if (status[17 + 2 * full -: 2] != 2'd2)
+        fail($sformatf("pc%0d: half %0d not FULL after the first descriptor, STATUS %h", pc, full, status));
+      for (int line = 0; line < 32; line++)
+        if (!board[pc].result_known[full][line]) fail($sformatf("bench: pc%0d half %0d line %0d not predicted", pc, full, line));
+
+      case_name = $sformatf("pc%0d reference result read", pc);
+      wait_cycles(50);
+      read_results(pc, full, 0, 1);
+      idle_latency = read_cycles(last_job);
+      note($sformatf("pc%0d: a result read with the sequencer idle takes %0.1f cycles", pc, idle_latency));
+
+      case_name = $sformatf("pc%0d result reads of half %0d while half %0d is written every cycle", pc, full, filling);
+      reads_before = rd_count[pc];
+      push_desc(pc, descriptor(8, 0, 1, 0, 1, 16'h901 + pc));
+
+      // rd_count counts RDs on the DFI, so 40 bursts are back once read_latency and two cycles more have passed.
+      begin
+        realtime start = $realtime;
+        while (rd_count[pc] < reads_before + 40 + read_latency + 2 && $realtime - start < 20us) @(posedge clk_dfi);
+      end
+      for (int line = 0; line < 32; line++) timed_result_read(pc, full, line, idle_latency, longest);
+      if (board[pc].commands_left() == 0)
+        fail($sformatf("pc%0d: the second descriptor had ended before the 32 result reads were answered", pc));
+      note($sformatf("pc%0d: longest result read %0.1f cycles during the second descriptor (reference %0.1f), %0d of its RDs out by then",
+                     pc, longest, idle_latency, rd_count[pc] - reads_before));
+
+      // Reads go on until the sequencer lets go, so that some of the last 32 result writes meet a read as well.
+      while (seen_fence_req[pc] && extra_reads < 1000) begin
+        timed_result_read(pc, full, extra_reads % 32, idle_latency, longest);
+        extra_reads++;
+      end
+      note($sformatf("pc%0d: %0d more reads until the end, longest %0.1f cycles", pc, extra_reads, longest));
+
+      case_name = $sformatf("pc%0d result half %0d after the long descriptor", pc, filling);
+      wait_idle(1 << pc);
+      if (rd_count[pc] != reads_before + 3968)
+        fail($sformatf("pc%0d: %0d RDs from the second descriptor, expected 3968", pc, rd_count[pc] - reads_before));
+      read_status(pc, status);
+      if (status[17:16] != 2'd2 || status[19:18] != 2'd2)
+        fail($sformatf("pc%0d: both halves must be FULL after the second descriptor, STATUS %h", pc, status));
+      for (int line = 0; line < 32; line++)
+        if (!board[pc].result_known[filling][line])
+          fail($sformatf("bench: pc%0d half %0d line %0d not predicted", pc, filling, line));
+      read_results(pc, filling, 0, 32);
+      check_done_count(pc, done_before, 2, 16'h901 + pc);
+      release_halves(pc, 2'b11);
+    endtask
+
+    task test_result_reads();
+      read_latency = 8;
+      note("PHY read latency 8 cycles (16 tCK)");
+      write_timing(timing_reset());
+      set_run(2'b11);
+      for (int pc = 0; pc < 2; pc++) result_reads_on(pc);
+    endtask
+
     task run(string test);
       bring_up();
       case (test)
         "workload": test_workload();
         "timing": test_timing();
         "merge": test_merge();
-        "fetch": test_fetch();
-        "results": test_results();
+        "fetch": begin
+          test_fetch();
+          test_start_hold();
+        end
+        "results": begin
+          test_results();
+          test_result_reads();
+        end
         "yield": test_yield();
         "errors": test_errors();
         "reset_dfi": test_reset_dfi();
@@ -2398,6 +2705,8 @@ package pseq_tests_pkg;
         "reset_sweep": test_reset_sweep();
         "reset_random": test_reset_random();
         "mixed": test_mixed();
+        "start_hold": test_start_hold();
+        "result_reads": test_result_reads();
         default: fail($sformatf("unknown test %s", test));
       endcase
       finish_run();
