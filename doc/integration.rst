@@ -350,11 +350,13 @@ placement (``scan_chains.txt`` of R10), and ``make scan-shift`` shifted all
 each SDFH flop passes its scan data on through QN.
 
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and
-``scan_en`` held at 1 (``constraints/pseq_shift.sdc`` sets both by case
-analysis). ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
-opens every clock gate. In functional operation both must be 0. The shift
-constraints leave half the 10 ns period outside the block on every
-``scan_in`` and ``scan_out``.
+``scan_en`` held at 1. ``test_mode`` bypasses the reset synchronizers, and
+``scan_en`` opens every clock gate. In functional operation both must be 0.
+The shift constraints (``pseq_shift.sdc``) hold ``test_mode`` by case
+analysis but time ``scan_en`` as a tester input, because STA passes no clock
+through a gate whose test enable is a constant, and every gated register
+would then go untimed. They leave half the 10 ns period outside the block on
+``scan_en`` and on every ``scan_in`` and ``scan_out``.
 
 The SDFH flop has only an inverting output (QN), and each SI is linked to the
 QN of the flop before it, so every flop inverts. A chain of odd length

@@ -322,7 +322,8 @@ that. A descriptor therefore always sees the tile, store and row-list data
 written before its push, even when the host pushes without waiting for the
 earlier responses. Writes accepted after a push may land before or after the
 descriptor starts, and a write that meets the started descriptor's regions is
-refused; the order is free.
+refused; the order is free. Writes accepted after a push delay the
+descriptor's start by at most 10 clk_dfi cycles.
 
 Result halves
 ~~~~~~~~~~~~~
@@ -332,9 +333,11 @@ the halves alternately, starting with half 0 after rst_dfi_n. Such a
 descriptor starts only when its half is FREE, which makes the half OWNED. When
 it ends the half becomes FULL. The host reads it and then releases it with
 RESULT_RELEASE, which makes it FREE. A read of a FREE or FULL half returns its
-lines with OKAY. Releasing an OWNED half has no effect and returns PSLVERR. A release that
-names an OWNED and a FULL half frees the FULL one and returns PSLVERR.
-Releasing a FREE half has no effect. A release never waits on the sequencer.
+lines with OKAY. Each beat of such a read waits at most 31 clk_dfi cycles for
+the result buffer behind the sequencer's result writes. Releasing an OWNED
+half has no effect and returns PSLVERR. A release that names an OWNED and a
+FULL half frees the FULL one and returns PSLVERR. Releasing a FREE half has
+no effect. A release never waits on the sequencer.
 
 Descriptors and microkernels
 ----------------------------

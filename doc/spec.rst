@@ -233,8 +233,16 @@ rule of *Interface*, section "Read data". Any two valid phases of
 ``dfi_pN_rddata_valid`` make one burst, whichever phase it starts in. The
 burst of a sequencer RD is written to the next line of the result half, and
 that line is counted when the burst returns. Two normal RDs in one cycle are
-recorded as one, which tCCD forbids anyway. A result write takes the result
-macro port, and a host read waits one cycle behind it.
+recorded as one, which tCCD forbids anyway.
+
+The result macro has one port. A host read takes it unless a result write
+arrives while an earlier one is parked. A result write that meets a host read
+is parked in a one-line register and written in the first cycle that has
+neither a result write nor a host read. A newer write to the parked line replaces the parked one,
+which is then no longer needed. Results go to consecutive lines modulo 32, so
+with a write in every cycle the parked line comes round within 32 writes, and
+a host read waits at most 31 cycles. A descriptor ends only once the park is
+empty.
 
 Fence
 ~~~~~
@@ -361,8 +369,10 @@ failing case behind it.
 * Descriptor after its data. A descriptor push takes effect only after all
   write beats accepted before it have been written or refused. The intake
   holds the push until the verdicts of all earlier beats have come back, and
-  only then writes the queue macro. The fence unit also holds a descriptor
-  start while an accepted beat is still on its way into a macro.
+  only then writes the queue macro. The fence unit also holds the start of
+  the descriptor at the head of the queue while a beat accepted before it
+  reached the head is still on its way into a macro, which takes at most 10
+  cycles. Beats accepted later do not extend the hold.
 
 * Refresh time. The tracker loads a tRFC window from each REFAB or REFPB
   that passes through the DFI output register, and no sequencer command goes
@@ -505,7 +515,9 @@ pclk      10 ns       300 / 8 ps                   west end, asynchronous to bot
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` all three clock
 ports carry 100 MHz clocks under the same names, with ``test_mode`` and
-``scan_en`` held at 1 by case analysis. Scan is mux-D with the kit's SDFH
+``scan_en`` held at 1. The shift constraints hold ``test_mode`` by case
+analysis and time ``scan_en`` as a tester input, so that the clock passes
+every gate in STA as it does on the die. Scan is mux-D with the kit's SDFH
 flops, which have no asynchronous reset. All registers except the reset
 synchronizers therefore reset synchronously, and registers that need no
 reset have none. No scan chain mixes clocks.
@@ -1255,11 +1267,15 @@ The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
      - first descriptor after reset, store line rewritten between
        descriptors, push without waiting, SETL, LOOP and NEXTROW, idle until
        the gates close and then a push, sequencer writes that read each of
-       the four tile macros of both pseudo-channels
+       the four tile macros of both pseudo-channels, then a push during a
+       write stream to the other tile half and to unused row-list entries
+       (start_hold)
    * - results
      - three result descriptors with a slow host, halves used alternately,
        SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads,
-       normal reads far beyond 32 with a read latency of 160 cycles
+       normal reads far beyond 32 with a read latency of 160 cycles, then
+       reads of a FULL half while the sequencer writes a result in every
+       cycle (result_reads)
    * - yield
      - yields in a long descriptor, T_yield, the row reopened, yields during
        the exit
@@ -1337,6 +1353,17 @@ Test plan
      - yield
    * - a push sent without waiting for the responses of earlier tile writes
      - fetch
+   * - a push while the host streams writes to the other tile half or to
+       unused row-list entries, start no more than 12 cycles later than
+       without the stream
+     - fetch (start_hold); the entry sequence after ``fence_req`` takes 19
+       cycles, so a hold of up to about 20 cycles would pass unseen
+   * - single-beat reads of a FULL half while the sequencer writes a result
+       in every cycle, each within the idle latency plus 34 cycles, and the
+       written half checked line by line afterwards
+     - results (result_reads); reads come about 15 cycles apart, so the
+       31-cycle worst case is not reached (the longest seen is about 16
+       cycles over the idle latency)
    * - fill beats to a tile half while the descriptor that owns it runs
      - errors (no run aims at the cycles around the start itself)
    * - a normal read between two sequencer reads
