@@ -235,9 +235,12 @@ scheduler must keep to the following:
   can be answered with PREA and MRS_EXIT although no MRS_ENTER went out, so
   the MRS_EXIT value must be harmless to a DRAM still in normal mode.
 * It drops ``sch_yield_req`` only after it has issued its last command,
-  because the sequencer starts to enter PIM mode again at once.
+  because the sequencer starts to enter PIM mode again at once. A yield
+  during the re-entry stops the descriptor again, so a descriptor progresses
+  only while the scheduler leaves time between yields.
 * It drops ``sch_fence_ack`` only after ``fence_req`` has fallen, and raises
-  it again only for a new ``fence_req``.
+  it again only for a new ``fence_req``. ``sch_fence_ack`` must not fall
+  while ``fence_grant`` is high.
 
 FENCE_ERRORS does not count three further breaches: ``sch_fence_ack`` rising
 while ``fence_req`` is low, ``sch_yield_req`` rising while ``fence_grant`` is

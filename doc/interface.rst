@@ -31,10 +31,11 @@ scan_in           in     20      W     scan chain inputs
 scan_out          out    20      W     scan chain outputs
 ================  =====  ======  ====  ==============================================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Functional operation needs test_mode and
-scan_en at 0. Chains 0 to 14 are on clk_dfi, 15 to 18 on clk_noc and 19 on
-pclk.
+Each clock runs at its rated frequency, at any phase to the others. Other
+frequencies are not supported. Each reset is asserted asynchronously and
+released through a two-stage synchronizer in its own domain. Functional
+operation needs test_mode and scan_en at 0. Chains 0 to 14 are on clk_dfi, 15
+to 18 on clk_noc and 19 on pclk.
 
 DFI to the PHY (south)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -129,7 +130,8 @@ of one cycle and phase 0 of the next.
 
 Sequencer commands are broadcast to all 16 banks, since the DRAM is in its
 all-bank PIM mode whenever they issue. The bank field of a sequencer ACT, RD
-and WR is 0. The sequencer puts its commands in phase 0 only.
+and WR is 0, and a sequencer PREA has bank and address 0. The sequencer puts
+its commands in phase 0 only.
 
 Normal traffic
 ~~~~~~~~~~~~~~
@@ -191,8 +193,10 @@ value of 0 acts as 1, also inside a sum such as tWL + 1 + tWR.
 
 A broadcast command counts for every bank. A broadcast ACT counts as four
 activates, so it needs no activate in the last tFAW and blocks every activate
-for tFAW after it. After rst_dfi_n every window starts as open at its register
-value, so the first sequencer command after a reset waits out all of them.
+for tFAW after it. After rst_dfi_n every window starts as open at its reset
+value, so the first sequencer command after a reset waits out all of them. A
+window opened before a timing write lasts at least the smaller of the old and
+new values.
 
 tRTW is programmed by software as the read-to-write turnaround of the DRAM
 data bus. Its usual value in cycles is ceil((RL + BL/2 + 2 - WL) / 2) from
@@ -224,9 +228,10 @@ command of the descriptor, issues PREA and MRS_EXIT as in step 5, waits for
 every window, and raises ``fence_grant``. The scheduler then owns the DRAM.
 When it has finished and issued its last command it drops ``sch_yield_req``.
 The sequencer drops ``fence_grant``, issues PREA and MRS_ENTER, activates the
-row that was open, and resumes the descriptor at the command where it
-stopped. A yield request that arrives after the sequencer has started step 5
-is answered by ``fence_req`` falling, and ``fence_grant`` stays low.
+row that was open, and resumes the descriptor at the command where it stopped.
+A yield taken between descriptors reopens no row. A yield request that arrives
+after the sequencer has started step 5 is answered by ``fence_req`` falling,
+and ``fence_grant`` stays low.
 
 ``fence_grant`` rises at most T_yield clk_dfi cycles after
 ``sch_yield_req`` is sampled high, where
@@ -337,7 +342,7 @@ lines with OKAY. Each beat of such a read waits at most 31 clk_dfi cycles for
 the result buffer behind the sequencer's result writes. Releasing an OWNED
 half has no effect and returns PSLVERR. A release that names an OWNED and a
 FULL half frees the FULL one and returns PSLVERR. Releasing a FREE half has
-no effect. A release never waits on the sequencer.
+no effect and returns OKAY. A release never waits on the sequencer.
 
 Descriptors and microkernels
 ----------------------------
@@ -383,10 +388,15 @@ code    name     action
 
 Codes 9 to 14 act as NOP. The current row starts at the descriptor's first
 row-list entry, and the number of rows counts NEXTROW jumps. Entries wrap from
-255 to 0, and addresses from 255 to 0. A descriptor ends when END has been
-reached, every command it decided has gone out, the tile data of its last WR
-has been read, and the data of its last RD has returned. A descriptor that returns results writes its result lines from
-line 0 of its half, in the order of its RD commands, modulo 32.
+255 to 0, and addresses from 255 to 0. The loop counters are 0 at the start
+of every descriptor. A WR sends its tile line unchanged, bit i of the line as
+bit i of ``dfi_pN_wrdata``. A descriptor ends when END has been reached, every
+command it decided has gone out, the tile data of its last WR has been read,
+and the data of its last RD has returned. A descriptor that returns results
+writes its result lines from line 0 of its half, in the order of its RD
+commands, modulo 32. A result line holds the burst's first valid phase in
+[127:0] and its second in [255:128]. RD data of a descriptor that returns no
+results is dropped.
 
 The fetch unit applies the predictive line buffer (the predictive line buffer
 paper, Section III). A fetch reads the store when the address crosses into
@@ -400,7 +410,8 @@ Read data
 Every RD command on the DFI outputs, normal or sequencer, is recorded in
 order with its owner. Each returned burst, two valid phases of
 ``dfi_pN_rddata_valid``, belongs to the oldest recorded RD. Only bursts of
-sequencer RD commands are written to the result buffer. Up to 32 reads may be
+sequencer RD commands are written to the result buffer. The PHY's read
+latency RL is at least one clk_dfi cycle. Up to 32 reads may be
 outstanding on each pseudo-channel. The sequencer issues no RD while 32 are
 outstanding, and a normal RD beyond 32 is counted in FENCE_ERRORS and its
 data is not recorded. The owner of each later burst is then undefined until
@@ -412,8 +423,10 @@ forbids this, so it can only follow a scheduler error.
 Registers
 ---------
 
-APB addresses are byte addresses of 32-bit registers. An access to an
-unmapped address returns PSLVERR. Writes to read-only fields have no effect.
+APB addresses are byte addresses of 32-bit registers. An address with bits
+[1:0] not zero is unmapped, and an access to an unmapped address returns
+PSLVERR. Writes to read-only registers and fields have no effect and return
+OKAY.
 
 Common
 ~~~~~~
@@ -430,8 +443,9 @@ offset   name         type  fields
 =======  ===========  ====  ===============================================
 
 Clearing a run bit lets the running descriptor end and starts no other. A
-timing register is written only while both fences are released; otherwise the
-write has no effect and returns PSLVERR. A window value of 0 acts as 1. tWL
+timing register is written only while both fences are released
+(``fence_req``, ``fence_grant`` and ``sch_fence_ack`` low); otherwise the write
+has no effect and returns PSLVERR. A window value of 0 acts as 1. tWL
 is the DFI write latency (tphy_wrlat) and must be 4 or more; a write with tWL
 below 4 has no effect and returns PSLVERR.
 
@@ -461,9 +475,12 @@ Pseudo-channel N has its registers at 0x100 + 0x100 * N.
 =======  ===============  ====  ============================================
 offset   name             type  fields
 =======  ===============  ====  ============================================
-0x00     STATUS           RO    [0] a descriptor runs, [1] fence_req,
+0x00     STATUS           RO    [0] a descriptor has started and not
+                                ended (also during a grant),
+                                [1] fence_req,
                                 [2] DRAM in PIM mode, [3] fence_grant,
-                                [14:8] queue entries, [17:16] result half 0,
+                                [14:8] descriptors pushed and not yet
+                                started, [17:16] result half 0,
                                 [19:18] result half 1 (0 FREE, 1 OWNED,
                                 2 FULL)
 0x04     RESULT_RELEASE   WO    [0] release half 0, [1] release half 1
@@ -479,9 +496,10 @@ offset   name             type  fields
 =======  ===============  ====  ============================================
 
 RESULT_RELEASE reads as 0. Bits outside the fields in these tables are
-ignored on write and read as 0. An APB transfer takes a few pclk cycles, because
-every register lives on clk_dfi and each access crosses with a request and
-acknowledge handshake.
+ignored on write and read as 0. An APB transfer has at most three wait states,
+and up to two more when it starts within two pclk cycles after rst_dfi_n ends,
+because every register lives on clk_dfi and each access crosses with a request
+and acknowledge handshake.
 
 Resets
 ------
@@ -512,17 +530,25 @@ rst_dfi_n
     of the transfer. If the reset is still seen then, the transfer ends with
     PSLVERR, and otherwise it completes normally. The memory controller must
     initialize the DRAM again after this reset, because PIM state and open
-    rows are lost.
+    rows are lost. The tile, store, row-list and result memories keep their
+    contents, and a line being written when the reset asserts is undefined.
+    The clk_noc side sees the reset up to three clk_noc cycles after it
+    asserts, and a push accepted in that time is emptied with the queue.
 rst_noc_n
     The AXI slave returns to its reset state, and transfers in flight are
     lost. The clk_dfi side flushes its side of every crossing, so beats still
     in a crossing FIFO are dropped, while beats that have left it are still
     written. The descriptor queue is emptied. A running descriptor goes on to
-    its end.
+    its end. A push accepted just before the reset may still raise
+    ``fence_req`` once, and the sequencer then enters and leaves PIM mode with
+    no descriptor.
 rst_apb_n
     The APB slave returns to its reset state and PREADY is low. A register
     write in flight may take effect or not; the order is free. The registers
     keep their values, since they live on clk_dfi.
 
-After a reset ends, AWREADY, ARREADY and PREADY rise within a few cycles of
-the slowest clock involved, and the first transfer then completes normally.
+After the later release of rst_noc_n and rst_dfi_n, AWREADY and ARREADY rise
+within 7 clk_noc cycles (AWREADY once any write burst cut by the reset has
+been taken). After the later release of rst_apb_n and rst_dfi_n, PREADY rises
+within 8 pclk cycles for a transfer that is waiting. The first transfer then
+completes normally. The specification derives both bounds.

@@ -325,8 +325,9 @@ Fence:
    grant low. After a grant it raises yield_req again only once it has sampled
    grant low.
 #. A yield is taken at any command boundary from the entry PREA to the end of
-   the run phase, including between descriptors. A row that is still to be
-   reopened stays marked for the next entry.
+   the run phase, including between descriptors. A yield taken between
+   descriptors reopens no row. A row that is still to be reopened when a
+   yield inside a descriptor is taken stays marked for the next entry.
 #. A seen yield_req wins over an empty descriptor queue. The sequencer grants,
    enters again and then releases. A release already under way is not turned
    into a grant, and req low answers the yield.
@@ -334,9 +335,11 @@ Fence:
    is zero. Only then does req fall or grant rise. The RTL also waits for the
    DFI output register to be empty and for the last sequencer read burst,
    which the model's window flag stands for.
-#. Re-entry after a grant is PREA, MRS entering PIM, then ACT of the row that
-   was open, then the program continues. The PREA is needed because the
-   scheduler may leave a row open during the grant.
+#. Re-entry after a grant is PREA, MRS entering PIM, then, after a yield
+   inside a descriptor, ACT of the row that was open, and the program
+   continues. After a yield between descriptors no row is reopened and the
+   next descriptor, if any, starts. The PREA is needed because the scheduler
+   may leave a row open during the grant.
 #. grant falls when the sequencer samples yield_req low, and re-entry starts
    at once.
 #. A scheduler that samples req low while waiting for grant takes the DRAM

@@ -278,8 +278,8 @@ judges fill beats and host result reads.
    * - EnterMrs
      - 1
      - 0
-     - MRS with MRS_ENTER is taken, to Reopen after a yield and to Next
-       otherwise
+     - MRS with MRS_ENTER is taken, to Reopen after a yield inside a
+       descriptor, to Next otherwise
    * - Reopen
      - 1
      - 0
@@ -699,9 +699,31 @@ clock.
 A pseudo-channel's reset stage and the gate-enable flop after it add two
 clk_dfi cycles (2.4 ns) before its gated regions see a reset edge, which
 lies inside every chain above. The longest chain is rst_dfi_n through the
-APB side, about 41 ns, or 30 ns without a lost sample. The specification's 80 ns covers it with about 39 ns
-to spare. This is a derivation. The bench holds every reset for 80 ns or
-longer, so no run tries a shorter one.
+APB side, about 41 ns, or 30 ns without a lost sample. The specification's
+80 ns covers it with about 39 ns to spare. This is a derivation. The bench
+holds every reset for 80 ns or longer, so no run tries a shorter one.
+
+Ports after a reset
+~~~~~~~~~~~~~~~~~~~
+
+The bounds of *Interface*, section "Resets", count from the later release
+and allow one lost first-stage sample in each synchronizer.
+
+* AWREADY and ARREADY need the clk_noc synchronizer released and the clk_noc
+  view of rst_dfi_n clear, and follow both without a register. After
+  rst_noc_n the synchronizer takes at most three clk_noc edges. After
+  rst_dfi_n its own synchronizer takes at most three clk_dfi edges (3.5 ns)
+  and the clk_noc view three clk_noc edges more, 7 clk_noc cycles in all.
+* PREADY. After rst_apb_n the pclk synchronizer takes at most three edges.
+  The waiting transfer sends its request toggle on the next edge, and PREADY
+  is set three edges later (the three wait states), 7 pclk cycles in all.
+  After rst_dfi_n the pclk view clears at most four pclk edges after the
+  release (3.5 ns, then three edges). A transfer that still sees the reset
+  is either answered with PSLVERR within that time or sends its toggle on
+  the fifth edge, and PREADY is set by the eighth.
+
+These are derivations. The bench checks an access in the first cycle after
+each reset ends, but not these bounds.
 
 Floorplan
 ---------
