@@ -30,11 +30,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST CONTROLS
 # Functional operation holds both at 0. In shift both are 1, so every clock gate
-# passes the shift clock and the reset synchronizers are bypassed. The flow leaves
-# scan_en free so that the scan links through gated regions get hold repair.
+# passes the shift clock and the reset synchronizers are bypassed. STA passes no
+# clock through a gate whose SE is held by case analysis, so in shift scan_en is
+# a tester input like the others (see SCAN PORTS) and only test_mode is a case.
 if {$pseq_mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 } else {
   set_case_analysis 0 [get_ports test_mode]
 }
@@ -150,13 +150,21 @@ foreach {first last outside period} $scan_groups {
   set_output_delay {*}$outside -min 0 [get_ports $scan_outputs]
 }
 
+# In shift the tester holds scan_en at 1 and changes it only between shift and
+# capture. It is timed like the scan inputs, to SE pins in all three domains.
+if {$pseq_mode eq "shift"} {
+  set_input_delay {*}$dfi_outside -max [expr {$dfi_period / 2}] [get_ports scan_en]
+  set_input_delay {*}$dfi_outside -min 0 [get_ports scan_en]
+}
+
 # The flow leaves scan_en free only so that clock edges pass every gate and the
-# scan links get hold repair. Its own paths reach SE pins in all three domains,
-# and every signed-off mode holds it constant, so the flow does not time them.
+# scan links get hold repair. At the functional periods its paths into clk_noc
+# and pclk would be timed against the nearest edges of unrelated clocks, and
+# sign-off times them in shift, so the flow does not time them.
 if {$pseq_mode eq "flow"} {
   set_input_delay {*}$dfi_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$dfi_outside -min 0 [get_ports scan_en]
-  # constant in func and shift, so never a timed path at sign-off
+  # timed at sign-off in shift and constant in func
   set_false_path -from [get_ports scan_en]
 }
 

@@ -51,12 +51,30 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would
-# leave every gated register unclocked in shift. The shift check therefore runs
-# with scan_en free, timed as a tester input on clk_dfi.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock [get_clocks clk_dfi] [get_ports scan_en]
+# A case of its own, read after the mode's SDC, shows that the checks below fail.
+if {[info exists ::env(PSEQ_SDC_EXTRA)] && $::env(PSEQ_SDC_EXTRA) ne ""} {
+  read_sdc $::env(PSEQ_SDC_EXTRA)
+}
+
+# UNCLOCKED REGISTERS
+# Every register clock pin must see a clock edge in every mode. OpenSTA passes
+# no edge through a clock gate whose enable or test enable is held at 1 by case
+# analysis, and the registers behind it keep their clock in all_registers.
+sta::worst_slack_cmd max
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {![llength $clock_pins]} {
+  ci_fail "no register clock pin found in mode $mode"
+} elseif {[llength $unclocked]} {
+  ci_fail "[llength $unclocked] of [llength $clock_pins] register clock pins unclocked in mode $mode, such as [lindex $unclocked 0]"
+} else {
+  puts "CI: all [llength $clock_pins] register clock pins clocked in mode $mode"
 }
 
 # UNCONSTRAINED ENDPOINTS

@@ -23,7 +23,7 @@ ORFS = $(ORFS_BASE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # The hook scripts and flow/pins.txt are no prerequisites of the ORFS stages, so
 # a change to them needs flow-clean before the next run.
-.PHONY: flow-synth flow-floorplan flow-place flow-final flow-ci flow-report flow-check-floorplan \
+.PHONY: flow-synth flow-floorplan flow-place flow-final flow-ci flow-ci-bad flow-report flow-check-floorplan \
   flow-check-floorplan-bad flow-image flow-views vt-trim-bad views-readback views-readback-bad views-arcs views-arcs-bad \
   power-sources flow-clean
 
@@ -50,7 +50,18 @@ flow-ci: flow-synth
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$$mode \
 	    PSEQ_MODE=$$mode PSEQ_DB=$(FLOW_RESULTS)/3_3_place_gp.odb || exit 1; \
 	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-ci-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) flow-check-floorplan FLOW_STAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Shift with scan_en held at 1 by case analysis leaves every gated register
+# unclocked, and the checks must say so.
+flow-ci-bad:
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift_bad PSEQ_MODE=shift \
+	  PSEQ_SDC_EXTRA=$(CURDIR)/tests/cases/shift_scan_en_held.sdc PSEQ_DB=$(FLOW_RESULTS)/3_3_place_gp.odb \
+	  > $(FLOW_REPORTS)/ci_shift_bad.log 2>&1; then \
+	  echo "ci_checks passed shift with scan_en held at 1"; exit 1; \
+	fi
+	grep "^CI FAIL: .* register clock pins unclocked in mode shift" $(FLOW_REPORTS)/ci_shift_bad.log
 
 flow-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_synth \
@@ -64,13 +75,14 @@ FLOW_STAGE_DB ?= $(FLOW_RESULTS)/3_place.odb
 
 flow-check-floorplan:
 	timeout 600 $(PYTHON_EXE) tools/check_floorplan.py --config flow/config.mk \
-	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_STAGE_DB)
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_STAGE_DB) --pending signoff/pending
 
 # The same check on a configuration that lets signals use M9 must fail, and
 # must say why.
 flow-check-floorplan-bad:
 	@if timeout 600 $(PYTHON_EXE) tools/check_floorplan.py --config tests/cases/flow_config_m9.mk \
-	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_STAGE_DB) > $(FLOW_REPORTS)/check_floorplan_bad.log; then \
+	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_STAGE_DB) --pending signoff/pending \
+	  > $(FLOW_REPORTS)/check_floorplan_bad.log; then \
 	  echo "check_floorplan passed a configuration with MAX_ROUTING_LAYER = M9"; exit 1; \
 	fi
 	grep "^FAIL routing layers: MAX_ROUTING_LAYER is M9" $(FLOW_REPORTS)/check_floorplan_bad.log
