@@ -91,6 +91,7 @@ detailed_placement
 # Repair times clock wires on M5, as the flow's own estimate does.
 set_wire_rc -clock -layer M5
 source $::env(PSEQ_ROOT)/flow/clock_late_leaves.tcl
+source $::env(PSEQ_ROOT)/flow/clock_heavy_leaves.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
