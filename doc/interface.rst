@@ -327,8 +327,8 @@ that. A descriptor therefore always sees the tile, store and row-list data
 written before its push, even when the host pushes without waiting for the
 earlier responses. Writes accepted after a push may land before or after the
 descriptor starts, and a write that meets the started descriptor's regions is
-refused; the order is free. Writes accepted after a push delay the
-descriptor's start by at most 10 clk_dfi cycles.
+refused; the order is free. Writes accepted after a push never delay the
+descriptor's start.
 
 Result halves
 ~~~~~~~~~~~~~

@@ -369,10 +369,11 @@ failing case behind it.
 * Descriptor after its data. A descriptor push takes effect only after all
   write beats accepted before it have been written or refused. The intake
   holds the push until the verdicts of all earlier beats have come back, and
-  only then writes the queue macro. The fence unit also holds the start of
-  the descriptor at the head of the queue while a beat accepted before it
-  reached the head is still on its way into a macro, which takes at most 10
-  cycles. Beats accepted later do not extend the hold.
+  only then writes the queue macro. A tile or store beat is written on the
+  edge that registers its verdict, and the expansion unit makes every ACT
+  read of the row list wait behind row-list writes still under way. A
+  descriptor therefore starts as soon as the fence sees it, and no write
+  accepted after its push delays it.
 
 * Refresh time. The tracker loads a tRFC window from each REFAB or REFPB
   that passes through the DFI output register, and no sequencer command goes
@@ -1379,7 +1380,7 @@ Test plan
        unused row-list entries, start no more than 12 cycles later than
        without the stream
      - fetch (start_hold); the entry sequence after ``fence_req`` takes 19
-       cycles, so a hold of up to about 20 cycles would pass unseen
+       cycles, so a delay of up to about 20 cycles would pass unseen
    * - single-beat reads of a FULL half while the sequencer writes a result
        in every cycle, each within the idle latency plus 34 cycles, and the
        written half checked line by line afterwards

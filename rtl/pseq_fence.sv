@@ -162,8 +162,6 @@ module pseq_fence (
 
   logic         desc_results;
   logic         desc_ready;
-  logic         can_start;
-  logic         start_hold;
   logic         fetch_work;
   logic         tile_work;
   logic         tile_trigger;
@@ -174,7 +172,6 @@ module pseq_fence (
   assign desc_results   = desc_data[25];
   assign desc_ready     = cfg_run && desc_valid && (take_hold_q == '0) &&
                           (!desc_results || (result_state_q[result_next_q] == HalfFree));
-  assign can_start      = desc_ready && !start_hold;
   assign held           = (state_q != Released) && (state_q != Request) && (state_q != Granted) && (state_q != Lost);
   assign yield_window   = (state_q == EnterPrea) || (state_q == EnterMrs) || (state_q == Reopen) ||
                           (state_q == Next) || (state_q == Run);
@@ -238,13 +235,7 @@ module pseq_fence (
           end
         end
         Reopen:    if (!fence_row_valid_q || fence_row_take) candidate.state = Run;
-        Next: begin
-          if (can_start) begin
-            candidate.state = Run;
-          end else if (!desc_ready && (take_hold_q == '0)) begin
-            candidate.state = ExitPrea;
-          end
-        end
+        Next:      candidate.state = desc_ready ? Run : ExitPrea;
         Run:       if (descriptor_end) candidate.state = Next;
         ExitPrea:  if (fence_row_take) candidate.state = ExitMrs;
         ExitMrs:   if (fence_row_take) candidate.state = ExitWait;
@@ -304,7 +295,7 @@ module pseq_fence (
     endcase
 
     // Descriptor start
-    candidate.start = !lost && !yield_taken && (state_q == Next) && can_start;
+    candidate.start = !lost && !yield_taken && (state_q == Next) && desc_ready;
 
     // Protocol errors
     candidate.handshake_count = lost || (yield_req && !ack && !yield_error_q);
@@ -597,7 +588,6 @@ module pseq_fence (
     .own_tile_b           (running_q && desc_q[24]),
     .own_program          (running_q),
     .own_result           ({result_state_q[1] == HalfOwned, result_state_q[0] == HalfOwned}),
-    .head_waiting         (desc_valid && (take_hold_q == '0)),
     .fill_ahead_valid,
     .fill_ahead_region,
     .fill_valid,
@@ -627,7 +617,6 @@ module pseq_fence (
     .tile_rd_req_ready,
     .tile_rd_resp_valid,
     .tile_rd_resp_data,
-    .start_hold,
     .fetch_work,
     .tile_work
   );

@@ -10,7 +10,6 @@ module pseq_ownership (
   input  logic         own_tile_b,
   input  logic         own_program,      // microkernel store and row list
   input  logic [1:0]   own_result,       // result half is OWNED
-  input  logic         head_waiting,     // a descriptor waits at the head of the queue
 
   // FILL FROM THE INTAKE
   input  logic         fill_ahead_valid, // the beat one register before fill_valid
@@ -50,7 +49,6 @@ module pseq_ownership (
   input  logic [255:0] tile_rd_resp_data,
 
   // ACTIVITY
-  output logic         start_hold,       // a beat accepted before the head arrived is still being written
   output logic         fetch_work,       // store or row-list write on its way
   output logic         tile_work         // tile write or result read on its way
 );
@@ -143,62 +141,35 @@ module pseq_ownership (
   assign fill_verdict_valid   = verdict_valid_q;
   assign fill_verdict_refused = verdict_refused_q;
 
-  // WRITE HOLD
-  // A descriptor may not start while a beat accepted before its push is still
-  // on its way into a macro, so it always sees the data judged before it.
+  // WRITES IN FLIGHT
+  // The fetch and tile clocks stay on while an accepted beat is written. A
+  // tile or store beat is written on the edge that registers its verdict,
+  // and a row-list beat takes eight more macro writes in the expand unit,
+  // whose ACT reads wait behind them.
   logic [3:0] program_hold_q;
   logic [3:0] tile_hold_q;
-  logic [3:0] program_hold_next;
-  logic [3:0] tile_hold_next;
-
-  always_comb begin
-    program_hold_next = program_hold_q;
-    if (rl_wr_valid) begin
-      program_hold_next = RowListHold;
-    end else if (store_wr_valid && (program_hold_q < WriteHold)) begin
-      program_hold_next = WriteHold;
-    end else if (program_hold_q != '0) begin
-      program_hold_next = program_hold_q - 4'd1;
-    end
-  end
-
-  always_comb begin
-    tile_hold_next = tile_hold_q;
-    if (tile_fill_valid) begin
-      tile_hold_next = WriteHold;
-    end else if (tile_hold_q != '0) begin
-      tile_hold_next = tile_hold_q - 4'd1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       program_hold_q <= '0;
-      tile_hold_q    <= '0;
-    end else begin
-      program_hold_q <= program_hold_next;
-      tile_hold_q    <= tile_hold_next;
+    end else if (rl_wr_valid) begin
+      program_hold_q <= RowListHold;
+    end else if (store_wr_valid && (program_hold_q < WriteHold)) begin
+      program_hold_q <= WriteHold;
+    end else if (program_hold_q != '0) begin
+      program_hold_q <= program_hold_q - 4'd1;
     end
   end
-
-  // START HOLD
-  // Every beat before a push has its verdict before the push reaches the
-  // queue, so the hold is taken over while no descriptor waits and then only
-  // runs down. Beats accepted after that cannot delay the start, and those
-  // that meet its regions once it has started are refused.
-  logic [3:0] start_hold_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_hold_q <= '0;
-    end else if (!head_waiting) begin
-      start_hold_q <= (program_hold_next > tile_hold_next) ? program_hold_next : tile_hold_next;
-    end else if (start_hold_q != '0) begin
-      start_hold_q <= start_hold_q - 4'd1;
+      tile_hold_q <= '0;
+    end else if (tile_fill_valid) begin
+      tile_hold_q <= WriteHold;
+    end else if (tile_hold_q != '0) begin
+      tile_hold_q <= tile_hold_q - 4'd1;
     end
   end
-
-  assign start_hold = start_hold_q != '0;
 
   // RESULT READ
   typedef enum logic [1:0] {
