@@ -371,9 +371,10 @@ failing case behind it.
   holds the push until the verdicts of all earlier beats have come back, and
   only then writes the queue macro. A tile or store beat is written on the
   edge that registers its verdict, and the expansion unit makes every ACT
-  read of the row list wait behind row-list writes still under way. A
-  descriptor therefore starts as soon as the fence sees it, and no write
-  accepted after its push delays it.
+  read of the row list wait behind row-list writes still under way, which
+  matters for a row-list beat judged just before a start. A descriptor
+  therefore starts as soon as the fence sees it, and no write accepted after
+  its push delays it.
 
 * Refresh time. The tracker loads a tRFC window from each REFAB or REFPB
   that passes through the DFI output register, and no sequencer command goes
@@ -1292,7 +1293,8 @@ The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
        the gates close and then a push, sequencer writes that read each of
        the four tile macros of both pseudo-channels, then a push during a
        write stream to the other tile half and to unused row-list entries
-       (start_hold)
+       (start_hold), and row-list beats right before and after a push
+       (rows_before_push)
    * - results
      - three result descriptors with a slow host, halves used alternately,
        SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads,
@@ -1387,6 +1389,17 @@ Test plan
      - results (result_reads); reads come about 15 cycles apart, so the
        31-cycle worst case is not reached (the longest seen is about 16
        cycles over the idle latency)
+   * - a row-list beat right behind a push of a descriptor that uses it
+     - fetch (rows_before_push), 40 rounds per pseudo-channel; the push
+       cannot be taken before the beat's verdict, so the ACT read comes
+       about 17 cycles after the beat's last write and this case would pass
+       without the expansion unit's wait
+   * - a row-list beat sent 0 to 40 clk_noc cycles after a push, judged
+       just before the start or refused, the descriptor's ACT read waiting
+       behind the beat's writes
+     - fetch (rows_before_push), three sweeps per pseudo-channel; the window
+       is one or two delays wide at the 1.176 ns period, and the beat keeps
+       the entry that the descriptor reads, so a torn beat is not seen
    * - fill beats to a tile half while the descriptor that owns it runs
      - errors (no run aims at the cycles around the start itself)
    * - a normal read between two sequencer reads

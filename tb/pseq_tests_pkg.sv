@@ -2585,6 +2585,179 @@ package pseq_tests_pkg;
       for (int pc = 0; pc < 2; pc++) sch_ack_delay[pc] = -1;
     endtask
 
+    // ROW LIST WRITTEN NEXT TO A PUSH
+    typedef enum {ROWS_IDLE, ROWS_BUSY, ROWS_AFTER_PUSH} rows_round_t;
+    int rows_before_push_rounds = 40;
+    int rows_after_push_delays = 41;  // 0 to 40 clk_noc cycles
+    int rows_after_push_sweeps = 3;
+
+    task wait_pc_idle(int pc, realtime limit, output bit idle);
+      realtime start = $realtime;
+      while ((board[pc].commands_left() != 0 || seen_fence_req[pc]) && $realtime - start < limit) @(posedge clk_dfi);
+      idle = board[pc].commands_left() == 0 && !seen_fence_req[pc];
+    endtask
+
+    // A busy round sends its beat once the ACT of a 512-WR descriptor is out. That descriptor owns the row list
+    // from its start to its end, and the beat is judged within a few crossing cycles, so the beat is refused and
+    // the descriptor pushed behind it activates the old entry. An idle round starts with fence_req low, when no
+    // descriptor owns the row list, so its beat lands and the push must see the new entry.
+    //
+    // An after-push round sends its beat a swept number of clk_noc cycles behind the push, so that some beats are
+    // judged just before the start and are still being written when the descriptor asks for its row. The beat keeps
+    // the row of the descriptor's entry and changes the other seven, so the ACT row is known whichever way the beat
+    // goes. Only a beat answered with OKAY goes into the shadow.
+    task rows_before_push(int pc);
+      int short_address = 40;
+      int long_address = 48;
+      rows_round_t rounds[$];
+      int delays[$];
+      int done_before;
+      int descriptors = 0;
+      int rounds_done = 0;
+      int busy_count = 0;
+      int okay_count = 0;
+      int refused_count = 0;
+      int tag = 0;
+      bit idle;
+
+      case_name = $sformatf("pc%0d row list next to a push: setup", pc);
+      sch_ack_delay[pc] = 0;
+      fill_tile(pc, 0, 0, 8);
+      load_random_rows(pc, 0, 256);
+      load_kernel(pc, short_address, '{mi_act(), mi_wr(1, 0, 0), mi_pre(), mi_end()});
+      load_kernel(pc, long_address, '{mi_act(), mi_setl(0, 63), mi_wr(8, 0, 0), mi_loop(0, long_address + 2), mi_pre(),
+                                      mi_end()});
+      wait_pc_idle(pc, 10us, idle);
+      read_done_count(pc, done_before);
+      for (int round = 0; round < rows_before_push_rounds; round++) begin
+        rounds.push_back((round % 4 == 3) ? ROWS_BUSY : ROWS_IDLE);
+        if (round % 4 == 3) busy_count++;
+      end
+      for (int sweep = 0; sweep < rows_after_push_sweeps; sweep++) begin
+        for (int delay = 0; delay < rows_after_push_delays; delay++) begin
+          rounds.push_back(ROWS_AFTER_PUSH);
+          delays.push_back(delay);
+        end
+      end
+      rounds.shuffle();
+
+      foreach (rounds[round]) begin
+        rows_round_t kind = rounds[round];
+        int beat = $urandom_range(0, 31);
+        int gap = $urandom_range(0, 3);
+        int delay = 0;
+        logic [255:0] data = board[pc].rows[beat];
+        logic [14:0] old_row = board[pc].row_entry(8 * beat + 7);
+        logic [14:0] new_row;
+        int changed = (kind == ROWS_AFTER_PUSH) ? 7 : 8;
+        axi_job rows_job;
+        axi_job push_job;
+
+        if (kind == ROWS_AFTER_PUSH) begin
+          delay = delays.pop_front();
+          case_name = $sformatf("pc%0d row list after a push: round %0d, entries %0d to %0d, delay %0d", pc, round,
+                                8 * beat, 8 * beat + 7, delay);
+        end else begin
+          string state = (kind == ROWS_BUSY) ? "descriptor running" : "idle";
+          case_name = $sformatf("pc%0d row list right before a push: round %0d, %s, entries %0d to %0d, gap %0d", pc,
+                                round, state, 8 * beat, 8 * beat + 7, gap);
+        end
+        if (kind == ROWS_BUSY) begin
+          int acts = act_count[pc];
+          realtime start = $realtime;
+          tag = 16'hA00 + 16'h100 * pc + 2 * round;
+          push_desc(pc, descriptor(long_address, $urandom_range(0, 255), 1, 0, 0, tag));
+          descriptors++;
+          while (act_count[pc] == acts && $realtime - start < 10us) @(posedge clk_dfi);
+          if (act_count[pc] == acts) begin
+            fail($sformatf("pc%0d: the 512-WR descriptor issued no ACT", pc));
+            break;
+          end
+        end
+
+        for (int k = 0; k < changed; k++) begin
+          logic [14:0] row;
+          do row = random_row_address(); while (row == data[32 * k +: 15]);
+          data[32 * k +: 32] = {17'($urandom), row};
+        end
+        if (kind == ROWS_AFTER_PUSH) data[32 * 7 + 15 +: 17] = 17'($urandom);
+        new_row = data[32 * 7 +: 15];
+        tag = 16'hA01 + 16'h100 * pc + 2 * round;
+
+        // The two beats go out in the round's order on W, and neither waits for a response
+        @(posedge clk_noc);
+        if (kind == ROWS_AFTER_PUSH) begin
+          push_desc(pc, descriptor(short_address, 8 * beat + 7, 1, 0, 0, tag), 0);
+          push_job = last_job;
+          repeat (delay) @(posedge clk_noc);
+          host_write(pc, REGION_ROWS, beat, '{data}, 0, RESP_EITHER);
+          rows_job = last_job;
+        end else begin
+          host_write(pc, REGION_ROWS, beat, '{data}, 0, (kind == ROWS_BUSY) ? RESP_SLVERR : RESP_OKAY);
+          rows_job = last_job;
+          repeat (gap) @(posedge clk_noc);
+          push_desc(pc, descriptor(short_address, 8 * beat + 7, 1, 0, 0, tag), 0);
+          push_job = last_job;
+        end
+        descriptors++;
+        if (kind != ROWS_AFTER_PUSH && board[pc].row_entry(8 * beat + 7) != ((kind == ROWS_BUSY) ? old_row : new_row))
+          fail($sformatf("bench: pc%0d entry %0d not predicted as the %s row", pc, 8 * beat + 7,
+                         (kind == ROWS_BUSY) ? "old" : "new"));
+
+        axi_wait(rows_job);
+        axi_wait(push_job);
+        if (kind == ROWS_AFTER_PUSH && rows_job.done && !rows_job.lost) begin
+          if (rows_job.resp == RESP_OKAY) begin
+            board[pc].write_rows(beat, data);
+            okay_count++;
+          end else begin
+            refused_count++;
+          end
+        end
+        wait_pc_idle(pc, 10us, idle);
+        if (!board[pc].enabled) break;
+        if (!idle) begin
+          fail($sformatf("pc%0d: %0d predicted commands still due and fence_req %0d 10 us after the push", pc,
+                         board[pc].commands_left(), seen_fence_req[pc]));
+          break;
+        end
+        rounds_done++;
+      end
+
+      if (board[pc].enabled && board[pc].commands_left() == 0) check_done_count(pc, done_before, descriptors, tag);
+      note($sformatf("pc%0d: %0d of %0d rounds done (%0d with a descriptor running, %0d with the beat after the push), %0d descriptors",
+                     pc, rounds_done, rounds.size(), busy_count, rows_after_push_sweeps * rows_after_push_delays,
+                     descriptors));
+      note($sformatf("pc%0d: row-list beats after a push: %0d OKAY, %0d SLVERR", pc, okay_count, refused_count));
+
+      // Both answers are needed, or the sweep never reached the start
+      if (rounds_done == rounds.size() && (okay_count == 0 || refused_count == 0)) begin
+        string answer = (okay_count == 0) ? "SLVERR" : "OKAY";
+        fail($sformatf("pc%0d: the row-list beats after a push were all answered %s", pc, answer));
+      end
+      sch_ack_delay[pc] = -1;
+    endtask
+
+    task test_rows_before_push();
+      timing_t value = timing_reset();
+
+      case_name = "row list right before a push: timing";
+      value.trcd = 2;
+      value.trp = 2;
+      value.tras = 3;
+      value.trrd = 1;
+      value.tfaw = 3;
+      value.twr = 2;
+      value.trtp = 1;
+      value.twtr = 1;
+      value.trtw = 2;
+      value.tmrd = 2;
+      value.trfc = 8;
+      write_timing(value);
+      set_run(2'b11);
+      for (int pc = 0; pc < 2; pc++) rows_before_push(pc);
+    endtask
+
     // RESULT READS DURING A DESCRIPTOR
     function real read_cycles(axi_job job);
       if (job.got_time.size() == 0) return -1;
@@ -2693,6 +2866,7 @@ package pseq_tests_pkg;
         "fetch": begin
           test_fetch();
           test_start_hold();
+          test_rows_before_push();
         end
         "results": begin
           test_results();
@@ -2706,6 +2880,7 @@ package pseq_tests_pkg;
         "reset_random": test_reset_random();
         "mixed": test_mixed();
         "start_hold": test_start_hold();
+        "rows_before_push": test_rows_before_push();
         "result_reads": test_result_reads();
         default: fail($sformatf("unknown test %s", test));
       endcase
