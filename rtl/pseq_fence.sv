@@ -235,7 +235,13 @@ module pseq_fence (
           end
         end
         Reopen:    if (!fence_row_valid_q || fence_row_take) candidate.state = Run;
-        Next:      candidate.state = desc_ready ? Run : ExitPrea;
+        Next: begin
+          if (desc_ready) begin
+            candidate.state = Run;
+          end else begin
+            candidate.state = ExitPrea;
+          end
+        end
         Run:       if (descriptor_end) candidate.state = Next;
         ExitPrea:  if (fence_row_take) candidate.state = ExitMrs;
         ExitMrs:   if (fence_row_take) candidate.state = ExitWait;
