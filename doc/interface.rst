@@ -339,7 +339,8 @@ descriptor starts only when its half is FREE, which makes the half OWNED. When
 it ends the half becomes FULL. The host reads it and then releases it with
 RESULT_RELEASE, which makes it FREE. A read of a FREE or FULL half returns its
 lines with OKAY. Each beat of such a read waits at most 31 clk_dfi cycles for
-the result buffer behind the sequencer's result writes. Releasing an OWNED
+the result buffer behind the sequencer's result writes, so while a result is
+written in every cycle a burst read takes up to 31 cycles more per beat. Releasing an OWNED
 half has no effect and returns PSLVERR. A release that names an OWNED and a
 FULL half frees the FULL one and returns PSLVERR. Releasing a FREE half has
 no effect and returns OKAY. A release never waits on the sequencer.

@@ -212,9 +212,9 @@ and ``u_tile_a1`` hold lines 0 to 63 and 64 to 127 of half A, ``u_tile_b0`` and
 31, half 1 in lines 32 to 63). The two macros of a half stand in one
 column, and only one of them is read in a cycle, so their outputs are
 selected and registered once in that column's pin channel (``half_a_rdata_q``,
-``half_b_rdata_q``). The tile read data then passes one more register
-(``column_data_q``) before it reaches the merge. The result macro's output is
-registered beside it. Each column so sends 256 bits toward the merge, half
+``half_b_rdata_q``). A half register that is not loaded holds zero, and the
+column word for the merge is the OR of the two, formed beside half A. The
+result macro's output is registered beside it. Each column so sends 256 bits toward the merge, half
 of what a register for each macro would send, because east-west wires cross
 a column only on M6 (LC-1).
 
@@ -222,10 +222,10 @@ Fill writes reach only the half that the running descriptor does not own,
 because the ownership stage has already refused the others.
 
 Sequencer write data is read from the tile late (CH-1). The read request of a
-WR waits in an 11-stage delay line, and the macro read starts tWL minus 4
-cycles after the WR is issued. The macro, the half register in its column
-and the column register then bring the data into the DFI write-data register exactly
-tWL cycles after the WR.
+WR waits in a 12-stage delay line, and the macro read starts tWL minus 3
+cycles after the WR is issued. The macro and the half register in its
+column then bring the data into the DFI write-data register exactly tWL
+cycles after the WR.
 
 The owner queue records each RD as it enters the DFI output register, normal
 or sequencer. It is a 32-entry shift register of owner bits and drives the
@@ -394,12 +394,11 @@ Two changes were made to the plan while this specification was written.
 FIFO from the issue decision until its write latency had passed. Instead, the
 tile read request waits in a delay line and is launched so that the data
 reaches the DFI write-data register exactly tWL cycles after its WR
-command. From the cycle in which the WR enters the DFI output register, the
-request register, the macro read, the half register in the column's pin
-channel and the column register take four cycles, so tWL must be 4 or more,
-and a write of a smaller value is refused. The delay line holds each request
-for tWL minus 4 cycles, with the half, the line and a valid bit in each of
-its 11 stages. A data FIFO for back-to-back writes would need about eight
+command. The request register, the macro read and the half register in the
+column's pin channel take three cycles after the launch, and at least one
+delay stage is used, so tWL must be 4 or more, and a write of a smaller
+value is refused. The delay line holds each request for tWL minus 3 cycles,
+with the half, the line and a valid bit in each of its 12 stages. A data FIFO for back-to-back writes would need about eight
 256-bit entries per pseudo-channel, which is about 4,000 flops for the
 block.
 
