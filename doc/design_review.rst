@@ -512,3 +512,45 @@ The first fill beat after idle is the case that only the new work term
 covers, and the bench's workload run fills both tiles right after its idle
 window. With the two new terms removed from the RTL, the design's bench
 fails (``runs/r11.rst``).
+
+Review of the start and result-read mends
+-----------------------------------------
+
+Two mends changed the RTL after layout: the fence starts a descriptor as
+soon as one is ready, with no hold for fill beats, and the result buffer's
+port gives a host read priority over a result write, which waits in a
+one-line park. A reader who had no part in them got the requirements, the
+interface, the specification and the RTL change. The reader worked beats
+judged before, in and after the start cycle against every memory a
+descriptor reads, port conflicts, a yield or a lost acknowledge at the
+start, rst_dfi_n, and the clock enables; and for the park every case of a
+result write, a parked write, the same line and a host read, with a bench
+of its own around ``pseq_tile`` (60 seeds of 40 descriptors, the longest
+wait 30 cycles, every line checked after each descriptor) and a checker of
+the gated tile clock at every park load and write. Neither mend failed. The
+31-cycle bound is exact. Two faults outside the mends came up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 8 42
+
+   * - id
+     - failing case
+     - severity
+     - fix, and the run that covers it
+   * - MR-1
+     - The bench's yield bound left out RL + 2, so ``+test=mixed +seed=7
+       +rl=40`` failed with a grant at 42 cycles against a bench bound of
+       35, while the interface's T_yield is 56 there.
+     - low
+     - The bench computes the interface's formula, with W over every
+       window of the interface's table (it had used five of them). mixed
+       and yield, seeds 1 to 20, with and without ``+rl=40``.
+   * - MR-2
+     - The specification described an 11-stage delay line, a launch tWL
+       minus 4 cycles after the WR and a column register, which the RTL no
+       longer has.
+     - low
+     - The specification describes the 12 stages, the launch tWL minus 3
+       cycles after the WR and the column word as the OR of the two half
+       registers.

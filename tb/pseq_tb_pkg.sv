@@ -249,14 +249,6 @@ package pseq_tb_pkg;
     return cycles;
   endfunction
 
-  function automatic int yield_bound(timing_t t);
-    int longest = larger(at_least_one(t.tras), t.twl + 1 + at_least_one(t.twr));
-    longest = larger(longest, at_least_one(t.trtp));
-    longest = larger(longest, at_least_one(t.tmrd));
-    longest = larger(longest, at_least_one(t.trfc));
-    return 4 + longest + at_least_one(t.trp) + at_least_one(t.tmrd);
-  endfunction
-
   function automatic string kind_name(int kind);
     case (kind)
       K_ACT: return "ACT";
@@ -325,6 +317,19 @@ package pseq_tb_pkg;
   logic [18:0] mrs_exit[2] = '{19'd0, 19'd0};
   logic [18:0] mrs_enter_reset[2] = '{19'd0, 19'd0};
   logic [18:0] mrs_exit_reset[2] = '{19'd0, 19'd0};
+
+  // YIELD BOUND
+  // W is the largest window of the whole timing table, whatever the sequencer issued last. read_latency is used as RL
+  // unchanged: the PHY model returns the first beat of an RD on the DFI outputs in cycle c in cycle c + read_latency,
+  // in the RD's phase, so it is already counted in clk_dfi cycles from the RD to its first valid phase.
+  function automatic int yield_bound(timing_t t);
+    int windows[$] = '{at_least_one(t.trcd), at_least_one(t.tras), at_least_one(t.trp), t.twl + 1 + at_least_one(t.twr),
+                       at_least_one(t.trtp), at_least_one(t.trrd), at_least_one(t.tfaw), at_least_one(t.tccd),
+                       t.twl + 1 + at_least_one(t.twtr), at_least_one(t.trtw), at_least_one(t.tmrd), at_least_one(t.trfc)};
+    int widest = 0;
+    foreach (windows[i]) widest = larger(widest, windows[i]);
+    return 4 + larger(widest, read_latency + 2) + at_least_one(t.trp) + at_least_one(t.tmrd);
+  endfunction
 
   // A run with errors ends in $fatal, because $finish leaves the exit code at 0.
   function automatic void stop_run();
