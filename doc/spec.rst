@@ -1332,6 +1332,14 @@ Test plan
      - monitor in every run, reset_dfi
    * - the windows of each sequencer command, normal commands included
      - monitor in every run, trace check
+   * - fence_grant within T_yield of the edge that samples
+       ``sch_yield_req`` high, exactly
+     - monitor in every run with a yield; the closest grant in the run list
+       and seeds 1 to 20 of mixed and yield comes 8 cycles inside it
+   * - no grant and no release while sequencer read data is owed
+     - monitor in every run; at the run list's read latencies the windows
+       after the last RD outlast its data, so only yields with ``+rl=40``
+       (mixed and yield outside the run list) have shown a fault of it
    * - both pseudo-channels stream a full tile, data against tile line and
        column
      - workload, column_rate_pct

@@ -163,6 +163,12 @@ module dfi_monitor #(
     end
   endfunction
 
+  function automatic int sequencer_reads_owed();
+    int owed = 0;
+    foreach (reads[i]) if (reads[i].seq) owed++;
+    return owed;
+  endfunction
+
   // SCOREBOARD DELIVERY
   function automatic void deliver(bit is_row, logic [21:0] row, logic [12:0] col, int at_cycle);
     expected_t hit;
@@ -284,6 +290,7 @@ module dfi_monitor #(
     automatic int normal_col_kind = -1;
     automatic data_slot_t slot;
     automatic bit slot_valid = 0;
+    automatic int owed_before = sequencer_reads_owed();  // bursts not complete by the previous edge
 
     reset_cut = !rst_n && !reset_prev_edge;
     enter_value = reset_cut ? enter_before : mrs_enter[PC];
@@ -491,6 +498,9 @@ module dfi_monitor #(
           if (prea_pending || !(mode inside {M_OUT, M_PREA, M_EXITED}))
             fail($sformatf("pc%0d fence: fence_req fell at cycle %0d without PREA and MRS_EXIT", PC, c));
           windows_expired(c, "fence_req fell");
+          if (owed_before > 0)
+            fail($sformatf("pc%0d fence: fence_req fell at cycle %0d with the data of %0d sequencer RDs still to return",
+                           PC, c, owed_before));
           mode = M_OUT;
           if (yield_start >= 0) sch_yields_refused[PC]++;
           yield_start = -1;
@@ -500,6 +510,9 @@ module dfi_monitor #(
           if (prea_pending || mode != M_EXITED)
             fail($sformatf("pc%0d fence: fence_grant rose at cycle %0d without PREA and MRS_EXIT", PC, c));
           windows_expired(c, "fence_grant rose");
+          if (owed_before > 0)
+            fail($sformatf("pc%0d fence: fence_grant rose at cycle %0d with the data of %0d sequencer RDs still to return",
+                           PC, c, owed_before));
           if (yield_start >= 0) last_yield_cycles[PC] = c - yield_start;
           mode = M_GRANTED;
           grant_count[PC]++;
@@ -528,9 +541,10 @@ module dfi_monitor #(
           yield_start = c;
           yield_late_reported = 0;
         end
-        if (yield_start >= 0 && !yield_late_reported && c > yield_start + 1 + yield_bound(cfg)) begin
-          fail($sformatf("pc%0d yield: no fence_grant %0d cycles after sch_yield_req rose at cycle %0d (T_yield %0d)",
-                         PC, c - yield_start, yield_start, yield_bound(cfg)));
+        // sch_yield_req is sampled on the edge of yield_start, and a grant registered T_yield edges later shows a cycle on
+        if (yield_start >= 0 && !yield_late_reported && c >= yield_start + 1 + yield_bound(cfg)) begin
+          fail($sformatf("pc%0d yield: fence_grant still low at cycle %0d, sch_yield_req sampled high at cycle %0d (T_yield %0d)",
+                         PC, c, yield_start, yield_bound(cfg)));
           yield_late_reported = 1;
         end
       end

@@ -224,7 +224,7 @@ package pseq_tb_pkg;
         if (to_kind == K_ACT) cycles = larger(at_least_one(t.trrd), at_least_one(t.tfaw));
       end
       K_PRE: begin
-        if (to_kind == K_ACT) cycles = at_least_one(t.trp);
+        if (to_kind == K_ACT || to_kind == K_MRS) cycles = at_least_one(t.trp);
       end
       K_WR: begin
         if (to_kind == K_PRE) cycles = t.twl + 1 + at_least_one(t.twr);
