@@ -359,7 +359,9 @@ The shift constraints (``pseq_shift.sdc``) hold ``test_mode`` by case
 analysis but time ``scan_en`` as a tester input, because STA passes no clock
 through a gate whose test enable is a constant, and every gated register
 would then go untimed. They leave half the 10 ns period outside the block on
-``scan_en`` and on every ``scan_in`` and ``scan_out``.
+every ``scan_in`` and ``scan_out``. The tester must change ``scan_en`` half a
+shift period after a clock edge, because the constraints time it from there
+and the flow does not repair its hold.
 
 The SDFH flop has only an inverting output (QN), and each SI is linked to the
 QN of the flop before it, so every flop inverts. A chain of odd length

@@ -216,6 +216,58 @@ if {$mode eq "pick"} {
     set setup $new_setup
   }
 
+  # DATA SLEW ON EXTRACTED PARASITICS
+  # The design repair keeps a slew margin on its own estimate, and a long wire
+  # can still end over the limit once extracted. In run R13 a BUFx2 LVT
+  # placement buffer drove 117 um of wire to the AXI read slots and left
+  # 320.5 ps at SS against 320. The driver of every pin within 5% of its
+  # limit (the kit's 320 ps at SS) is swapped one Vt faster, same footprint,
+  # so no wire changes, and the swaps stay only if setup and hold keep to the
+  # terms above.
+  set vt_slew_limit 320.0
+  set vt_slew_share 0.95
+  set slew_swaps {}
+  set_max_transition [expr {$vt_slew_share * $vt_slew_limit}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  array unset seen
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line match pin_name]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[info exists seen($name)] || ![regexp {_(R|L)$} $master match vt]} {
+        continue
+      }
+      set seen($name) 1
+      lappend slew_swaps [list $name [pseq_swap $name [expr {$vt eq "R" ? "L" : "SL"}]]]
+      utl::info FLW 976 "Vt trim pick: $name ($master) drives $pin_name within [expr {round(100 * (1 - $vt_slew_share))}]% of its slew limit."
+    }
+  }
+  lassign [pseq_slacks] new_setup new_hold
+  if {[llength $slew_swaps] && ($new_setup < $setup - $vt_slack_loss
+      || ($new_hold < $hold - $vt_slack_loss && $new_hold < $vt_hold_floor))} {
+    foreach line $slew_swaps {
+      pseq_unswap [lindex $line 0]
+    }
+    utl::warn FLW 977 [format "Vt trim pick: %d slew swaps undone, setup %.2f to %.2f ps, hold %.2f to %.2f ps." \
+      [llength $slew_swaps] $setup $new_setup $hold $new_hold]
+  } else {
+    lappend swaps {*}$slew_swaps
+  }
+  set_max_transition $vt_slew_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_over [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+  utl::info FLW 978 "Vt trim pick: $slew_over pins over the slew limit after [llength $slew_swaps] slew swaps."
+
   set stream [open $::env(PSEQ_VT_SWAPS) w]
   puts $stream [join $swaps \n]
   close $stream
