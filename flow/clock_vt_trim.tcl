@@ -1,10 +1,11 @@
 # ONE CORNER
 # This runs in a session of its own, because with both corners loaded the
 # early arrival read here would be the fast corner's. Mode pick chooses the
-# swaps at the slow corner, and check holds them to hold at the fast corner.
+# swaps at the slow corner, slew holds the clock swaps to the clock slew limit
+# at the typical corner, and check holds them to hold at the fast corner.
 set mode $::env(PSEQ_VT_MODE)
-set corner [expr {$mode eq "pick" ? "SLOW" : "FAST"}]
-foreach library $::env(${corner}_LIB_FILES) {
+set libraries [dict get {pick SLOW_LIB_FILES slew PSEQ_TYP_LIB_FILES check FAST_LIB_FILES} $mode]
+foreach library $::env($libraries) {
   read_liberty $library
 }
 read_db $::env(PSEQ_VT_DB)
@@ -24,6 +25,12 @@ set_propagated_clock [all_clocks]
 
 # Skew limit of the specification, less a margin for the final extraction
 set vt_skew_aim 76.0
+# Clock slew below a swapped leaf at the slow corner. Sign-off's limit is 60 ps
+# at the typical corner, and in run R13 the slow corner read 13% more (88.2
+# against 78.1 ps) below the RVT leaf that missed it. The slew session checks
+# the typical corner itself.
+set vt_clock_slew_aim 64.0
+set vt_clock_slew_limit 57.0
 set vt_slack_loss 0.5
 # Hold binds at the fast corner, which the check session guards. At the slow
 # corner a clock swap may cost hold while it stays above this floor. In run
@@ -69,6 +76,26 @@ proc pseq_measure {} {
   return [list $latest $earliest $leaves]
 }
 
+proc pseq_driver_name {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Worst slew at the register clock pins below a clk_dfi buffer
+proc pseq_sink_slew {name} {
+  set worst 0.0
+  foreach output [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc pseq_slacks {} {
   return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
@@ -105,16 +132,26 @@ if {$mode eq "pick"} {
       lappend candidates [list $name $leaf_early]
     }
   }
+  set refused {}
   foreach candidate [lsort -real -index 1 $candidates] {
     set name [lindex $candidate 0]
-    set master [pseq_swap $name R]
-    lassign [pseq_measure] new_latest new_earliest new_leaves
-    lassign [pseq_slacks] new_setup new_hold
     lassign [dict get $leaves $name] old_leaf_early
-    lassign [dict get $new_leaves $name] new_leaf_early
-    if {$new_latest > $latest + 0.05 || $new_leaf_early <= $old_leaf_early
-        || $new_setup < $setup - $vt_slack_loss || ($new_hold < $hold - $vt_slack_loss && $new_hold < $vt_hold_floor)} {
+    foreach vt {R L} {
+      set master [pseq_swap $name $vt]
+      lassign [pseq_measure] new_latest new_earliest new_leaves
+      lassign [pseq_slacks] new_setup new_hold
+      lassign [dict get $new_leaves $name] new_leaf_early
+      set keep [expr {!($new_latest > $latest + 0.05 || $new_leaf_early <= $old_leaf_early
+        || $new_setup < $setup - $vt_slack_loss || ($new_hold < $hold - $vt_slack_loss && $new_hold < $vt_hold_floor))}]
+      if {$keep && [pseq_sink_slew $name] <= $vt_clock_slew_aim} {
+        break
+      }
+      set keep 0
+    }
+    if {!$keep} {
       pseq_swap $name SL
+      lappend refused $name
+      utl::info FLW 980 [format "Vt trim pick: %s stays SLVT, earliest sink %.1f ps." $name $old_leaf_early]
       continue
     }
     lappend swaps "$name $master"
@@ -122,8 +159,9 @@ if {$mode eq "pick"} {
     set leaves $new_leaves
   }
 
-  # A branch whose leaves are all RVT and still early is swapped the same
-  # way, on the same terms, judged by the earliest sink of its leaves.
+  # A branch whose leaves are all RVT, or stayed SLVT for their sinks' slew,
+  # and still early is swapped the same way, on the same terms, judged by the
+  # earliest sink of its leaves.
   set branches [dict create]
   dict for {name item} $leaves {
     set inst [$block findInst $name]
@@ -139,7 +177,7 @@ if {$mode eq "pick"} {
     if {$parent eq "" || ![string match clkbuf_clk_dfi_*_branch_* [$parent getName]]} {
       continue
     }
-    set rvt [string match *_R [[$inst getMaster] getName]]
+    set rvt [expr {[string match *_R [[$inst getMaster] getName]] || $name in $refused}]
     set early [lindex $item 0]
     set key [$parent getName]
     if {[dict exists $branches $key]} {
@@ -268,6 +306,55 @@ if {$mode eq "pick"} {
   set slew_over [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
   utl::info FLW 978 "Vt trim pick: $slew_over pins over the slew limit after [llength $slew_swaps] slew swaps."
 
+  set stream [open $::env(PSEQ_VT_SWAPS) w]
+  puts $stream [join $swaps \n]
+  close $stream
+}
+
+# SLEW
+# The clock swaps are applied at the typical corner, where sign-off reads the
+# clock slew. Where a clk_dfi register clock pin is over the limit, its leaf
+# and the leaf's branch go back to SLVT if they were swapped.
+if {$mode eq "slew"} {
+  set stream [open $::env(PSEQ_VT_SWAPS)]
+  set swaps [split [string trim [read $stream]] \n]
+  close $stream
+  set swapped [dict create]
+  foreach line $swaps {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    dict set swapped $name $line
+  }
+  for {set round 0} {$round < 5} {incr round} {
+    sta::worst_slack_cmd max
+    set reverted 0
+    foreach pin [all_registers -clock clk_dfi -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $vt_clock_slew_limit} {
+        continue
+      }
+      set leaf [pseq_driver_name [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+      set branch ""
+      if {$leaf ne ""} {
+        set branch [pseq_driver_name [[[$block findInst $leaf] findITerm A] getNet]]
+      }
+      foreach name [list $leaf $branch] {
+        if {$name ne "" && [dict exists $swapped $name] && [string match clkbuf_clk_dfi_* $name]} {
+          utl::info FLW 979 [format "Vt trim slew: %s back to SLVT, %.1f ps at %s." $name $slew [get_full_name $pin]]
+          pseq_swap $name SL
+          dict unset swapped $name
+          incr reverted
+        }
+      }
+    }
+    if {!$reverted} {
+      break
+    }
+  }
+  set swaps [dict values $swapped]
   set stream [open $::env(PSEQ_VT_SWAPS) w]
   puts $stream [join $swaps \n]
   close $stream

@@ -2,13 +2,14 @@ source $::env(PSEQ_ROOT)/flow/layer_rc.tcl
 
 # VT TRIM
 # The last few ps of clk_dfi skew and of setup are taken on the routed
-# database by swapping early leaf buffers to RVT and the cells of failing
-# paths to SLVT (flow/clock_vt_trim.tcl). The swaps are chosen and checked in
-# sessions of one corner each, and applied here before the final database,
-# netlist and GDS are written.
+# database by swapping early leaf buffers to RVT or LVT, the cells of failing
+# paths to SLVT and the drivers of pins near the slew limit one Vt faster
+# (flow/clock_vt_trim.tcl). The swaps are chosen and checked in sessions of
+# one corner each, and applied here before the final database, netlist and
+# GDS are written.
 if {$::env(PSEQ_VT_TRIM)} {
   set vt_swaps [file join $::env(RESULTS_DIR) clock_vt_swaps.txt]
-  foreach mode {pick check} {
+  foreach mode {pick slew check} {
     set ::env(PSEQ_VT_MODE) $mode
     set ::env(PSEQ_VT_DB) [file join $::env(RESULTS_DIR) 6_1_fill.odb]
     set ::env(PSEQ_VT_SWAPS) $vt_swaps
