@@ -938,19 +938,23 @@ clock wires on M5.
 On the routed database the final stage takes the last few ps of skew
 without touching a wire (``flow/clock_vt_trim.tcl``). In a session of the
 slow corner with extracted parasitics, each leaf buffer whose sinks start
-more than 76 ps before the latest sink is swapped from SLVT to RVT of the
-same size, which has the same footprint and pins. A swap is kept only if
-it moves its earliest sink later, leaves the latest sink where it was and
+more than 76 ps before the latest sink is swapped from SLVT to RVT, or to
+LVT, of the same size, which has the same footprint and pins. A swap is kept
+only if it moves its earliest sink later, leaves the latest sink where it
+was, keeps the slew at its sinks at 64 ps or less at the slow corner, and
 costs no setup, and no hold either unless hold at the slow corner stays
-above 15 ps, since hold binds at the fast corner, which the second session
-guards. A branch whose leaves are all RVT and still
-early is then swapped on the same terms. The same session also takes the
-last few ps of setup. While the worst setup slack on extracted parasitics
-is under 3 ps, the logic cells of the worst path are swapped from RVT or
-LVT to SLVT of the same size, one path at a time, as long as each round
-gains and hold holds. A second session at the fast corner applies all
-swaps and stops the flow if hold there falls by more than 0.5 ps or below
-zero.
+above 15 ps, since hold binds at the fast corner, which the last session
+guards. A branch whose leaves are RVT, or stayed SLVT for their slew, and
+still early is then swapped on the same terms. The same session also takes
+the last few ps of setup. While the worst setup slack on extracted
+parasitics is under 3 ps, the logic cells of the worst path are swapped
+from RVT or LVT to SLVT of the same size, one path at a time, as long as
+each round gains and hold holds. Last, the driver of every pin within 5% of
+the 320 ps data slew limit is swapped one Vt faster. A session at the
+typical corner, where sign-off reads the clock slew of 60 ps, puts back any
+swapped leaf or branch above a clk_dfi clock pin over 57 ps. A session at
+the fast corner applies all swaps and stops the flow if hold there falls by
+more than 0.5 ps or below zero.
 
 Trunk buffers, tree buffers and the gates are SLVT, and flops stay RVT. The
 plan's budget was:
@@ -993,7 +997,11 @@ a BUFx12f at its branch fed from the net above (``flow/clock_late_leaves.tcl``).
 The level count stays, and the long wire gets a driver with nothing else on
 it. Registers more than 40 um from their clock driver on clk_noc or pclk get
 a buffer of their own beside them (``flow/clock_far_sinks.tcl``), which
-keeps their clock slew under the limit.
+keeps their clock slew under the limit. A pclk leaf net of more than 12
+loads is split, its farther half moving to a copy of the driver at that
+half's centre (``flow/clock_heavy_leaves.tcl``), because a net of 20
+register-file flops on the list's strongest buffer reached 63.7 ps at TT in
+runs R11 and R12.
 
 The gate's clock pin sits at the head of its branch, ahead of the leaves. The
 enable path from a leaf flop to the ICG latch therefore keeps most of a
