@@ -151,13 +151,10 @@ foreach {first last outside period} $scan_groups {
 }
 
 # In shift the tester holds scan_en at 1 and changes it only between shift and
-# capture, half a shift period after a clock edge, so that it never moves near
-# an edge. It is timed from there to SE pins in all three domains. The flow
-# does not repair its hold, and from the edge itself R13 missed hold at 44 SE
-# pins by up to 35 ps at SS.
+# capture. It is timed like the scan inputs, to SE pins in all three domains.
 if {$pseq_mode eq "shift"} {
   set_input_delay {*}$dfi_outside -max [expr {$dfi_period / 2}] [get_ports scan_en]
-  set_input_delay {*}$dfi_outside -min [expr {$dfi_period / 2}] [get_ports scan_en]
+  set_input_delay {*}$dfi_outside -min 0 [get_ports scan_en]
 }
 
 # The flow leaves scan_en free only so that clock edges pass every gate and the
