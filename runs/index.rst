@@ -48,6 +48,9 @@ T11  trial      global route  -14.8     -14.8     +20.0      0         n/a  stop
 R11  ``base``   GDS, signoff  -12.9     -12.9     +8.1       0         0    67,584 logic cells, 56.7%
 R12  ``base``   GDS, signoff  +6.5      0         +8.1       0         0    67,584 logic cells, 56.7%
 E12  trial      Vt trim       +6.5      n/a       +8.0       n/a       n/a  87 swaps, clk_dfi skew 78.4 ps
+T13  trial      clock tree    +6.9      n/a       +20.0      n/a       n/a  floorplan utilization 55.07%
+R13  ``base``   GDS, signoff  +7.3      0         -35.4      0         0    69,867 logic cells, 57.5%
+R14  ``base``   GDS, signoff  +7.3      0         +6.9       0         0    69,867 logic cells, 57.5%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -124,3 +127,12 @@ its figures are sign-off's.
 E12 runs the pick and check sessions of the Vt trim of commit a8099ed on
 R12's filled database, outside the flow (``r11.rst``); its WNS and hold
 are those sessions' own, at SS and FF.
+T13 ran commit 9512414 from synthesis to the clock tree in the working
+folder, and R13 is ``make signoff`` on a clean clone of commit 5573f61,
+brought to commit f8bae77 (bench, documents and one line of the fence in a
+form Icarus compiles) before the sign-off command ran (``r13.rst``). T13's
+figures are the tree stage's, R13's sign-off's, where the hold figure is
+shift mode's, from ``scan_en``; func hold was +6.9 ps at FF. R14 resumes
+R13's build at the final stage on commit 234a0fe (the shift constraints for
+``scan_en``, and the Vt trim's slew terms) and runs the views, the sign-off
+command and our reports (``r13.rst``); its figures are sign-off's.
