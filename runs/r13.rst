@@ -156,7 +156,8 @@ input's window to be 0, so that window was refused; main went back to 0 to
 5 ns (commit c9f3be6), with which this routed database misses shift hold as
 R13 read it, and the miss stands in ``signoff/pending``. A partial run of
 the command on R14's database with that window (``--only
-slack,sdc,constrained,exceptions,electrical``) @RECHECK@
+slack,sdc,constrained,exceptions,electrical``) was started before this
+record was written, and its outcome is not part of it.
 
 Our reports: clock-report OPEN (skew 80.6 ps at SS, limit 80; 57.4 ps at
 FF; insertion 315.1 and 214.6 ps; gate enables 669 to 842 ps), power-idle
