@@ -156,8 +156,18 @@ input's window to be 0, so that window was refused; main went back to 0 to
 5 ns (commit c9f3be6), with which this routed database misses shift hold as
 R13 read it, and the miss stands in ``signoff/pending``. A partial run of
 the command on R14's database with that window (``--only
-slack,sdc,constrained,exceptions,electrical``) was started before this
-record was written, and its outcome is not part of it.
+slack,sdc,constrained,exceptions,electrical``) read::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        36 of 39 items passed
+            fail hold/shift/SS: -0.03534 ns (at least 0), scan_en to u_intake/u_axi_write/beats_left_q[6]$_SDFFE_PN0P_/SE; 44 of 42084 endpoints miss
+            fail hold/shift/TT: -0.01465 ns (at least 0), ... 11 of 42084 endpoints miss
+            fail hold/shift/FF: -0.004629 ns (at least 0), ... 6 of 42084 endpoints miss
+
+The slack items are open under ``pseq:slack``, and ``sdc``,
+``constrained`` and ``exceptions`` passed. With main's constraints every
+failing item of R14 is therefore on the pending list (slack and clocks),
+but the whole command has not run on them in one pass.
 
 Our reports: clock-report OPEN (skew 80.6 ps at SS, limit 80; 57.4 ps at
 FF; insertion 315.1 and 214.6 ps; gate enables 669 to 842 ps), power-idle

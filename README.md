@@ -39,9 +39,11 @@ The command read SIGNOFF FAIL on R14, with 25 checks passed. `sdc` failed
 on the shift constraints of commit 234a0fe, which timed `scan_en` from half
 a shift period after the edge, and the command requires the minimum input
 delay of that window to be 0. With the window of 0 to 5 ns, which main now
-has again, the same routed database misses shift hold at 44 SE pins by up
-to 35.4 ps (run R13), on paths from `scan_en` that the flow does not time;
-that miss stands in `signoff/pending`. `clocks` is open on clock slew at 31
+has again, a partial run of the command on R14 (slack, sdc, constrained,
+exceptions, electrical) passed sdc and read shift hold missing at 44 SE pins
+by up to 35.3 ps at SS, on paths from `scan_en` that the flow does not time;
+that miss stands in `signoff/pending`, so every failing item of R14 is now
+on the pending list. `clocks` is open on clock slew at 31
 clk_dfi pins below two leaves, 73.2 ps at TT against 60. Of our own
 reports, the clk_dfi skew (80.6 ps at SS) and idle power (30.7%) miss, and
 the floorplan check's starting utilization (55.07%) is open; each stands in
@@ -62,7 +64,7 @@ register, data slew passes, and the pclk clock slew passes.
 | SLVT share | 32% or less | 1.67% | `make cell-report` |
 | setup, func, SS, 5% OCV | met | +7.3 ps (73,345 endpoints timed in both modes) | sign-off command |
 | hold, func, SS and FF | met | +20.2 ps at SS, +6.9 ps at FF | sign-off command |
-| setup and hold, shift, every register clocked | met | setup +1.12 ns at SS; hold met except **-35.4 ps** at 44 SE pins from `scan_en` at SS (R13; -14.4 ps TT, -4.7 ps FF) | sign-off command |
+| setup and hold, shift, every register clocked | met | setup +1.12 ns at SS; hold met except **-35.3 ps** at 44 SE pins from `scan_en` at SS (-14.7 ps TT, -4.6 ps FF) | sign-off command |
 | slew, capacitance, fanout, port buffers | met | met | sign-off command |
 | clk_dfi insertion | 350 ps | 315.1 ps SS, 214.6 ps FF | `make clock-report`, extracted parasitics |
 | clk_dfi skew over flops and macro clock pins | 80 ps | **80.6 ps** SS, 57.4 ps FF | `make clock-report` |
@@ -106,7 +108,7 @@ Open:
   them faster, so the fix is at the tree stage (smaller leaves, or a
   stronger buffer where the trim downsizes a leaf), which needs a new route.
   The pclk pins that R11 and R12 missed pass since the pclk leaf split.
-* Shift hold at 44 SE pins of the AXI write slave, up to 35.4 ps at SS, on
+* Shift hold at 44 SE pins of the AXI write slave, up to 35.3 ps at SS (R14), on
   paths from `scan_en`. The shift constraints time every register since R13,
   and the flow's SDC false-paths `scan_en`, so no repair reached these
   paths. The fix is hold repair of the `scan_en` paths in the flow.
