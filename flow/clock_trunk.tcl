@@ -267,12 +267,14 @@ foreach tree $trees {
     dict set tap_nets $window $net
   }
 
-  # One leaf for each group of at most 40 flops within 24 um and one for each
+  # One leaf for each group of at most 28 flops within 18 um and one for each
   # memory clock pin, in each half of a window, and a branch for each group of
   # at most six leaves. Bounded branches keep the dense windows from setting
-  # the insertion. In run R9, leaves of 48 flops, or spread over 30 to 38 um,
-  # reached 61 to 66 ps of slew at their sinks on extracted parasitics, against
-  # the 60 ps limit at the typical corner.
+  # the insertion. Leaf nets route on M2 and M3, whose resistance the
+  # placement estimate does not show. In run R14, at the typical corner on
+  # extracted parasitics, the slew at the sinks of leaves of 32 to 40 flops
+  # came up to 46 ps above that at their driver (73.2 ps, against the 60 ps
+  # limit), and at leaves of fewer flops at most 9 ps above.
   set leaf 0
   set branch_count 0
   dict for {window members} $windows {
@@ -291,7 +293,7 @@ foreach tree $trees {
         }
       }
       if {[llength $flops]} {
-        lappend groups {*}[pseq_split $flops 40 [expr {24 * $dbu}]]
+        lappend groups {*}[pseq_split $flops 28 [expr {18 * $dbu}]]
       }
       set leaves {}
       foreach group $groups {
