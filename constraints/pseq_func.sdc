@@ -157,15 +157,16 @@ if {$pseq_mode eq "shift"} {
   set_input_delay {*}$dfi_outside -min 0 [get_ports scan_en]
 }
 
-# The flow leaves scan_en free only so that clock edges pass every gate and the
-# scan links get hold repair. At the functional periods its paths into clk_noc
-# and pclk would be timed against the nearest edges of unrelated clocks, and
-# sign-off times them in shift, so the flow does not time them.
+# The flow leaves scan_en free so that clock edges pass every gate and the
+# scan links get hold repair. Its own paths get hold repair too, from the
+# window that shift gives it. Their edges coincide at time 0 in every domain,
+# as in shift. At the functional periods a setup check into clk_noc and pclk
+# would meet the nearest edge of an unrelated clock.
 if {$pseq_mode eq "flow"} {
   set_input_delay {*}$dfi_outside -max 0 [get_ports scan_en]
   set_input_delay {*}$dfi_outside -min 0 [get_ports scan_en]
-  # timed at sign-off in shift and constant in func
-  set_false_path -from [get_ports scan_en]
+  # setup timed at sign-off in shift, and scan_en constant in func
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # CROSSINGS

@@ -82,9 +82,9 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
   -generated_clocks
 set setup_report [sta::redirect_string_end]
-# The flow SDC leaves scan_en free and does not time its own paths, so in
-# that mode alone the SE pins of the scan flops stand unconstrained, and the
-# count line that heads them passes when nothing else is listed.
+# The flow SDC leaves scan_en free and times only the hold of its own paths,
+# so in that mode alone the SE pins of the scan flops have no setup check,
+# and the count line that heads them passes when nothing else is listed.
 set other_lines {}
 set exempt 0
 foreach line [split $setup_report "\n"] {
