@@ -304,9 +304,10 @@ SLVERR if any of its beats was refused, else OKAY. A beat is refused when:
   be refused;
 * the clk_dfi domain is in reset when the beat is handled (see Resets).
 
-No other condition delays or refuses a transfer. The host ports never wait on
-the sequencer. The only back-pressure is crossing FIFO occupancy. Read and
-write channels are each served in order, one burst at a time, and IDs are
+No other condition refuses a transfer. Besides crossing FIFO occupancy, a
+transfer waits only where a push waits for the verdicts of earlier beats
+(Order of writes and descriptors) and a result read for the result buffer
+(Result halves). Read and write channels are each served in order, one burst at a time, and IDs are
 returned as received.
 
 Ownership

@@ -80,10 +80,10 @@ which is decided from registered state, and RREADY only clears the valid flag
 of the head slot and moves the read pointer. The late RREADY input therefore
 drives four flops and not the 256-bit data registers.
 
-The host ports never wait on sequencer state. AXI back-pressure shows only as
-crossing FIFO occupancy, which the row-list spacing and the limit of 4 result
-reads can raise, and as a push waiting for the verdicts of earlier beats,
-which is bounded by the verdict round trip.
+AXI back-pressure shows only as crossing FIFO occupancy, which the row-list
+spacing and the limit of 4 result reads can raise, as a push waiting for the
+verdicts of earlier beats, which is bounded by the verdict round trip, and as
+a result read waiting for the result buffer (Tile path).
 
 Registers
 ~~~~~~~~~
