@@ -96,6 +96,11 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# The hold repair can stop with a few endpoints under its margin (RSZ-0064).
+# In trial T15 it left six, the worst at 8.0 ps at the fast corner, and a
+# second pass mended all six with one buffer each.
+repair_timing_helper -hold
+
 # Hold buffers crowd the pin channels beside the memories, where the default
 # search window of the legalizer found no free site for a few of them.
 detailed_placement -max_displacement {2000 200}
