@@ -902,7 +902,7 @@ Every flop and memory clock pin on clk_dfi sees the same chain of cells:
 #. a node at the centre of each quarter,
 #. a tap at the centre of each of 16 windows, 31 um wide,
 #. a branch of at most six leaves,
-#. a leaf of at most 40 flops within 24 um, or one leaf for each memory
+#. a leaf of at most 28 flops within 18 um, or one leaf for each memory
    clock pin.
 
 Each region has its own copy of this trunk below its gate, so every tap lies
@@ -928,10 +928,11 @@ slowing early ones, and pads a subtree that stays early
 (``flow/clock_trim.tcl``). It also resizes any buffer whose output slew,
 fitted from the slow corner's tables, is over 42 ps, because the routed
 leaf adds up to 16 ps at its sinks (run R9) against the clock slew limit
-of 60 ps. Leaves of 48 flops, or spread over more than 30 um, reached 61 to
-66 ps at their sinks in R9, so leaves now hold at most 40 flops within
-24 um. The trim
-balances for a clock wire halfway between the platform's estimate and M5,
+of 60 ps. Leaf nets route on M2 and M3, at about 40 ohm/um, which the
+placement estimate does not see. In R14, at the typical corner on extracted
+parasitics, the sinks of leaves of 32 to 40 flops came up to 46 ps above
+their driver's slew (73.2 ps), and those of smaller leaves at most 9 ps
+above, so leaves hold at most 28 flops within 18 um. The trim balances for a clock wire halfway between the platform's estimate and M5,
 so that the skew holds under both. Repair at both corners then estimates
 clock wires on M5.
 
