@@ -82,28 +82,11 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
   -generated_clocks
 set setup_report [sta::redirect_string_end]
-# The flow SDC leaves scan_en free and times only the hold of its own paths,
-# so in that mode alone the SE pins of the scan flops have no setup check,
-# and the count line that heads them passes when nothing else is listed.
-set other_lines {}
-set exempt 0
 foreach line [split $setup_report "\n"] {
   set line [string trim $line]
-  if {$line eq ""} {
-    continue
+  if {$line ne ""} {
+    ci_fail "check_setup ($mode): $line"
   }
-  if {$mode eq "flow" && [regexp {/SE$} $line]} {
-    incr exempt
-    continue
-  }
-  lappend other_lines $line
-}
-foreach line $other_lines {
-  if {$exempt > 0 && [llength $other_lines] == 1 && [regexp {unconstrained endpoints} $line]} {
-    puts "CI: $exempt scan-enable pins unconstrained in mode flow, as the flow SDC intends"
-    continue
-  }
-  ci_fail "check_setup ($mode): $line"
 }
 
 sta::redirect_string_begin
