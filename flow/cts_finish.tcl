@@ -66,6 +66,7 @@ foreach entry $::pseq_macro_clock_pins {
   incr macro_buffer
 }
 source $::env(PSEQ_ROOT)/flow/clock_far_sinks.tcl
+source $::env(PSEQ_ROOT)/flow/clock_branch_sinks.tcl
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
