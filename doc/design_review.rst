@@ -125,11 +125,14 @@ that is not written or a run that has not been made, the row says so.
        shift hold is not repaired.
      - high
      - Each gate is the RTL wrapper with its test enable on ``scan_en``. The
-       flow's repair constraints leave ``scan_en`` free, and sign-off's shift
-       mode holds it at 1 by case analysis.
+       flow's repair constraints leave ``scan_en`` free and repair the hold
+       of its own paths. Sign-off's shift mode holds ``test_mode`` by case
+       analysis and times ``scan_en`` as a tester input, since STA passes no
+       clock through a gate whose test enable is a constant.
      - ``make scan-shift``: all 20 chains shift at 100 MHz through the gates
-       on the netlist of run R1 after the tree. Sign-off's shift-mode hold
-       waits for the routed run.
+       on the netlist of run R1 after the tree, and on the routed netlists
+       of runs R10, R11, R14 and R15. Sign-off's shift-mode hold, every register clocked, passes in
+       run R15.
    * - DR-11
      - At 6 entries a plain Gray pointer counts modulo 12, and the wrap from
        11 to 0 changes three bits. A synchronizer sampling during the change

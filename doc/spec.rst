@@ -987,20 +987,24 @@ with memory leaves, against 6,988 in run T1, where the memories hung on
 existing leaves.
 
 The tree builder balances clk_noc on its own estimate, and a leaf that it
-hangs far from a shared branch comes late once the slew of the branch net
-is seen. In run R10 two leaves of the response crossing's read side stood
-about 145 um from a branch that drove eight more loads, and one of their
-registers came 56.4 ps after the mean of the clk_noc port registers at SS,
-against the limit of 50 ps. After the tree, each clk_noc leaf whose
-registers come more than 15 ps after the domain's mean, on placement
-estimates with clock wires on M5, therefore moves to a driver of its own,
-a BUFx12f at its branch fed from the net above (``flow/clock_late_leaves.tcl``).
-The level count stays, and the long wire gets a driver with nothing else on
-it. Registers more than 40 um from their clock driver on clk_noc or pclk get
-a buffer of their own beside them (``flow/clock_far_sinks.tcl``), which
-keeps their clock slew under the limit. A pclk leaf net of more than 12
-loads is split, its farther half moving to a copy of the driver at that
-half's centre (``flow/clock_heavy_leaves.tcl``), because a net of 20
+hangs far from a shared branch comes late once the slew of the branch net is
+seen. In run R10 two leaves of the response crossing's read side stood about
+145 um from a branch that drove eight more loads, and one of their registers
+came 56.4 ps after the mean of the clk_noc port registers at SS, against the
+limit of 50 ps. After the tree, each clk_noc leaf whose registers come more
+than 15 ps after the domain's mean, on placement estimates with clock wires
+on M5, therefore moves to a driver of its own, a BUFx12f at its branch fed
+from the net above (``flow/clock_late_leaves.tcl``). The level count stays,
+and the long wire gets a driver with nothing else on it. Registers more than
+40 um from their clock driver on clk_noc or pclk get a buffer of their own
+beside them (``flow/clock_far_sinks.tcl``), which keeps their clock slew
+under the limit. The global router keeps a clock net on M6 and M7 only while
+no register is on it, so a register that the tree builder hangs on a net
+beside its buffers moves to a leaf buffer of its own
+(``flow/clock_branch_sinks.tcl``). In run R15 such a branch ran on M2 to M4
+and brought its synchronizer flop to 60.5 ps at TT. A pclk leaf net of more
+than 12 loads is split, its farther half moving to a copy of the driver at
+that half's centre (``flow/clock_heavy_leaves.tcl``), because a net of 20
 register-file flops on the list's strongest buffer reached 63.7 ps at TT in
 runs R11 and R12.
 

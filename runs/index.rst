@@ -51,6 +51,8 @@ E12  trial      Vt trim       +6.5      n/a       +8.0       n/a       n/a  87 s
 T13  trial      clock tree    +6.9      n/a       +20.0      n/a       n/a  floorplan utilization 55.07%
 R13  ``base``   GDS, signoff  +7.3      0         -35.4      0         0    69,867 logic cells, 57.5%
 R14  ``base``   GDS, signoff  +7.3      0         +6.9       0         0    69,867 logic cells, 57.5%
+T15  trial      global route  +6.0      n/a       +20.0      0         n/a  489 clk_dfi leaves for 360
+R15  ``base``   GDS, signoff  +5.5      0         +2.5       0         0    69,879 logic cells, 57.5%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -136,3 +138,9 @@ shift mode's, from ``scan_en``; func hold was +6.9 ps at FF. R14 resumes
 R13's build at the final stage on commit 234a0fe (the shift constraints for
 ``scan_en``, and the Vt trim's slew terms) and runs the views, the sign-off
 command and our reports (``r13.rst``); its figures are sign-off's.
+T15 ran commits e561d22 and 4d714a6 (smaller clk_dfi leaves, ``scan_en``
+hold in the flow SDC) from R13's placed database through the tree and
+global routing in a scratch copy at six threads (``r15.rst``); its figures
+are the flow's after global routing and its repair. R15 is ``make signoff``
+on a clean clone of commit 66556de (``r15.rst``); its figures are
+sign-off's.

@@ -7,78 +7,70 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros, 59,864 cells at synthesis, and 69,867
-logic cells after the clock tree, hold repair and routing (run R14).
+scripts. It holds 16 SRAM macros, 59,809 cells at synthesis, and 69,879
+logic cells after the clock tree, hold repair and routing (run R15).
 
 ![layout](runs/layout.png)
 
-The picture is run R13 after detailed routing (R14 changes only cell
-thresholds), with the standard cells in blue: tile columns at both ends,
-the microkernel store and result buffer in the inner columns, the two logic
-slabs in the middle under their pins, and the intake at the west end. The
-memories are drawn as outlines with their pins, the vertical bands beside
-them are the pin channels, and the hatched strips are the placement
-blockages of the middle channel in each column.
+The picture is run R15 after routing, with the standard cells in blue: tile
+columns at both ends, the microkernel store and result buffer in the inner
+columns, the two logic slabs in the middle under their pins, and the intake
+at the west end. The memories are drawn as outlines with their pins, the
+vertical bands beside them are the pin channels, and the hatched strips are
+the placement blockages of the middle channel in each column.
 
 ## Status
 
-The block is **not signed off**. The latest layout is run R14: run R13,
-`make signoff` on a clean clone of commit 5573f61, resumed at the final
-stage on commit 234a0fe, followed by the hand-off views, the sign-off
-command and our own reports (`runs/r13.rst`). Release 1.0 (commit 5311daf,
-run R10) stays the last release.
+The block is **not signed off**. The latest layout is run R15, `make
+signoff` on a clean clone of commit 66556de: the flow to GDS, the hand-off
+views, the sign-off command and our own reports (`runs/r15.rst`). Release
+1.0 (commit 5311daf, run R10) stays the last release.
 
-Since R12 the RTL was mended in two places, and laid out again in R13. A
-queued descriptor no longer waits while the host writes regions it does not
-use, and a host read of a FULL result half no longer waits for a stream of
-result writes (at most 31 cycles). The shift constraints now time every
-register behind a clock gate, which they left unclocked before, and CI
-checks that every register clock pin sees a clock in every mode.
+R15 builds clk_dfi leaves of at most 28 flops within 18 um, where R13 and
+R14 had up to 40, and its flow repairs the hold of the paths from
+`scan_en`. Every clk_dfi and pclk clock pin now meets the clock slew limit,
+the clk_dfi skew meets its limit, and shift hold passes at every register.
 
-The command read SIGNOFF FAIL on R14, with 25 checks passed. `sdc` failed
-on the shift constraints of commit 234a0fe, which timed `scan_en` from half
-a shift period after the edge, and the command requires the minimum input
-delay of that window to be 0. With the window of 0 to 5 ns, which main now
-has again, a partial run of the command on R14 (slack, sdc, constrained,
-exceptions, electrical) passed sdc and read shift hold missing at 44 SE pins
-by up to 35.3 ps at SS, on paths from `scan_en` that the flow does not time;
-that miss stands in `signoff/pending`, so every failing item of R14 is now
-on the pending list. `clocks` is open on clock slew at 31
-clk_dfi pins below two leaves, 73.2 ps at TT against 60. Of our own
-reports, the clk_dfi skew (80.6 ps at SS) and idle power (30.7%) miss, and
-the floorplan check's starting utilization (55.07%) is open; each stands in
-`signoff/pending`. Against R12, setup and hold of both modes now time every
-register, data slew passes, and the pclk clock slew passes.
+The command read SIGNOFF FAIL on R15, with 25 checks passed. Every slack
+item passed, and `slack` failed only on the pending row of the shift hold
+miss, which R15 no longer has; the row has since left `signoff/pending`.
+`clocks` is open on one clk_noc register clock pin at 60.5 ps at TT against
+60: the tree builder hung a synchronizer flop on a branch net, which the
+global router then routed on M2 to M4. The tree stage now gives such a
+register a leaf buffer of its own (commit 887fb57); that needs a new route,
+run R16. Of our own reports, idle power (29.3%) misses, and the floorplan
+check's starting utilization (55.07%) is open; each stands in
+`signoff/pending`.
 
-| target | limit | measured (R14) | source |
+| target | limit | measured (R15) | source |
 |---|---|---|---|
 | throughput, `column_rate_pct` | 100 | 100 | sign-off command, bench run `test=workload,seed=1` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 bench items; 100% of 1,188 lines and 551 branches; mutants 30 of 30 and 19 of 20 | sign-off command |
 | gate-level bench, random starts | all pass | 24 of 24 | sign-off command |
 | placement, size, structure, design, equivalence, crossings, grid, corners, parasitics, power, routing, DRC, LVS | pass | pass | sign-off command |
-| cells at synthesis | about 50,000 | 59,864 | sign-off command |
-| logic cells after routing | about 50,000 placed | 69,867 (12,919 flops, 514 clk_dfi clock buffers) | `make cell-report` |
+| cells at synthesis | about 50,000 | 59,809 | sign-off command |
+| logic cells after routing | about 50,000 placed | 69,879 (12,919 flops, 703 clk_dfi clock buffers) | `make cell-report` |
 | outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze | `flow/config.mk` |
 | starting utilization | 54% | **55.07%** (53.95% at RTL freeze) | `make flow-check-floorplan` |
 | utilization after routing | about 65% expected | 57.5% | `make cell-report` |
-| SLVT share | 32% or less | 1.67% | `make cell-report` |
-| setup, func, SS, 5% OCV | met | +7.3 ps (73,345 endpoints timed in both modes) | sign-off command |
-| hold, func, SS and FF | met | +20.2 ps at SS, +6.9 ps at FF | sign-off command |
-| setup and hold, shift, every register clocked | met | setup +1.12 ns at SS; hold met except **-35.3 ps** at 44 SE pins from `scan_en` at SS (-14.7 ps TT, -4.6 ps FF) | sign-off command |
+| SLVT share | 32% or less | 1.91% | `make cell-report` |
+| setup, func, SS, 5% OCV | met | +5.5 ps (73,345 endpoints timed in both modes) | sign-off command |
+| hold, func, SS and FF | met | +20.9 ps at SS, +2.5 ps at FF | sign-off command |
+| setup and hold, shift, every register clocked | met | setup +0.80 ns at SS; hold +20.9 ps at SS, +2.5 ps at FF | sign-off command |
 | slew, capacitance, fanout, port buffers | met | met | sign-off command |
-| clk_dfi insertion | 350 ps | 315.1 ps SS, 214.6 ps FF | `make clock-report`, extracted parasitics |
-| clk_dfi skew over flops and macro clock pins | 80 ps | **80.6 ps** SS, 57.4 ps FF | `make clock-report` |
-| regional gate enables, setup | met, no exception | 7 of 7, slack 669 to 842 ps | `make clock-report` |
-| clock slew | 60 ps at TT | **73.2 ps** at 31 of 12,919 clock pins (clk_dfi, two leaves) | sign-off command |
-| port-register skew | 58.8 ps clk_dfi, 50 ps clk_noc | clk_dfi 22.3 ps, clk_noc 19.7 ps at SS | sign-off command |
-| idle against full-load standard-cell power | 18% | **30.7%** (5.750 against 18.741 mW, PHY quiet); 34.4% with random read data | `make power-idle` |
+| clk_dfi insertion | 350 ps | 310.3 ps SS, 210.4 ps FF | `make clock-report`, extracted parasitics |
+| clk_dfi skew over flops and macro clock pins | 80 ps | 75.6 ps SS, 55.3 ps FF | `make clock-report` |
+| regional gate enables, setup | met, no exception | 7 of 7, slack 666 to 862 ps | `make clock-report` |
+| clock slew | 60 ps at TT | **60.5 ps** at 1 of 12,919 clock pins (a clk_noc synchronizer flop) | sign-off command |
+| port-register skew | 58.8 ps clk_dfi, 50 ps clk_noc | clk_dfi 18.9 ps, clk_noc 20.1 ps at SS | sign-off command |
+| idle against full-load standard-cell power | 18% | **29.3%** (5.928 against 20.211 mW, PHY quiet); 32.9% with random read data | `make power-idle` |
 | scan shift through every chain | pass | 20 of 20 chains | `make scan-shift` |
 | four-state reset simulation | no unknown output | pass | `make xreset` |
 | global route overflow | none | 0, within the flow's own rounds | flow |
-| detailed routing | clean | 0 violations after 5 passes; routing, DRC and LVS pass | flow, sign-off command |
+| detailed routing | clean | 0 violations; routing, DRC and LVS pass | flow, sign-off command |
 | signals on M1 to M7 | yes | M2 to M7 | `make floorplan-final` |
-| power at the workload | none | 42.98 mW, most of it the memories' estimate | sign-off command |
-| static IR drop | 3% | 2.09% VSS, 1.36% VDD | sign-off command |
+| power at the workload | none | 43.45 mW, most of it the memories' estimate | sign-off command |
+| static IR drop | 3% | 2.10% VSS, 1.37% VDD | sign-off command |
 | hand-off views | built and read back | SDC of both modes read back; abstracts' arcs within 3 ps at SS, TT and FF | `make flow-views` |
 
 Figures in bold miss their limit, and each stands in `signoff/pending`. The
@@ -96,26 +88,18 @@ the shift simulation, the four-state reset simulation, the hand-off views
 with their SDC read-back and arc check, and `make signoff` from a clean
 checkout to GDS, views and the sign-off command. Since R7 the layout reaches
 zero global-route overflow and zero routing violations, and static IR, DRC
-and LVS pass. In R14 setup of both modes, functional hold, data slew, the
-port buffers and the port-register skew of every clock pass as well.
+and LVS pass. In R15 setup and hold of both modes, data slew, the port
+buffers, the port-register skew of every clock, the clk_dfi skew and
+insertion, and the clock slew of clk_dfi and pclk pass as well.
 
 Open:
 
-* Clock slew at 31 clk_dfi register clock pins, up to 73.2 ps at TT against
-  60, below `clkbuf_clk_dfi_free_east_leaf_8` and
-  `clkbuf_clk_dfi_intake_leaf_36`, two leaves of 39 flops on BUFx10 SLVT
-  that the clock trim sized for balance. No swap of the same footprint makes
-  them faster, so the fix is at the tree stage (smaller leaves, or a
-  stronger buffer where the trim downsizes a leaf), which needs a new route.
-  The pclk pins that R11 and R12 missed pass since the pclk leaf split.
-* Shift hold at 44 SE pins of the AXI write slave, up to 35.3 ps at SS (R14), on
-  paths from `scan_en`. The shift constraints time every register since R13,
-  and the flow's SDC false-paths `scan_en`, so no repair reached these
-  paths. The fix is hold repair of the `scan_en` paths in the flow.
-* clk_dfi skew 80.6 ps at SS. Its earliest sinks lie below leaf 8 of the
-  first item, which the Vt trim can no longer slow without breaking the
-  clock slew; the same tree-stage fix would let them be balanced.
-* Idle power is 30.7% of full load against 18%. The merge units, which hold
+* Clock slew at one clk_noc register clock pin,
+  `u_intake/u_queue_ctl1.u_sync_rgray.meta_q[5]`, 60.5 ps at TT against 60
+  (R15). The tree builder hung that flop on a branch net beside nine leaf
+  buffers, and a clock net with a register on it is routed on the signal
+  layers. The fix in the tree stage (commit 887fb57) needs a new route.
+* Idle power is 29.3% of full load against 18%. The merge units, which hold
   the pass-through and DFI registers that the specification keeps ungated,
   with their leaves and share of the free trunk come to about 15% of full
   load on their own, and the clk_noc tree with the AXI front end that
@@ -165,7 +149,7 @@ placement `pseq_pins.tcl`, the Liberty abstracts `pseq_ss.lib`,
 arc holds the insertion delay and a top must propagate clk_dfi too. They
 carry no derate, and only the late clock-to-output arrival. Each SDC copy
 stands alone and is read back on the final database, and `runs/views.rst`
-compares the arcs with the block's own timing (run V1; in R10, R12 and R14 every arc was within 3 ps at SS, TT and FF).
+compares the arcs with the block's own timing (run V1; in R10, R12, R14 and R15 every arc was within 3 ps at SS, TT and FF).
 
 ## Layout
 
