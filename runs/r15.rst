@@ -127,6 +127,11 @@ command's slack and clocks checks ran again on R15's database with it
 (``--only slack,clocks``)::
 
     PASS  slack        39 of 39 items passed
+    OPEN  clocks       20 of 22 items passed
+    SIGNOFF PARTIAL pseq (not signed off): 1 passed; open: clocks; not run: ...
+
+So with main's pending list, R15's only failing item of the command is the
+clock slew at that one clk_noc pin, open under ``pseq:clocks``.
 
 .. list-table::
    :header-rows: 1
