@@ -185,7 +185,7 @@ The tree stage moves registers that the tree builder hangs on a net beside
 its buffers or gates to a leaf buffer of their own (``flow/
 clock_branch_sinks.tcl``, commit 887fb57). On R15's tree-stage database it
 finds that one flop and nothing else; on R13's and T15's it finds nothing.
-It needs a new route, run R16.
+It needs a new route.
 
 Not checked in R15: the global-route estimate of clock slew is read by a
 probe, not by the flow. The sign-off reports were read in full for the

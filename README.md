@@ -37,8 +37,8 @@ miss, which R15 no longer has; the row has since left `signoff/pending`.
 `clocks` is open on one clk_noc register clock pin at 60.5 ps at TT against
 60: the tree builder hung a synchronizer flop on a branch net, which the
 global router then routed on M2 to M4. The tree stage now gives such a
-register a leaf buffer of its own (commit 887fb57); that needs a new route,
-run R16. Of our own reports, idle power (29.3%) misses, and the floorplan
+register a leaf buffer of its own (commit 887fb57), which needs a new
+route. Of our own reports, idle power (29.3%) misses, and the floorplan
 check's starting utilization (55.07%) is open; each stands in
 `signoff/pending`.
 
