@@ -182,8 +182,8 @@ Fix that followed
 -----------------
 
 The tree stage moves registers that the tree builder hangs on a net beside
-its buffers or gates to a leaf buffer of their own (``flow/
-clock_branch_sinks.tcl``, commit 887fb57). On R15's tree-stage database it
+its buffers or gates to a leaf buffer of their own
+(``flow/clock_branch_sinks.tcl``, commit 887fb57). On R15's tree-stage database it
 finds that one flop and nothing else; on R13's and T15's it finds nothing.
 It needs a new route.
 
