@@ -115,16 +115,16 @@ port budgets count from the mean clock arrival at the registers (see Port
 budgets).
 
 The figures below come from ``make clock-report`` on the extracted
-parasitics of the routed databases of runs R10 and R15:
+parasitics of the routed databases of runs R10 and R16:
 
 =========================================  =====  ==============  ==============  ==============  ==============
-figure                                     limit  R10, SS         R10, FF         R15, SS         R15, FF
+figure                                     limit  R10, SS         R10, FF         R16, SS         R16, FF
 =========================================  =====  ==============  ==============  ==============  ==============
-insertion, latest flop or macro clock pin  350    317.0           217.7           310.3           210.4
-earliest flop or macro clock pin                  236.9           159.9           234.7           155.1
-skew over flops and macro clock pins       80     **80.2**        57.8            75.6            55.3
-spread of the late arrivals                       43.0            34.3            39.5            32.9
-arrival at the 16 macro clock pins                286.0 to 311.9  192.9 to 207.4  283.9 to 308.6  183.7 to 204.6
+insertion, latest flop or macro clock pin  350    317.0           217.7           311.3           212.4
+earliest flop or macro clock pin                  236.9           159.9           235.3           156.5
+skew over flops and macro clock pins       80     **80.2**        57.8            76.0            56.0
+spread of the late arrivals                       43.0            34.3            38.9            32.7
+arrival at the 16 macro clock pins                286.0 to 311.9  192.9 to 207.4  282.9 to 309.6  183.0 to 206.3
 =========================================  =====  ==============  ==============  ==============  ==============
 
 Figures are in ps, and bold figures miss their limit. The skew is the latest
@@ -137,8 +137,8 @@ outputs, run on M6 and M7 at twice the width and spacing, with no repeater
 between the root and the two heads. The trim aims at the 95th percentile of
 arrival, so that late subtrees are sped up as well as early ones slowed
 (*Specification*, section "Clocking"). The PHY's DFI budget may assume an
-insertion of at most 311 ps at SS and 211 ps at FF from the clk_dfi pin, as
-measured in R15, against the specification's limit of 350 ps.
+insertion of at most 312 ps at SS and 213 ps at FF from the clk_dfi pin, as
+measured in R16, against the specification's limit of 350 ps.
 
 The Liberty abstracts carry the insertion delay inside their arcs (see
 Hand-off views), so a top that reads them sees the ports relative to the
@@ -337,7 +337,7 @@ strip missed the functional output budget of its ``scan_out`` port by 15 ps
 after global routing.
 
 =========  =======  ===========================================  ============  ============
-chains     clock    ports                                        length (R10)  length (R15)
+chains     clock    ports                                        length (R10)  length (R16)
 =========  =======  ===========================================  ============  ============
 0 to 12    clk_dfi  ``scan_in[12:0]``, ``scan_out[12:0]``        675 to 676    711
 13 and 14  clk_dfi  ``scan_in[14:13]``, ``scan_out[14:13]``      675           710
@@ -346,9 +346,9 @@ chains     clock    ports                                        length (R10)  l
 19         pclk     ``scan_in[19]``, ``scan_out[19]``            84            84
 =========  =======  ===========================================  ============  ============
 
-R10's netlist holds 12,387 scan flops in these chains and R15's 12,913,
+R10's netlist holds 12,387 scan flops in these chains and R16's 12,913,
 stitched at placement (``scan_chains.txt`` of each run), and ``make
-scan-shift`` shifted all 20 chains of R10, R11, R14 and R15 at their lengths. A chain of odd length inverts, since
+scan-shift`` shifted all 20 chains of R10, R11, R14, R15 and R16 at their lengths. A chain of odd length inverts, since
 each SDFH flop passes its scan data on through QN.
 
 Shift runs at 100 MHz on all three clock ports with ``test_mode`` and

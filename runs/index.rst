@@ -53,6 +53,7 @@ R13  ``base``   GDS, signoff  +7.3      0         -35.4      0         0    69,8
 R14  ``base``   GDS, signoff  +7.3      0         +6.9       0         0    69,867 logic cells, 57.5%
 T15  trial      global route  +6.0      n/a       +20.0      0         n/a  489 clk_dfi leaves for 360
 R15  ``base``   GDS, signoff  +5.5      0         +2.5       0         0    69,879 logic cells, 57.5%
+R16  ``base``   GDS, signoff  +14.3     0         +3.1       0         0    69,850 logic cells, 57.5%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -144,3 +145,6 @@ global routing in a scratch copy at six threads (``r15.rst``); its figures
 are the flow's after global routing and its repair. R15 is ``make signoff``
 on a clean clone of commit 66556de (``r15.rst``); its figures are
 sign-off's.
+R16 is ``make signoff`` on a clean clone of commit 887fb57, whose sign-off
+part ran again in the same clone at commit 1699eef after the first try was
+stopped (``r16.rst``); its figures are sign-off's.

@@ -7,12 +7,12 @@ for the channel's two 64-bit pseudo-channels, and merges them with the
 scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
-scripts. It holds 16 SRAM macros, 59,809 cells at synthesis, and 69,879
-logic cells after the clock tree, hold repair and routing (run R15).
+scripts. It holds 16 SRAM macros, 59,809 cells at synthesis, and 69,850
+logic cells after the clock tree, hold repair and routing (run R16).
 
 ![layout](runs/layout.png)
 
-The picture is run R15 after routing, with the standard cells in blue: tile
+The picture is run R16 after routing, with the standard cells in blue: tile
 columns at both ends, the microkernel store and result buffer in the inner
 columns, the two logic slabs in the middle under their pins, and the intake
 at the west end. The memories are drawn as outlines with their pins, the
@@ -21,49 +21,42 @@ the placement blockages of the middle channel in each column.
 
 ## Status
 
-The block is **not signed off**. The latest layout is run R15, `make
-signoff` on a clean clone of commit 66556de: the flow to GDS, the hand-off
-views, the sign-off command and our own reports (`runs/r15.rst`). Release
-1.0 (commit 5311daf, run R10) stays the last release.
+The block is **not signed off**. The latest layout is run R16, `make
+signoff` on a clean clone of commit 887fb57: the flow to GDS, the hand-off
+views, the sign-off command and our own reports (`runs/r16.rst`). Its
+sign-off part ran again on the same database at commit 1699eef, which
+changes only records and the pending list, after the first try was stopped.
+Release 1.0 (commit 5311daf, run R10) stays the last release.
 
-R15 builds clk_dfi leaves of at most 28 flops within 18 um, where R13 and
-R14 had up to 40, and its flow repairs the hold of the paths from
-`scan_en`. Every clk_dfi and pclk clock pin now meets the clock slew limit,
-the clk_dfi skew meets its limit, and shift hold passes at every register.
+The sign-off command reads SIGNOFF PASS on R16, with 27 checks passed.
+Every clock pin meets the clock slew limit (49.3 ps worst at TT), since the
+tree stage gives registers that the tree builder hangs on a branch net a
+leaf buffer of their own. Two of our own reports stay open, each in
+`signoff/pending`: idle power (29.3% against 18%) and the starting
+utilization of the floorplan check (55.07% against 54%).
 
-The command read SIGNOFF FAIL on R15, with 25 checks passed. Every slack
-item passed, and `slack` failed only on the pending row of the shift hold
-miss, which R15 no longer has; the row has since left `signoff/pending`.
-`clocks` is open on one clk_noc register clock pin at 60.5 ps at TT against
-60: the tree builder hung a synchronizer flop on a branch net, which the
-global router then routed on M2 to M4. The tree stage now gives such a
-register a leaf buffer of its own (commit 887fb57), which needs a new
-route. Of our own reports, idle power (29.3%) misses, and the floorplan
-check's starting utilization (55.07%) is open; each stands in
-`signoff/pending`.
-
-| target | limit | measured (R15) | source |
+| target | limit | measured (R16) | source |
 |---|---|---|---|
 | throughput, `column_rate_pct` | 100 | 100 | sign-off command, bench run `test=workload,seed=1` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 bench items; 100% of 1,188 lines and 551 branches; mutants 30 of 30 and 19 of 20 | sign-off command |
 | gate-level bench, random starts | all pass | 24 of 24 | sign-off command |
 | placement, size, structure, design, equivalence, crossings, grid, corners, parasitics, power, routing, DRC, LVS | pass | pass | sign-off command |
 | cells at synthesis | about 50,000 | 59,809 | sign-off command |
-| logic cells after routing | about 50,000 placed | 69,879 (12,919 flops, 703 clk_dfi clock buffers) | `make cell-report` |
+| logic cells after routing | about 50,000 placed | 69,850 (12,919 flops, 703 clk_dfi clock buffers) | `make cell-report` |
 | outline | 4.5:1, 54% | die 495.234 x 110.160 um, core 490.914 x 105.840 um, fixed at RTL freeze | `flow/config.mk` |
 | starting utilization | 54% | **55.07%** (53.95% at RTL freeze) | `make flow-check-floorplan` |
 | utilization after routing | about 65% expected | 57.5% | `make cell-report` |
-| SLVT share | 32% or less | 1.91% | `make cell-report` |
-| setup, func, SS, 5% OCV | met | +5.5 ps (73,345 endpoints timed in both modes) | sign-off command |
-| hold, func, SS and FF | met | +20.9 ps at SS, +2.5 ps at FF | sign-off command |
-| setup and hold, shift, every register clocked | met | setup +0.80 ns at SS; hold +20.9 ps at SS, +2.5 ps at FF | sign-off command |
+| SLVT share | 32% or less | 1.96% | `make cell-report` |
+| setup, func, SS, 5% OCV | met | +14.3 ps (73,345 endpoints timed in both modes) | sign-off command |
+| hold, func, SS and FF | met | +24.6 ps at SS, +3.1 ps at FF | sign-off command |
+| setup and hold, shift, every register clocked | met | setup +0.77 ns at SS; hold +24.6 ps at SS, +3.1 ps at FF | sign-off command |
 | slew, capacitance, fanout, port buffers | met | met | sign-off command |
-| clk_dfi insertion | 350 ps | 310.3 ps SS, 210.4 ps FF | `make clock-report`, extracted parasitics |
-| clk_dfi skew over flops and macro clock pins | 80 ps | 75.6 ps SS, 55.3 ps FF | `make clock-report` |
-| regional gate enables, setup | met, no exception | 7 of 7, slack 666 to 862 ps | `make clock-report` |
-| clock slew | 60 ps at TT | **60.5 ps** at 1 of 12,919 clock pins (a clk_noc synchronizer flop) | sign-off command |
-| port-register skew | 58.8 ps clk_dfi, 50 ps clk_noc | clk_dfi 18.9 ps, clk_noc 20.1 ps at SS | sign-off command |
-| idle against full-load standard-cell power | 18% | **29.3%** (5.928 against 20.211 mW, PHY quiet); 32.9% with random read data | `make power-idle` |
+| clk_dfi insertion | 350 ps | 311.3 ps SS, 212.4 ps FF | `make clock-report`, extracted parasitics |
+| clk_dfi skew over flops and macro clock pins | 80 ps | 76.0 ps SS, 56.0 ps FF | `make clock-report` |
+| regional gate enables, setup | met, no exception | 7 of 7, slack 639 to 858 ps | `make clock-report` |
+| clock slew | 60 ps at TT | 49.3 ps (a pclk register) | sign-off command |
+| port-register skew | 58.8 ps clk_dfi, 50 ps clk_noc | clk_dfi 19.3 ps, clk_noc 21.5 ps at SS | sign-off command |
+| idle against full-load standard-cell power | 18% | **29.3%** (5.934 against 20.230 mW, PHY quiet); 32.9% with random read data | `make power-idle` |
 | scan shift through every chain | pass | 20 of 20 chains | `make scan-shift` |
 | four-state reset simulation | no unknown output | pass | `make xreset` |
 | global route overflow | none | 0, within the flow's own rounds | flow |
@@ -88,17 +81,12 @@ the shift simulation, the four-state reset simulation, the hand-off views
 with their SDC read-back and arc check, and `make signoff` from a clean
 checkout to GDS, views and the sign-off command. Since R7 the layout reaches
 zero global-route overflow and zero routing violations, and static IR, DRC
-and LVS pass. In R15 setup and hold of both modes, data slew, the port
-buffers, the port-register skew of every clock, the clk_dfi skew and
-insertion, and the clock slew of clk_dfi and pclk pass as well.
+and LVS pass. In R16 every check of the sign-off command passes, the clock
+slew and port-register skew of every clock included, and our clock report
+meets the clk_dfi skew and insertion limits.
 
 Open:
 
-* Clock slew at one clk_noc register clock pin,
-  `u_intake/u_queue_ctl1.u_sync_rgray.meta_q[5]`, 60.5 ps at TT against 60
-  (R15). The tree builder hung that flop on a branch net beside nine leaf
-  buffers, and a clock net with a register on it is routed on the signal
-  layers. The fix in the tree stage (commit 887fb57) needs a new route.
 * Idle power is 29.3% of full load against 18%. The merge units, which hold
   the pass-through and DFI registers that the specification keeps ungated,
   with their leaves and share of the free trunk come to about 15% of full
@@ -149,7 +137,7 @@ placement `pseq_pins.tcl`, the Liberty abstracts `pseq_ss.lib`,
 arc holds the insertion delay and a top must propagate clk_dfi too. They
 carry no derate, and only the late clock-to-output arrival. Each SDC copy
 stands alone and is read back on the final database, and `runs/views.rst`
-compares the arcs with the block's own timing (run V1; in R10, R12, R14 and R15 every arc was within 3 ps at SS, TT and FF).
+compares the arcs with the block's own timing (run V1; in R10, R12, R14, R15 and R16 every arc was within 3 ps at SS, TT and FF).
 
 ## Layout
 
