@@ -929,11 +929,12 @@ slowing early ones, and pads a subtree that stays early
 fitted from the slow corner's tables, is over 42 ps, because the routed
 leaf adds up to 16 ps at its sinks (run R9) against the clock slew limit
 of 60 ps. Leaf nets route on M2 and M3, at about 40 ohm/um, which the
-placement estimate does not see. In R14, at the typical corner on extracted
-parasitics, the sinks of leaves of 32 to 40 flops came up to 46 ps above
-their driver's slew (73.2 ps), and those of smaller leaves at most 9 ps
-above, so leaves hold at most 28 flops within 18 um. The trim balances for a clock wire halfway between the platform's estimate and M5,
-so that the skew holds under both. Repair at both corners then estimates
+placement estimate does not see. At the typical corner on extracted
+parasitics, the sinks of leaves of 32 to 40 flops come up to 46 ps above
+their driver's slew, and those of smaller leaves at most 9 ps above, so
+leaves hold at most 28 flops within 18 um. The trim balances for a clock
+wire halfway between the platform's estimate and M5, so that the skew holds
+under both. Repair at both corners then estimates
 clock wires on M5.
 
 On the routed database the final stage takes the last few ps of skew
@@ -1001,8 +1002,8 @@ beside them (``flow/clock_far_sinks.tcl``), which keeps their clock slew
 under the limit. The global router keeps a clock net on M6 and M7 only while
 no register is on it, so a register that the tree builder hangs on a net
 beside its buffers moves to a leaf buffer of its own
-(``flow/clock_branch_sinks.tcl``). In run R15 such a branch ran on M2 to M4
-and brought its synchronizer flop to 60.5 ps at TT. A pclk leaf net of more
+(``flow/clock_branch_sinks.tcl``), since such a branch would otherwise run
+on M2 to M4 and reach about 60 ps at TT. A pclk leaf net of more
 than 12 loads is split, its farther half moving to a copy of the driver at
 that half's centre (``flow/clock_heavy_leaves.tcl``), because a net of 20
 register-file flops on the list's strongest buffer reached 63.7 ps at TT in

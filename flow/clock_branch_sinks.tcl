@@ -1,15 +1,13 @@
 # REGISTERS ON BRANCH NETS
 # The global router keeps a clock net to the clock layers only while no
 # register pin is on it. The tree builder can hang a register on a net that
-# also drives leaf buffers, and that net is then routed on the signal layers.
-# In run R15 the clk_noc branch clknet_2_1_0_clk_noc_regs drove nine leaf
-# buffers and one synchronizer flop, ran 92 um on M2 to M4, and brought the
-# flop to 60.5 ps of clock slew at the typical corner, against 60, and the
-# leaf buffers' inputs to 97 ps. Registers on a net that also drives buffers
-# or gates of the tree move to a leaf buffer of their own beside them, which
-# gives them the level count of their neighbours. The buffers of distant
-# registers and memory pins, and the tree builder's wire repeaters, sit on
-# leaf nets and leave them leaves.
+# also drives leaf buffers, and that net is then routed on the signal layers,
+# where a branch of nine leaf buffers reaches about 60 ps of clock slew at the
+# typical corner and over 90 ps at the buffers' inputs. Registers on a net
+# that also drives buffers or gates of the tree move to a leaf buffer of their
+# own beside them, which gives them the level count of their neighbours. The
+# buffers of distant registers and memory pins, and the tree builder's wire
+# repeaters, sit on leaf nets and leave them leaves.
 set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 
 proc pseq_branch_walk {net found_name} {

@@ -271,10 +271,10 @@ foreach tree $trees {
   # memory clock pin, in each half of a window, and a branch for each group of
   # at most six leaves. Bounded branches keep the dense windows from setting
   # the insertion. Leaf nets route on M2 and M3, whose resistance the
-  # placement estimate does not show. In run R14, at the typical corner on
-  # extracted parasitics, the slew at the sinks of leaves of 32 to 40 flops
-  # came up to 46 ps above that at their driver (73.2 ps, against the 60 ps
-  # limit), and at leaves of fewer flops at most 9 ps above.
+  # placement estimate does not show. On extracted parasitics at the typical
+  # corner, the slew at the sinks of leaves of 32 to 40 flops comes up to
+  # 46 ps above that at their driver, and at leaves of fewer flops at most
+  # 9 ps above, against the clock slew limit of 60 ps.
   set leaf 0
   set branch_count 0
   dict for {window members} $windows {
