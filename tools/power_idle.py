@@ -153,7 +153,7 @@ def window_power(arguments, name, vcd, out):
     environment = dict(os.environ, PSEQ_LIBS=" ".join(arguments.liberty), PSEQ_NETLIST=arguments.netlist,
                        PSEQ_SDC=arguments.sdc, PSEQ_SPEF=arguments.spef, PSEQ_VCD=vcd, PSEQ_OUT=out)
     log_path = os.path.join(out, "power.log")
-    for path in ("power.json", "macros.json", "instances.json"):
+    for path in ("power.json", "macros.json", "instances.json", "clock_trees.txt"):
         if os.path.exists(os.path.join(out, path)):
             os.remove(os.path.join(out, path))
     status, _ = timed(["sta", "-threads", "2", "-no_init", "-no_splash", "-exit", os.path.join(TOOLS, "power_window.tcl")],
@@ -193,9 +193,40 @@ def window_power(arguments, name, vcd, out):
     macro_power = sum(entry["total"] for entry in macro_report) if isinstance(macro_report, list) else None
     if macro_power is None or len(macro_report) != MACRO_COUNT:
         raise Failure(f"{name}: the macro power report does not list {MACRO_COUNT} instances")
-    units = unit_power(os.path.join(out, "instances.json"), {entry["name"] for entry in macro_report}, total - macro_power)
+    trees, sinks = clock_trees(os.path.join(out, "clock_trees.txt"), name)
+    units = unit_power(os.path.join(out, "instances.json"), {entry["name"] for entry in macro_report},
+                       total - macro_power, trees)
     return {"total_mw": total * 1e3, "macro_mw": macro_power * 1e3, "cells_mw": (total - macro_power) * 1e3,
-            "annotated_pct": annotated, "origins": origins, "units_mw": units}
+            "annotated_pct": annotated, "origins": origins, "units_mw": units, "free_sinks": sinks}
+
+
+# CLOCK TREES
+# Tree buffers and gates count to their clock's free or gated tree, by the
+# walk of power_window.tcl. The sinks of the free clk_dfi tree are counted
+# by unit, which gives each unit's share of that tree.
+def clock_trees(path, name):
+    trees = {}
+    sinks = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Failure(f"{name}: no clock tree list ({error})")
+    for line in lines:
+        match = re.match(r"^(buffer|gate|sink) (clk_dfi|clk_noc|pclk) (free|gated) (\S+)$", line)
+        if not match:
+            raise Failure(f"{name}: unparsed clock tree line '{line}' in {path}")
+        kind, clock, state, instance = match.groups()
+        if kind == "sink":
+            if (clock, state) == ("clk_dfi", "free"):
+                unit = unit_of(instance)
+                sinks[unit] = sinks.get(unit, 0) + 1
+        else:
+            trees[instance.replace("\\", "")] = f"clock tree, {clock} {state}"
+    for clock in ("clk_dfi", "clk_noc", "pclk"):
+        if f"clock tree, {clock} free" not in trees.values():
+            raise Failure(f"{name}: the clock tree list has no buffer of {clock} (see {path})")
+    return trees, sinks
 
 
 # POWER BY UNIT
@@ -215,7 +246,7 @@ def unit_of(name):
     return f"{prefix.group(0) if prefix else 'other'} cells"
 
 
-def unit_power(path, macros, cells_total):
+def unit_power(path, macros, cells_total, trees):
     try:
         with open(path) as handle:
             entries = json.loads(re.sub(r'\\(?![/"\\bfnrtu])', r'\\\\', handle.read()))
@@ -225,7 +256,7 @@ def unit_power(path, macros, cells_total):
     for entry in entries:
         if entry["name"] in macros:
             continue
-        unit = unit_of(entry["name"])
+        unit = trees.get(entry["name"].replace("\\", ""), unit_of(entry["name"]))
         units[unit] = units.get(unit, 0.0) + entry["total"] * 1e3
     if abs(sum(units.values()) - cells_total * 1e3) > 0.01 * cells_total * 1e3:
         raise Failure(f"the instance power report sums to {sum(units.values()):.3f} mW, "
@@ -334,6 +365,10 @@ def main():
             largest.update(sorted(units[case], key=lambda unit: -units[case][unit])[:20])
         for unit in sorted(largest, key=lambda unit: (-units["idle"].get(unit, 0.0), -units["idle_random"].get(unit, 0.0))):
             print(f"  {unit:28s}" + "".join(f" {units[case].get(unit, 0.0):8.3f}" for case, _, _ in CASES))
+        sinks = results["idle"]["free_sinks"]
+        print(f"registers and macro clock pins on the free clk_dfi tree, {sum(sinks.values())} in all, by unit:")
+        for unit in sorted(sinks, key=lambda unit: -sinks[unit]):
+            print(f"  {unit:28s} {sinks[unit]:8d}")
         ratio = 100.0 * results["idle"]["cells_mw"] / results["load"]["cells_mw"]
         random_ratio = 100.0 * results["idle_random"]["cells_mw"] / results["load_random"]["cells_mw"]
         figures += [("power_idle_ratio_pct", f"{ratio:.1f}"), ("power_idle_random_ratio_pct", f"{random_ratio:.1f}")]
