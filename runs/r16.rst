@@ -109,6 +109,40 @@ were within 3 ps at SS, TT and FF.
      - 69,850, 12,919
      - about 50,000 cells
 
+What limits idle power
+----------------------
+
+``make power-idle`` of commit 95a5d26 splits the clock tree by clock into
+free and gated trees and counts the sinks of the free clk_dfi tree by unit.
+On R16's database at TT, with the quiet PHY (mW)::
+
+    clock tree, clk_dfi free        1.990    2.050
+    u_pc0.u_merge                   0.971    1.814
+    u_pc1.u_merge                   0.971    1.840
+    clock tree, clk_noc free        0.661    0.661
+    u_pc1.u_fence                   0.228    1.022
+    u_pc0.u_fence                   0.227    1.023
+    u_csr                           0.216    0.216
+    clock tree, pclk free           0.050    0.050
+    clock tree, clk_dfi gated       0.040    4.800
+    registers and macro clock pins on the free clk_dfi tree, 2732 in all, by unit:
+      u_pc0.u_merge                     943
+      u_pc1.u_merge                     943
+      u_pc0.u_fence                     219
+      u_pc1.u_fence                     219
+      u_csr                             199
+
+The columns are idle and full load. The merge units hold the pass-through,
+DFI output and read-capture registers that the specification keeps
+ungated. Their own cells draw 1.94 mW at idle, 9.6% of the full-load
+20.23 mW, and their 1,886 of the free tree's 2,732 sinks take about 1.37 mW
+of that tree by sink count, another 6.8%. Together that is 16.4%, which
+leaves 0.33 mW under the limit of 18% for everything else. The clk_noc tree
+alone draws 0.66 mW at idle, and the crossings' clk_dfi side, which wakes
+the intake gate, must stay ungated. The share by sink count is an
+estimate, since a leaf's wire and the trunk above it are not divided by
+load.
+
 What stays open
 ---------------
 

@@ -89,13 +89,16 @@ Open:
 
 * Idle power is 29.3% of full load against 18%. The merge units, which hold
   the pass-through and DFI registers that the specification keeps ungated,
-  with their leaves and share of the free trunk come to about 15% of full
-  load on their own, and the clk_noc tree with the AXI front end that
-  watches the ports to about 20% (`runs/r11.rst`). One design change of the
-  clock plan has been made (the fill copies, reviewed as FC-1 in
-  `doc/design_review.rst`); meeting the limit would also need the clk_noc
-  side gated from its valid inputs and everything on clk_dfi outside the
-  merge units.
+  draw 9.6% of full load at idle, and their share of the free clk_dfi tree
+  by sink count (1,886 of 2,732) another 6.8%. That leaves 1.6% under the
+  limit, while the clk_noc tree alone draws 3.3% and the crossings' clk_dfi
+  side must stay ungated as well (`make power-idle` of commit 95a5d26 on
+  R16's database, `runs/r16.rst`). One design change of the clock plan has
+  been made (the fill copies, reviewed as FC-1 in `doc/design_review.rst`).
+  Even with the clk_noc side gated from its valid inputs and every other
+  free clk_dfi register gated, the clk_dfi trunk, the pclk tree and the
+  crossings' synchronizers would have 0.33 mW between them, so we do not
+  expect the limit to be met while the merge units run free.
 * The starting utilization is 55.07% against 54% within 1 point: the RTL
   mended after freeze is larger, and the outline, which matches the PHY's
   channel pitch, stays as fixed at RTL freeze.
