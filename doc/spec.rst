@@ -1312,8 +1312,8 @@ The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
      - three result descriptors with a slow host, halves used alternately,
        SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads,
        normal reads far beyond 32 with a read latency of 160 cycles, then
-       reads of a FULL half while the sequencer writes a result in every
-       cycle (result_reads)
+       single-beat and 8-beat reads of a FULL half sent back to back while
+       the sequencer writes a result in every cycle (result_reads)
    * - yield
      - yields in a long descriptor, T_yield, the row reopened, yields during
        the exit
@@ -1404,12 +1404,16 @@ Test plan
        without the stream
      - fetch (start_hold); the entry sequence after ``fence_req`` takes 19
        cycles, so a delay of up to about 20 cycles would pass unseen
-   * - single-beat reads of a FULL half while the sequencer writes a result
-       in every cycle, each within the idle latency plus 34 cycles, and the
-       written half checked line by line afterwards
-     - results (result_reads); reads come about 15 cycles apart, so the
-       31-cycle worst case is not reached (the longest seen is about 16
-       cycles over the idle latency)
+   * - reads of a FULL half while the sequencer writes a result in every
+       cycle, each beat answered at most 34 cycles after the idle figures
+       allow, and the written half checked line by line afterwards
+     - results (result_reads), in rounds of eight single-beat reads and one
+       8-beat burst. A beat is due at the later of its AR plus the idle
+       latency and the answer before it plus the idle spacing. The read port
+       takes one burst at a time and passes one beat to the tile about every
+       4 cycles, so the longest wait reached is 28.1 cycles (17.0 for
+       single-beat reads) and the last 3 cycles of the 31-cycle worst case
+       are not exercised
    * - a row-list beat right behind a push of a descriptor that uses it
      - fetch (rows_before_push), 40 rounds per pseudo-channel; the push
        cannot be taken before the beat's verdict, so the ACT read comes

@@ -2759,33 +2759,87 @@ package pseq_tests_pkg;
     endtask
 
     // RESULT READS DURING A DESCRIPTOR
+    int result_reads_open = 8;
+    int result_singles_per_round = 8;
+    int result_burst_beats = 8;
+
     function real read_cycles(axi_job job);
       if (job.got_time.size() == 0) return -1;
       return (job.got_time[0] - job.accepted_at) / dfi_period;
     endfunction
 
-    task timed_result_read(int pc, int half, int line, real idle_latency, inout real longest);
-      real taken;
-      read_results(pc, half, line, 1);
-      taken = read_cycles(last_job);
-      if (taken > longest) longest = taken;
+    // The AXI read port takes one burst at a time, so single-beat reads are sent back to back with up to
+    // result_reads_open of them queued in the host, and an AR follows the R of the read before by a few cycles. Only
+    // the beats of one burst reach the result buffer right behind each other.
+    task dense_result_reads(int pc, int half, int first, int count, output axi_job jobs[$]);
+      int open;
+      jobs.delete();
+      for (int i = 0; i < count; i++) begin
+        do begin
+          open = 0;
+          foreach (jobs[j]) if (!jobs[j].done) open++;
+          if (open >= result_reads_open) @(posedge clk_noc);
+        end while (open >= result_reads_open);
+        read_results(pc, half, (first + i) % 32, 1, 0);
+        jobs.push_back(last_job);
+      end
+    endtask
 
-      // Each beat may wait 31 cycles behind the result writes. The two crossings of the request and the
-      // response, and the sampling on clk_noc, add up to three cycles over the reference.
-      if (taken < 0 || taken > idle_latency + 31.0 + 3.0)
-        fail($sformatf("pc%0d: result read of half %0d line %0d answered %0.1f cycles after AR, reference %0.1f, bound %0.1f",
-                       pc, half, line, taken, idle_latency, idle_latency + 34.0));
+    task result_round(int pc, int half, int first, output axi_job jobs[$]);
+      dense_result_reads(pc, half, first, result_singles_per_round, jobs);
+      read_results(pc, half, (first + result_singles_per_round) % 32, result_burst_beats, 0);
+      jobs.push_back(last_job);
+      foreach (jobs[j]) axi_wait(jobs[j]);
+    endtask
+
+    // Reads are answered in order. A beat that the sequencer does not delay is answered by the later of two times:
+    // its AR plus the idle latency, and the answer before it plus the longest idle spacing (between single-beat reads,
+    // or between the beats of one burst). The wait is what comes on top.
+    task judge_result_reads(int pc, axi_job jobs[$], real idle_latency, real single_spacing, real beat_spacing,
+                            inout real longest, inout realtime previous_answer);
+      foreach (jobs[i]) begin
+        if (jobs[i].got_time.size() != jobs[i].len + 1) begin
+          fail($sformatf("pc%0d: %s got %0d of %0d beats", pc, jobs[i].what, jobs[i].got_time.size(), jobs[i].len + 1));
+          previous_answer = -1;
+          continue;
+        end
+        foreach (jobs[i].got_time[beat]) begin
+          realtime due = jobs[i].accepted_at + idle_latency * dfi_period;
+          real spacing = (beat == 0) ? single_spacing : beat_spacing;
+          real waited;
+          if (previous_answer >= 0 && previous_answer + spacing * dfi_period > due) due = previous_answer + spacing * dfi_period;
+          waited = (jobs[i].got_time[beat] - due) / dfi_period;
+          if (waited > longest) longest = waited;
+          if (verbose)
+            $display("RESULT READ %s beat %0d AR %0.1f R %0.1f due %0.1f wait %0.1f", jobs[i].what, beat,
+                     jobs[i].accepted_at, jobs[i].got_time[beat], due, waited);
+
+          // Each beat may wait 31 cycles behind the result writes. The two crossings of the request and the
+          // response, and the sampling on clk_noc, add up to three cycles over the idle figures.
+          if (waited > 31.0 + 3.0)
+            fail($sformatf("pc%0d: %s beat %0d waited %0.1f cycles for the result buffer (idle latency %0.1f, spacing %0.1f), bound 34",
+                           pc, jobs[i].what, beat, waited, idle_latency, spacing));
+          previous_answer = jobs[i].got_time[beat];
+        end
+      end
     endtask
 
     task result_reads_on(int pc);
       logic [31:0] status;
+      axi_job jobs[$];
       real idle_latency;
+      real single_spacing = 0;
+      real beat_spacing = 0;
+      real idle_longest = 0;
       real longest = 0;
+      real slowest_single = 0;
+      real slowest_burst = 0;
+      realtime previous_answer = -1;
       int full;
       int filling;
       int reads_before;
       int done_before;
-      int extra_reads = 0;
+      int rounds = 0;
 
       case_name = $sformatf("pc%0d result half from a short descriptor", pc);
       read_done_count(pc, done_before);
@@ -2806,11 +2860,27 @@ package pseq_tests_pkg;
       for (int line = 0; line < 32; line++)
         if (!board[pc].result_known[full][line]) fail($sformatf("bench: pc%0d half %0d line %0d not predicted", pc, full, line));
 
-      case_name = $sformatf("pc%0d reference result read", pc);
+      // Idle figures
+      case_name = $sformatf("pc%0d reference result reads", pc);
       wait_cycles(50);
       read_results(pc, full, 0, 1);
       idle_latency = read_cycles(last_job);
-      note($sformatf("pc%0d: a result read with the sequencer idle takes %0.1f cycles", pc, idle_latency));
+      wait_cycles(50);
+      result_round(pc, full, 0, jobs);
+      foreach (jobs[i]) begin
+        foreach (jobs[i].got_time[beat]) begin
+          if (beat > 0) begin
+            real spacing = (jobs[i].got_time[beat] - jobs[i].got_time[beat - 1]) / dfi_period;
+            if (spacing > beat_spacing) beat_spacing = spacing;
+          end else if (i > 0 && jobs[i - 1].got_time.size() > 0) begin
+            real spacing = (jobs[i].got_time[0] - jobs[i - 1].got_time[$]) / dfi_period;
+            if (spacing > single_spacing) single_spacing = spacing;
+          end
+        end
+      end
+      judge_result_reads(pc, jobs, idle_latency, single_spacing, beat_spacing, idle_longest, previous_answer);
+      note($sformatf("pc%0d: with the sequencer idle a result read takes %0.1f cycles, single-beat reads are answered at most %0.1f cycles apart and the beats of a burst %0.1f",
+                     pc, idle_latency, single_spacing, beat_spacing));
 
       case_name = $sformatf("pc%0d result reads of half %0d while half %0d is written every cycle", pc, full, filling);
       reads_before = rd_count[pc];
@@ -2821,18 +2891,25 @@ package pseq_tests_pkg;
         realtime start = $realtime;
         while (rd_count[pc] < reads_before + 40 + read_latency + 2 && $realtime - start < 20us) @(posedge clk_dfi);
       end
-      for (int line = 0; line < 32; line++) timed_result_read(pc, full, line, idle_latency, longest);
-      if (board[pc].commands_left() == 0)
-        fail($sformatf("pc%0d: the second descriptor had ended before the 32 result reads were answered", pc));
-      note($sformatf("pc%0d: longest result read %0.1f cycles during the second descriptor (reference %0.1f), %0d of its RDs out by then",
-                     pc, longest, idle_latency, rd_count[pc] - reads_before));
 
-      // Reads go on until the sequencer lets go, so that some of the last 32 result writes meet a read as well.
-      while (seen_fence_req[pc] && extra_reads < 1000) begin
-        timed_result_read(pc, full, extra_reads % 32, idle_latency, longest);
-        extra_reads++;
+      // Rounds go on until the sequencer lets go, so that some of the last 32 result writes meet a read as well
+      previous_answer = -1;
+      while (rounds == 0 || (seen_fence_req[pc] && rounds < 100)) begin
+        result_round(pc, full, rounds, jobs);
+        judge_result_reads(pc, jobs, idle_latency, single_spacing, beat_spacing, longest, previous_answer);
+        foreach (jobs[i]) begin
+          real taken = (jobs[i].got_time.size() > 0) ? (jobs[i].got_time[$] - jobs[i].accepted_at) / dfi_period : -1;
+          if (jobs[i].len == 0 && taken > slowest_single) slowest_single = taken;
+          if (jobs[i].len > 0 && taken > slowest_burst) slowest_burst = taken;
+        end
+        if (rounds == 0 && board[pc].commands_left() == 0)
+          fail($sformatf("pc%0d: the second descriptor had ended before the first round of result reads was answered", pc));
+        rounds++;
       end
-      note($sformatf("pc%0d: %0d more reads until the end, longest %0.1f cycles", pc, extra_reads, longest));
+      note($sformatf("pc%0d: longest wait for the result buffer %0.1f cycles (bound 34) in %0d rounds of %0d single-beat reads and one %0d-beat burst, %0.1f in the idle round",
+                     pc, longest, rounds, result_singles_per_round, result_burst_beats, idle_longest));
+      note($sformatf("pc%0d: slowest single-beat read %0.1f cycles from AR to R, slowest %0d-beat burst %0.1f cycles to its last beat",
+                     pc, slowest_single, result_burst_beats, slowest_burst));
 
       case_name = $sformatf("pc%0d result half %0d after the long descriptor", pc, filling);
       wait_idle(1 << pc);
