@@ -85,7 +85,7 @@
       "+test=merge +seed=3",
       "+test=fetch +seed=4",
       "+test=results +seed=5 +rl=40",
-      "+test=yield +seed=6",
+      "+test=yield +seed=6 +rl=40",
       "+test=errors +seed=7",
       "+test=reset_dfi +seed=8",
       "+test=reset_each +seed=9",

@@ -1316,7 +1316,7 @@ The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
        the sequencer writes a result in every cycle (result_reads)
    * - yield
      - yields in a long descriptor, T_yield, the row reopened, yields during
-       the exit
+       the exit, at a read latency of 40 cycles (``+rl=40``)
    * - errors
      - each SLVERR and PSLVERR case, a full queue, FENCE_ERRORS, yield
        requests held while sch_fence_ack is low, FENCE_ERRORS saturated by
@@ -1351,9 +1351,11 @@ Test plan
      - monitor in every run with a yield; the closest grant in the run list
        and seeds 1 to 20 of mixed and yield comes 8 cycles inside it
    * - no grant and no release while sequencer read data is owed
-     - monitor in every run; at the run list's read latencies the windows
-       after the last RD outlast its data, so only yields with ``+rl=40``
-       (mixed and yield outside the run list) have shown a fault of it
+     - monitor in every run. A descriptor ends only after its read data, so
+       only an exit for a yield in an RD stream can owe data, and only with
+       ``+rl=40`` does that data outlast the windows after the last RD. The
+       yield run has ``+rl=40`` for this reason, and a grant that ignores the
+       owed data fails it (in the run list it fails yield alone)
    * - both pseudo-channels stream a full tile, data against tile line and
        column
      - workload, column_rate_pct
