@@ -1305,9 +1305,9 @@ The run list is ``bench.plusargs`` in ``design.json``, one seed per run.
        descriptors, push without waiting, SETL, LOOP and NEXTROW, idle until
        the gates close and then a push, sequencer writes that read each of
        the four tile macros of both pseudo-channels, then a push during a
-       write stream to the other tile half and to unused row-list entries
-       (start_hold), and row-list beats right before and after a push
-       (rows_before_push)
+       write stream to the other tile half and to unused row-list entries,
+       alone and right behind an empty descriptor (start_hold), and row-list
+       beats right before and after a push (rows_before_push)
    * - results
      - three result descriptors with a slow host, halves used alternately,
        SLVERR and PSLVERR on the owned half, the limit of 32 outstanding reads,
@@ -1402,10 +1402,18 @@ Test plan
    * - a push sent without waiting for the responses of earlier tile writes
      - fetch
    * - a push while the host streams writes to the other tile half or to
-       unused row-list entries, start no more than 12 cycles later than
-       without the stream
-     - fetch (start_hold); the entry sequence after ``fence_req`` takes 19
-       cycles, so a delay of up to about 20 cycles would pass unseen
+       unused row-list entries, ``fence_req`` and the first ACT each come no
+       more than 12 cycles later, counted from the push's response, than
+       without the stream, and ``fence_req`` varies by at most 3 cycles over
+       the rounds without a stream
+     - fetch (start_hold). Each push is made alone and right behind an
+       empty descriptor. Alone, the 19-cycle entry after ``fence_req`` can
+       hide a hold of the start in Next. Behind the empty descriptor the
+       measured one starts in Next about 8 cycles after it, with no entry in
+       front, so a start held back by more than 12 cycles fails. Row-list
+       beats come at most once every 8 cycles and may miss the 2 cycles in
+       which the head register reloads, so a hold set only there is met by
+       the tile B stream alone
    * - reads of a FULL half while the sequencer writes a result in every
        cycle, each beat answered at most 34 cycles after the idle figures
        allow, and the written half checked line by line afterwards

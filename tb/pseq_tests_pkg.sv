@@ -2461,17 +2461,23 @@ package pseq_tests_pkg;
       if (!job.done) fail($sformatf("AXI %s: no response within %0t", job.what, limit));
     endtask
 
-    // Cycles from the push's write response to the descriptor's first ACT, with a stream of writes to region
-    // (or none for region -1) running from 1,000 cycles before the push until the descriptor has ended.
-    task start_delay(int pc, int region, int tag, output real delay);
+    // Cycles from the push's write response to the rise of fence_req and to the first ACT, with a stream of writes to
+    // region (or none for region -1) running from 1,000 cycles before the push until the descriptor has ended. With
+    // queued set, an empty descriptor goes first and the measured one right behind it. The fence then starts the
+    // measured one in Next straight after the empty one ends, with no entry sequence in front that could hide a hold.
+    int start_hold_empty_address = 32;
+
+    task start_delay(int pc, int region, int tag, bit queued, output real fence_delay, output real act_delay);
       axi_job push;
       realtime answered;
       realtime start;
       int done_before;
       int open_at_start = 0;
-      string label = (region < 0) ? "no stream" : $sformatf("%s stream", region_names[region]);
+      string label = (region < 0) ? "no stream" : {region_names[region], " stream"};
 
-      delay = -1;
+      if (queued) label = {label, " behind an empty descriptor"};
+      fence_delay = -1;
+      act_delay = -1;
       read_done_count(pc, done_before);
       wait_cycles(100);
       if (seen_fence_req[pc]) fail($sformatf("pc%0d: fence_req high before the push", pc));
@@ -2493,8 +2499,14 @@ package pseq_tests_pkg;
         watch_start(pc, 40us);
       join_none
       #0.01ns;
-      push_desc(pc, descriptor(0, 0, 1, 0, 0, tag), 0);
-      push = last_job;
+      if (queued) begin
+        push_desc(pc, descriptor(start_hold_empty_address, 0, 1, 0, 0, tag - 1), 0);
+        push = last_job;
+        push_desc(pc, descriptor(0, 0, 1, 0, 0, tag), 0);
+      end else begin
+        push_desc(pc, descriptor(0, 0, 1, 0, 0, tag), 0);
+        push = last_job;
+      end
       wait_answer(push, 20us, answered);
 
       start = $realtime;
@@ -2520,24 +2532,41 @@ package pseq_tests_pkg;
       start = $realtime;
       while (act_seen_at < 0 && $realtime - start < 20us) @(posedge clk_dfi);
       wait_idle(1 << pc);
-      check_done_count(pc, done_before, 1, tag);
+      check_done_count(pc, done_before, queued ? 2 : 1, tag);
 
-      if (act_seen_at < 0 || answered < 0) begin
-        fail($sformatf("pc%0d, %s: the descriptor never issued its ACT", pc, label));
+      if (act_seen_at < 0 || fence_seen_at < 0 || answered < 0) begin
+        fail($sformatf("pc%0d, %s: the descriptor never raised fence_req or issued its ACT", pc, label));
         return;
       end
-      delay = (act_seen_at - answered) / dfi_period;
-      note($sformatf("pc%0d, %s: push answered at %0.1f ns, fence_req at %0.1f ns, first ACT at %0.1f ns: %0.1f cycles after the answer, %0.1f after fence_req",
-                     pc, label, answered, fence_seen_at, act_seen_at, delay, (act_seen_at - fence_seen_at) / dfi_period));
+      fence_delay = (fence_seen_at - answered) / dfi_period;
+      act_delay = (act_seen_at - answered) / dfi_period;
+      note($sformatf("pc%0d, %s: push answered at %0.1f ns, fence_req at %0.1f ns, first ACT at %0.1f ns: %0.1f and %0.1f cycles after the answer",
+                     pc, label, answered, fence_seen_at, act_seen_at, fence_delay, act_delay));
       if (region >= 0) note($sformatf("pc%0d, %s: %0d bursts, %0d of them open at the first ACT", pc, label, stream_sent, open_at_start));
     endtask
 
     int stream_regions[2] = '{REGION_TILE_B, REGION_ROWS};
 
+    // A row-list beat still being written holds the ACT's row read for up to 10 cycles. The answer and the port
+    // events are seen on different clocks, so two more cycles cover the crossing of the response and the sampling.
+    function void judge_start(int pc, int region, bit queued, string event_name, real delay, real idle_delay);
+      string setting = $sformatf("pc%0d with a %s stream", pc, region_names[region]);
+      if (queued) setting = {setting, " behind an empty descriptor"};
+      if (delay > idle_delay + 12.0)
+        fail($sformatf("%s: %s came %0.1f cycles after the push was answered, %0.1f without, more than 12 cycles later",
+                       setting, event_name, delay, idle_delay));
+      else
+        note($sformatf("%s: %s %0.1f cycles after the answer, %0.1f without (%0.1f over)", setting, event_name, delay,
+                       idle_delay, delay - idle_delay));
+    endfunction
+
     task test_start_hold();
       timing_t value = timing_reset();
-      real idle_delay;
-      real delay;
+      real idle_fence;
+      real idle_act;
+      real fence_delay;
+      real act_delay;
+      real idle_fences[$];
 
       case_name = "start hold setup";
       value.trcd = 2;
@@ -2554,35 +2583,48 @@ package pseq_tests_pkg;
         fill_tile(pc, 0, 0, 8);
         load_kernel(pc, 0, '{mi_act(), mi_wr(8, 0, 0), mi_pre(), mi_end()});
         load_kernel(pc, 16, '{mi_act(), mi_wr(128, 0, 0), mi_pre(), mi_end()});
+        load_kernel(pc, start_hold_empty_address, '{mi_end()});
       end
       set_run(2'b11);
 
       for (int pc = 0; pc < 2; pc++) begin
         foreach (stream_regions[i]) begin
-          int region = stream_regions[i];
-          case_name = $sformatf("pc%0d descriptor start without a write stream", pc);
-          start_delay(pc, -1, 16'h800 + 16'h10 * pc + 2 * i, idle_delay);
-          case_name = $sformatf("pc%0d descriptor start during a %s stream", pc, region_names[region]);
-          start_delay(pc, region, 16'h801 + 16'h10 * pc + 2 * i, delay);
-          if (idle_delay < 0 || delay < 0) continue;
+          for (int queued = 0; queued < 2; queued++) begin
+            int region = stream_regions[i];
+            int tag = 16'h800 + 16'h40 * pc + 16'h10 * i + 4 * queued + 1;
+            string setting = "";
+            if (queued) setting = " behind an empty descriptor";
+            case_name = $sformatf("pc%0d descriptor start without a write stream%s", pc, setting);
+            start_delay(pc, -1, tag, queued, idle_fence, idle_act);
+            if (idle_fence >= 0) idle_fences.push_back(idle_fence);
+            case_name = $sformatf("pc%0d descriptor start during a %s stream%s", pc, region_names[region], setting);
+            start_delay(pc, region, tag + 2, queued, fence_delay, act_delay);
+            if (idle_fence < 0 || fence_delay < 0) continue;
+            judge_start(pc, region, queued, "fence_req", fence_delay, idle_fence);
+            judge_start(pc, region, queued, "the first ACT", act_delay, idle_act);
 
-          // A beat accepted before the push may hold the head for 10 cycles. The answer and the ACT are seen on
-          // different clocks, so two more cycles cover the crossing of the response and the sampling.
-          if (delay > idle_delay + 12.0)
-            fail($sformatf("pc%0d: with a %s stream the first ACT came %0.1f cycles after the push was answered, %0.1f without, more than 12 cycles later",
-                           pc, region_names[region], delay, idle_delay));
-          else
-            note($sformatf("pc%0d: start delay %0.1f cycles with the %s stream, %0.1f without (%0.1f over)", pc, delay,
-                           region_names[region], idle_delay, delay - idle_delay));
-
-          if (region == REGION_TILE_B) begin
-            case_name = $sformatf("pc%0d tile B after the stream", pc);
-            push_desc(pc, descriptor(16, 0, 1, 1, 0, 16'h8F0 + pc));
-            wait_idle(1 << pc);
+            if (region == REGION_TILE_B) begin
+              case_name = $sformatf("pc%0d tile B after the stream", pc);
+              push_desc(pc, descriptor(16, 0, 1, 1, 0, 16'h8F0 + pc));
+              wait_idle(1 << pc);
+            end
           end
         end
       end
       for (int pc = 0; pc < 2; pc++) sch_ack_delay[pc] = -1;
+
+      // Without a stream only the crossings of the push and its response differ from round to round, so the
+      // references themselves must agree. A hold left by earlier writes would otherwise hide in them.
+      case_name = "descriptor start without a write stream";
+      if (idle_fences.size() > 0) begin
+        real earliest = idle_fences.min()[0];
+        real latest = idle_fences.max()[0];
+        if (latest - earliest > 3.0)
+          fail($sformatf("without a stream fence_req rose %0.1f to %0.1f cycles after the push was answered, more than 3 cycles apart",
+                         earliest, latest));
+        else
+          note($sformatf("without a stream fence_req rose %0.1f to %0.1f cycles after the push was answered", earliest, latest));
+      end
     endtask
 
     // ROW LIST WRITTEN NEXT TO A PUSH
