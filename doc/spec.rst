@@ -1352,10 +1352,11 @@ Test plan
        and seeds 1 to 20 of mixed and yield comes 8 cycles inside it
    * - no grant and no release while sequencer read data is owed
      - monitor in every run. A descriptor ends only after its read data, so
-       only an exit for a yield in an RD stream can owe data, and only with
-       ``+rl=40`` does that data outlast the windows after the last RD. The
-       yield run has ``+rl=40`` for this reason, and a grant that ignores the
-       owed data fails it (in the run list it fails yield alone)
+       only an exit for a yield in an RD stream can owe data, and at the
+       default read latency of 10 cycles the windows after the last RD
+       outlast that data. The yield run therefore has ``+rl=40``, and a grant
+       that ignores the owed data fails it (in the run list it fails yield
+       alone)
    * - both pseudo-channels stream a full tile, data against tile line and
        column
      - workload, column_rate_pct
