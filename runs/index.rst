@@ -54,6 +54,7 @@ R14  ``base``   GDS, signoff  +7.3      0         +6.9       0         0    69,8
 T15  trial      global route  +6.0      n/a       +20.0      0         n/a  489 clk_dfi leaves for 360
 R15  ``base``   GDS, signoff  +5.5      0         +2.5       0         0    69,879 logic cells, 57.5%
 R16  ``base``   GDS, signoff  +14.3     0         +3.1       0         0    69,850 logic cells, 57.5%
+R17  ``base``   GDS, signoff  +14.3     0         +3.1       0         0    69,850 logic cells, 57.5%
 ===  =========  ============  ========  ========  =========  ========  ===  =======================
 
 P1 and P2 ran on the RTL as it stood while the datapath units were still
@@ -148,3 +149,6 @@ sign-off's.
 R16 is ``make signoff`` on a clean clone of commit 887fb57, whose sign-off
 part ran again in the same clone at commit 1699eef after the first try was
 stopped (``r16.rst``); its figures are sign-off's.
+R17 is ``make signoff`` on a clean clone of commit eb79133, whose flow is
+that of 887fb57, run without a stop (``r16.rst``); it repeated R16 in every
+figure.

@@ -1,5 +1,5 @@
-R16: a leaf buffer for registers on clock branches
-==================================================
+R16 and R17: a leaf buffer for registers on clock branches
+==========================================================
 
 R16 is ``make signoff`` on a clean clone of commit 887fb57 at eight
 threads, with an empty build folder. Against R15 one thing changed: the
@@ -143,11 +143,25 @@ the intake gate, must stay ungated. The share by sink count is an
 estimate, since a leaf's wire and the trunk above it are not divided by
 load.
 
+R17: the same flow without a stop
+---------------------------------
+
+R17 is ``make signoff`` on a clean clone of commit eb79133 at eight threads,
+with an empty build folder, from synthesis to the last of our reports
+without a stop (2 h 51 min, detailed routing 73 min at 33.5 GB). Against
+887fb57 that commit changes comments of two flow scripts, the documents,
+the records and the pending list, so the flow is the same as R16's. Every
+step repeated R16: global routing at setup +7.7 ps, zero violations after
+detailed routing, the same layout picture byte for byte, the same
+``runs/signoff.csv``, and the same figures of our reports (clock-report,
+power-idle 29.3%, cell-report, scan-shift). The command read::
+
+    SIGNOFF PASS pseq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
 What stays open
 ---------------
 
 The command passes, but two of our own reports do not, so the block is not
 signed off: idle power (29.3% against 18%) and the starting utilization
 (55.07% against 54% within 1 point). Both stand in ``signoff/pending`` with
-their causes. R16 is a resumed run: no single uninterrupted ``make
-signoff`` of one commit has produced these figures.
+their causes.

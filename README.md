@@ -8,11 +8,11 @@ scheduler's normal traffic into the DFI command slots at 850 MHz. The block
 is a 4.5:1 strip between the PHY (south) and the transaction scheduler
 (north), built flat on ASAP7 with OpenROAD-flow-scripts and our own hook
 scripts. It holds 16 SRAM macros, 59,809 cells at synthesis, and 69,850
-logic cells after the clock tree, hold repair and routing (run R16).
+logic cells after the clock tree, hold repair and routing (run R17).
 
 ![layout](runs/layout.png)
 
-The picture is run R16 after routing, with the standard cells in blue: tile
+The picture is run R17 after routing, with the standard cells in blue: tile
 columns at both ends, the microkernel store and result buffer in the inner
 columns, the two logic slabs in the middle under their pins, and the intake
 at the west end. The memories are drawn as outlines with their pins, the
@@ -21,21 +21,23 @@ the placement blockages of the middle channel in each column.
 
 ## Status
 
-The block is **not signed off**. The latest layout is run R16, `make
-signoff` on a clean clone of commit 887fb57: the flow to GDS, the hand-off
-views, the sign-off command and our own reports (`runs/r16.rst`). Its
-sign-off part ran again on the same database at commit 1699eef, which
-changes only records and the pending list, after the first try was stopped.
-Release 1.0 (commit 5311daf, run R10) stays the last release.
+The block is **not signed off**. The latest layout is run R17, `make
+signoff` on a clean clone of commit eb79133, without a stop: the flow to
+GDS, the hand-off views, the sign-off command and our own reports
+(`runs/r16.rst`). It repeats run R16 (commit 887fb57, whose flow is the
+same) in every figure. Release 1.0 (commit 5311daf, run R10) stays the last
+release. The bench changes after eb79133 (denser result reads, the start
+behind an empty descriptor, the yield run at `+rl=40`) have run in CI on
+commit 53e434b with the figures of the table.
 
-The sign-off command reads SIGNOFF PASS on R16, with 27 checks passed.
+The sign-off command reads SIGNOFF PASS on R17, with 27 checks passed.
 Every clock pin meets the clock slew limit (49.3 ps worst at TT), since the
 tree stage gives registers that the tree builder hangs on a branch net a
 leaf buffer of their own. Two of our own reports stay open, each in
 `signoff/pending`: idle power (29.3% against 18%) and the starting
 utilization of the floorplan check (55.07% against 54%).
 
-| target | limit | measured (R16) | source |
+| target | limit | measured (R17) | source |
 |---|---|---|---|
 | throughput, `column_rate_pct` | 100 | 100 | sign-off command, bench run `test=workload,seed=1` |
 | bench, coverage, mutants | all pass, 90% lines and branches, 85% and 70% of mutants | 17 of 17 bench items; 100% of 1,188 lines and 551 branches; mutants 30 of 30 and 19 of 20 | sign-off command |
@@ -81,9 +83,9 @@ the shift simulation, the four-state reset simulation, the hand-off views
 with their SDC read-back and arc check, and `make signoff` from a clean
 checkout to GDS, views and the sign-off command. Since R7 the layout reaches
 zero global-route overflow and zero routing violations, and static IR, DRC
-and LVS pass. In R16 every check of the sign-off command passes, the clock
-slew and port-register skew of every clock included, and our clock report
-meets the clk_dfi skew and insertion limits.
+and LVS pass. In R16 and R17 every check of the sign-off command passes,
+the clock slew and port-register skew of every clock included, and our
+clock report meets the clk_dfi skew and insertion limits.
 
 Open:
 
@@ -140,7 +142,7 @@ placement `pseq_pins.tcl`, the Liberty abstracts `pseq_ss.lib`,
 arc holds the insertion delay and a top must propagate clk_dfi too. They
 carry no derate, and only the late clock-to-output arrival. Each SDC copy
 stands alone and is read back on the final database, and `runs/views.rst`
-compares the arcs with the block's own timing (run V1; in R10, R12, R14, R15 and R16 every arc was within 3 ps at SS, TT and FF).
+compares the arcs with the block's own timing (run V1; in R10, R12, R14, R15, R16 and R17 every arc was within 3 ps at SS, TT and FF).
 
 ## Layout
 
