@@ -238,13 +238,14 @@ and ``fence_grant`` stays low.
 
     T_yield = 4 + max(W, RL + 2) + tRP + tMRD
 
-where W is the largest window of the table above with the registers in
-force and RL is the PHY's read latency in clk_dfi cycles, from an RD on the
-DFI outputs to its first valid phase. Both the grant and the release wait
-for the data of every sequencer RD, so the scheduler never receives a
-sequencer read burst. With the reset values W is tRFC and T_yield is 322
-cycles (379 ns). The scheduler refreshes every 3.9 us, so a
-yield is always answered in time.
+where W is the largest window of the table above, each at the register value
+in force when it was opened (a window opened before a timing write can still
+run at the old value), and RL is the PHY's read latency in clk_dfi cycles,
+from an RD on the DFI outputs to its first valid phase. Both the grant and
+the release wait for the data of every sequencer RD, so the scheduler never
+receives a sequencer read burst. With the reset values W is tRFC and T_yield
+is 322 cycles (379 ns). The scheduler refreshes every 3.9 us, so a yield is
+always answered in time.
 
 Scheduler protocol errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -160,6 +160,10 @@ Not checked
 * T_yield, when the scheduler issued while the fence was held or dropped its
   request before the answer. Both are scheduler errors and are listed as
   notes.
+* T_yield where a window opened before a timing write still runs at its old
+  value. The checker takes W from the registers in force when
+  ``sch_yield_req`` is sampled, so it reports such a grant as late although
+  the interface allows it.
 * Writes accepted after a push that land before that descriptor starts. The
   descriptor is expanded from the store and row list printed before its DESC
   line.

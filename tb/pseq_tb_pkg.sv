@@ -319,9 +319,12 @@ package pseq_tb_pkg;
   logic [18:0] mrs_exit_reset[2] = '{19'd0, 19'd0};
 
   // YIELD BOUND
-  // W is the largest window of the whole timing table, whatever the sequencer issued last. read_latency is used as RL
-  // unchanged: the PHY model returns the first beat of an RD on the DFI outputs in cycle c in cycle c + read_latency,
-  // in the RD's phase, so it is already counted in clk_dfi cycles from the RD to its first valid phase.
+  // W is the largest window of the whole timing table with the registers in force at the yield, whatever the sequencer
+  // issued last. The interface takes each window at the value in force when it was opened, so after a timing write
+  // that lowers a window still running, this bound is shorter than the interface's and a correct grant fails.
+  // read_latency is used as RL unchanged: the PHY model returns the first beat of an RD on the DFI outputs in cycle c
+  // in cycle c + read_latency, in the RD's phase, so it is already counted in clk_dfi cycles from the RD to its first
+  // valid phase.
   function automatic int yield_bound(timing_t t);
     int windows[$] = '{at_least_one(t.trcd), at_least_one(t.tras), at_least_one(t.trp), t.twl + 1 + at_least_one(t.twr),
                        at_least_one(t.trtp), at_least_one(t.trrd), at_least_one(t.tfaw), at_least_one(t.tccd),
