@@ -28,7 +28,9 @@ GDS, the hand-off views, the sign-off command and our own reports
 same) in every figure. Release 1.0 (commit 5311daf, run R10) stays the last
 release. The bench changes after eb79133 (denser result reads, the start
 behind an empty descriptor, the yield run at `+rl=40`) have run in CI on
-commit 53e434b with the figures of the table.
+commit 53e434b with the figures of the table. Commit 8c9abdf changes the
+documents alone: in the interface's yield bound T_yield, W takes each window
+at the register value in force when it was opened.
 
 The sign-off command reads SIGNOFF PASS on R17, with 27 checks passed.
 Every clock pin meets the clock slew limit (49.3 ps worst at TT), since the
@@ -101,6 +103,11 @@ Open:
   free clk_dfi register gated, the clk_dfi trunk, the pclk tree and the
   crossings' synchronizers would have 0.33 mW between them, so we do not
   expect the limit to be met while the merge units run free.
+* The bench's yield bound and the trace checker take W from the registers in
+  force when the yield is sampled. Where a timing write has lowered a window
+  that is still running, they are stricter than the interface and would fail
+  a grant that it allows (`doc/trace.rst`). Every run of the run list
+  passes them.
 * The starting utilization is 55.07% against 54% within 1 point: the RTL
   mended after freeze is larger, and the outline, which matches the PHY's
   channel pitch, stays as fixed at RTL freeze.
